@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second review of the
+plan added S1 and S2. Each finding below has its failing case, the fix that
+the design carries, and the test or run that covers it. A run name such as
+``test=reload`` is a run of the testbench; the others are layout and sign-off
+runs recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The window term stalled whenever fewer than ``LANES`` words were left
+       after grants. At the end of the last record before the weight stream
+       pauses, the window falls below that while lanes still hold bits, no
+       beat follows, and the stall never clears.
+     - high
+     - The window term compares the level with min(``LANES``, words of the
+       tile record not yet granted).
+     - ``test=stream_end``: the stream ends after the last tile, and pauses
+       at every record boundary.
+   * - R2
+     - The bank term froze the group-sum chain and the drain between tiles.
+       When the next layer's activations are this layer's results, the
+       host loads the next bank only after they leave, and both wait for
+       ever.
+     - high
+     - The window, bank and scale terms count only while a tile is in
+       progress. Between tiles the lanes wait idle with the stall low and
+       the drain finishes.
+     - ``test=layer_end``: the next bank is sent only after the previous
+       tile's last result has left.
+   * - R3
+     - Table and bank writes came through the lane clock gates, so a table
+       record or bank load under a stall lost every write.
+     - high
+     - Each macro has its own clock gate, enabled by an advancing read or a
+       write. Table writes do not wait for the stall.
+     - ``test=reload``: table record and bank loads while ``psum_tready``
+       is held low.
+   * - R4
+     - A reset of one side cleared only its end of a toggle handshake, so
+       the other side saw a toggle and performed or repeated a command.
+     - high
+     - Each reset is synchronized into both domains and clears both ends of
+       every crossing. A command in flight is dropped.
+     - ``test=reset_crossing``: each reset asserted in each cycle of a
+       command transfer.
+   * - R5
+     - ``wgt_tready`` came from a synchronously reset register and stayed
+       high at the first edge of a reset, so the source counted a beat that
+       the engine dropped.
+     - medium
+     - Superseded by S2. Ready outputs are gated by the synchronized reset
+       after their register, so they fall at the edge at which the logic
+       enters reset.
+     - Reset runs, with the bench's assertion that no handshake completes
+       while the logic behind the port is in reset.
+   * - R6
+     - The kit's SRAM model ORs a write into the old word and starts as X,
+       so a reload reads wrong data in simulation.
+     - medium
+     - The project's own model of fakeram7_256x32 replaces the word and
+       gives X after an edge with ``ce_in`` low. Sign-off and every
+       simulation use it.
+     - ``test=reload``: table and bank reloads with changed data.
+   * - R7
+     - Grant and merge in one cycle cross the lane row twice, about 1.3 ns at
+       the slow corner against 941 ps.
+     - high
+     - The grant and the window head update stay in one cycle; the granted
+       word is registered at the window and merged in the lane in the next
+       cycle. The refill rule keeps 8 bits available at every step.
+     - Placed timing of the grant and merge paths at the slow corner.
+   * - R8
+     - The activation word passed fewer registers to the inner lanes, so
+       lanes ended a group in different cycles and the group-sum chain
+       needed 33 cycles per group.
+     - high
+     - Every lane receives the activation word through the same number of
+       registers, with the weights delayed to match.
+     - An assertion in the RTL that all lanes end each group in the same
+       cycle; group results checked in every run.
+   * - R9
+     - A scale FIFO of two tiles did not fit the ingress band, and the
+       outline left out flop area.
+     - medium
+     - The scale FIFO holds three groups. The outline is sized from the
+       first synthesis with flops counted.
+     - First synthesis area and placed utilization.
+   * - R10
+     - Adding 2.0 mW of macro power on top of the Liberty's own 1.345 pJ per
+       edge would count every macro twice.
+     - medium
+     - The sign-off configuration sets no extra macro power. The project's
+       own check reads each macro's power in the IR run against its stated
+       figure.
+     - Sign-off power and IR run with the macros' power lines.
+   * - S1
+     - Column 255 of a releasing tile is on the bank's ``rd_out`` while the
+       next cycle is frozen. The bank counted as released once all reads
+       were issued, so the loader wrote it, and the broadcast register then
+       took a wrong word for every lane.
+     - high
+     - A bank is released only after the broadcast register has taken the
+       releasing tile's last column in an advancing cycle.
+     - ``test=release_freeze``: a freeze at the end of a releasing tile with
+       the next load waiting; an assertion in the RTL that a bank is not
+       written while its last word is not yet taken.
+   * - S2
+     - A reset asserted asynchronously dropped ``wgt_tready`` between clock
+       edges and cleared the far end of a crossing out of step with its
+       clock, so the DMA and a register read could see a partial update.
+     - high
+     - Both edges of each reset are synchronized in every domain that it
+       reaches, ready is gated by that registered reset, and the minimum
+       reset length includes the synchronizer delay.
+     - Reset runs, with the bench's check that ready changes only just after
+       a ``core_clk`` edge.
