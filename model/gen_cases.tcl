@@ -1,0 +1,544 @@
+set model_dir [file dirname [file normalize [info script]]]
+source [file join $model_dir fp.tcl]
+source [file join $model_dir tans.tcl]
+source [file join $model_dir engine.tcl]
+
+set lanes 8
+set out_dir [file join [file dirname $model_dir] tests cases]
+set command "tclsh model/gen_cases.tcl"
+foreach {option value} $argv {
+    switch -- $option {
+        -lanes {
+            set lanes $value
+            append command " -lanes $value"
+        }
+        -out {
+            set out_dir $value
+        }
+        default {
+            puts stderr "usage: tclsh model/gen_cases.tcl ?-lanes N? ?-out DIR?"
+            exit 2
+        }
+    }
+}
+if {![string is integer -strict $lanes] || $lanes < 6 || $lanes > 8} {
+    puts stderr "lanes must be 6, 7 or 8"
+    exit 2
+}
+
+# xorshift32, so that cases do not depend on the host's rand
+namespace eval random {
+    variable state 1
+}
+
+proc random::seed {value} {
+    variable state
+    set state [expr {$value & 0xFFFFFFFF}]
+    if {$state == 0} {
+        set state 1
+    }
+}
+
+proc random::next {} {
+    variable state
+    set x $state
+    set x [expr {$x ^ (($x << 13) & 0xFFFFFFFF)}]
+    set x [expr {$x ^ ($x >> 17)}]
+    set x [expr {$x ^ (($x << 5) & 0xFFFFFFFF)}]
+    set state $x
+}
+
+proc random::below {limit} {
+    expr {([next] * $limit) >> 32}
+}
+
+proc random::shuffle {items} {
+    for {set i [expr {[llength $items] - 1}]} {$i > 0} {incr i -1} {
+        set j [below [expr {$i + 1}]]
+        set item [lindex $items $i]
+        lset items $i [lindex $items $j]
+        lset items $j $item
+    }
+    return $items
+}
+
+# tables
+set counts_t0 [tans::geometric_counts 8 25]
+set counts_t1 [tans::geometric_counts 1 3 2 7]
+set counts_r0 [tans::geometric_counts 1 3]
+set counts_r1 [tans::geometric_counts 2 7 1 3]
+set tables_main [list [tans::build_table $counts_t0 163] [tans::build_table $counts_t1 163]]
+set tables_reload [list [tans::build_table $counts_r0 91] [tans::build_table $counts_r1 45]]
+
+proc sampler {table} {
+    set values {}
+    set code 0
+    foreach count [dict get $table counts] {
+        lappend values {*}[lrepeat $count [tans::symbol_value $code]]
+        incr code
+    }
+    return $values
+}
+
+proc random_row {table} {
+    set values [sampler $table]
+    set row {}
+    for {set column 0} {$column < 256} {incr column} {
+        lappend row [lindex $values [expr {[random::next] >> 24}]]
+    }
+    return $row
+}
+
+proc random_rows {table} {
+    global lanes
+    set rows {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend rows [random_row $table]
+    }
+    return $rows
+}
+
+proc random_bank {} {
+    set words {}
+    for {set column 0} {$column < 256} {incr column} {
+        lappend words [random::next]
+    }
+    return $words
+}
+
+# normal BF16 between 2**-10 and 2**-2 in magnitude
+proc ordinary_scale {} {
+    set sign [random::below 2]
+    set exponent [expr {127 - 10 + [random::below 8]}]
+    expr {($sign << 15) | ($exponent << 7) | [random::below 128]}
+}
+
+proc ordinary_scales {} {
+    global lanes
+    set scales {}
+    for {set i 0} {$i < 8 * $lanes} {incr i} {
+        lappend scales [ordinary_scale]
+    }
+    return $scales
+}
+
+# case under construction
+namespace eval case {
+    variable name {}
+    variable weight_beats {}
+    variable activation_beats {}
+    variable scale_beats {}
+    variable results {}
+    variable tables {}
+    variable table_words {}
+    variable tiles 0
+    variable tile_beats 0
+    variable table_records 0
+    variable loads 0
+    variable banks {}
+    variable bank_free {1 1}
+}
+
+proc case::begin {case_name seed} {
+    variable name $case_name
+    variable weight_beats {}
+    variable activation_beats {}
+    variable scale_beats {}
+    variable results {}
+    variable tables {}
+    variable table_words {}
+    variable tiles 0
+    variable tile_beats 0
+    variable table_records 0
+    variable loads 0
+    variable banks {{} {}}
+    variable bank_free {1 1}
+    random::seed $seed
+    fp::clear_events
+}
+
+proc case::add_record {beats} {
+    variable weight_beats
+    set last [expr {[llength $beats] - 1}]
+    set index 0
+    foreach beat $beats {
+        lappend weight_beats [expr {(($index == $last) << 128) | $beat}]
+        incr index
+    }
+}
+
+proc case::table {table_pair} {
+    variable tables $table_pair
+    variable table_words
+    variable table_records
+    set beats [tans::table_record {*}$table_pair]
+    set table_words [tans::table_words [lrange $beats 1 end]]
+    add_record $beats
+    incr table_records
+}
+
+proc case::load {bank words} {
+    variable activation_beats
+    variable loads
+    variable banks
+    variable bank_free
+    if {$bank != $loads % 2} {
+        error "load $loads goes to bank [expr {$loads % 2}], not $bank"
+    }
+    if {![lindex $bank_free $bank]} {
+        error "bank $bank loaded again before its release"
+    }
+    set column 0
+    foreach word $words {
+        lappend activation_beats [expr {(($column == 255) << 32) | $word}]
+        incr column
+    }
+    lset banks $bank $words
+    lset bank_free $bank 0
+    incr loads
+}
+
+proc case::tile {rows tensor bank release scales} {
+    variable tables
+    variable table_words
+    variable banks
+    variable bank_free
+    variable scale_beats
+    variable results
+    variable tiles
+    variable tile_beats
+    global lanes
+
+    if {[lindex $bank_free $bank]} {
+        error "tile $tiles names bank $bank, which holds no load"
+    }
+    set beats [tans::tile_record [lindex $tables $tensor] $rows $tensor $bank $release]
+    if {[tans::decode_tile $beats $table_words $lanes] ne $rows} {
+        error "tile $tiles does not decode back to its weights"
+    }
+    add_record $beats
+    lappend scale_beats {*}[engine::scale_beats $scales]
+    lappend results {*}[engine::tile_results [engine::group_sums $rows [lindex $banks $bank]] $scales]
+    if {$release} {
+        lset bank_free $bank 1
+    }
+    incr tiles
+    incr tile_beats [llength $beats]
+    return $beats
+}
+
+proc case::write_hex {file width words} {
+    global command
+    set channel [open $file w]
+    puts $channel "// generated by $command"
+    foreach word $words {
+        puts $channel [format %0*llx $width $word]
+    }
+    close $channel
+}
+
+proc case::finish {} {
+    variable name
+    variable weight_beats
+    variable activation_beats
+    variable scale_beats
+    variable results
+    variable tiles
+    variable tile_beats
+    variable table_records
+    variable loads
+    global out_dir lanes
+
+    set directory [file join $out_dir $name]
+    file mkdir $directory
+    set counts [list [llength $weight_beats] [llength $activation_beats] [llength $scale_beats] \
+        [llength $results] $tiles $tile_beats $table_records $loads]
+    write_hex [file join $directory wgt.hex] 33 $weight_beats
+    write_hex [file join $directory act.hex] 9 $activation_beats
+    write_hex [file join $directory scl.hex] 8 $scale_beats
+    write_hex [file join $directory psum.hex] 10 $results
+    write_hex [file join $directory counts.hex] 8 $counts
+
+    set bits [expr {128.0 * $tile_beats / ($tiles * $lanes * 256)}]
+    puts [format "%-10s %3d tiles %5d tile beats %6.3f bits per weight  (wgt %d, act %d, scl %d, psum %d)" \
+        $name $tiles $tile_beats $bits [llength $weight_beats] [llength $activation_beats] \
+        [llength $scale_beats] [llength $results]]
+}
+
+set started [clock milliseconds]
+puts [format "tensor entropy: main %.3f %.3f, reload %.3f %.3f bits" \
+    [tans::entropy $counts_t0] [tans::entropy $counts_t1] \
+    [tans::entropy $counts_r0] [tans::entropy $counts_r1]]
+
+# workload
+# layer 1 has 3 blocks of 30 tiles on tensor 0 and layer 2 has 2 blocks of
+# 45 tiles on tensor 1. A bank is loaded again once the block two before
+# has released it.
+case::begin workload 0x5EED0001
+case::table $tables_main
+set blocks {}
+foreach {tensor block_count tiles_per_block} {0 3 30 1 2 45} {
+    for {set block 0} {$block < $block_count} {incr block} {
+        lappend blocks [list $tensor $tiles_per_block]
+    }
+}
+set block_loads 0
+for {set block 0} {$block < [llength $blocks]} {incr block} {
+    while {$block_loads < min($block + 2, [llength $blocks])} {
+        case::load [expr {$block_loads % 2}] [random_bank]
+        incr block_loads
+    }
+    lassign [lindex $blocks $block] tensor tiles_per_block
+    for {set tile 0} {$tile < $tiles_per_block} {incr tile} {
+        set release [expr {$tile == $tiles_per_block - 1}]
+        case::tile [random_rows [lindex $tables_main $tensor]] $tensor [expr {$block % 2}] \
+            $release [ordinary_scales]
+    }
+}
+case::finish
+
+# basic
+# group 0 of bank 0 and group 7 of bank 1 carry -128 and 127 on every
+# column for some tokens, and rows of -8 or 7 meet them there
+proc extreme_bank {group pattern} {
+    set words [random_bank]
+    for {set column [expr {32 * $group}]} {$column < 32 * $group + 32} {incr column} {
+        set word [lindex $words $column]
+        set token 0
+        foreach value $pattern {
+            if {$value ne "x"} {
+                set mask [expr {0xFF << (8 * $token)}]
+                set word [expr {($word & ~$mask & 0xFFFFFFFF) | (($value & 255) << (8 * $token))}]
+            }
+            incr token
+        }
+        lset words $column $word
+    }
+    return $words
+}
+
+proc set_group {rows lane group values} {
+    set row [lindex $rows $lane]
+    for {set i 0} {$i < 32} {incr i} {
+        lset row [expr {32 * $group + $i}] [lindex $values [expr {$i % [llength $values]}]]
+    }
+    lset rows $lane $row
+    return $rows
+}
+
+proc unit_group_scales {scales group} {
+    global lanes
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lset scales [expr {$group * $lanes + $lane}] 0x3F80
+    }
+    return $scales
+}
+
+case::begin basic 0x5EED0002
+case::table $tables_main
+case::load 0 [extreme_bank 0 {-128 127 -128 x}]
+case::load 1 [extreme_bank 7 {-128 127 127 -128}]
+foreach {tensor bank release group lane_values} {
+    0 0 0 0 {0 -8 1 7 2 {-8 7} 5 0}
+    1 1 0 7 {5 -8 4 7 3 {7 -8}}
+    1 0 1 0 {3 -8 4 -1 5 7}
+    0 1 1 7 {0 -8 1 -8 2 7 3 0}
+} {
+    set rows [random_rows [lindex $tables_main $tensor]]
+    foreach {lane values} $lane_values {
+        if {$lane < $lanes} {
+            set rows [set_group $rows $lane $group $values]
+        }
+    }
+    set scales [unit_group_scales [ordinary_scales] $group]
+    case::tile $rows $tensor $bank $release $scales
+}
+case::finish
+
+# reload
+# both banks and both tables change after the second tile, and half of
+# the new bank words keep only some of the old 1 bits
+proc reload_bank {old} {
+    set words {}
+    set column 0
+    foreach word $old {
+        if {$column % 2 == 0} {
+            set new [expr {$word & [random::next]}]
+            if {$new == $word} {
+                set new [expr {$word & ($word - 1)}]
+            }
+        } else {
+            set new [random::next]
+        }
+        if {$new == $word} {
+            set new [expr {$word ^ 0x80000000}]
+        }
+        lappend words $new
+        incr column
+    }
+    return $words
+}
+
+proc first_weights {beats table_words tensor} {
+    global lanes
+    set shift [expr {16 * $tensor}]
+    set state_beat [lindex $beats 1]
+    set weights {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set state [expr {($state_beat >> (16 * $lane)) & 255}]
+        lappend weights [expr {([lindex $table_words $state] >> $shift) & 15}]
+    }
+    return $weights
+}
+
+case::begin reload 0x5EED0003
+case::table $tables_main
+set old_table_words $case::table_words
+set old_banks {}
+foreach bank {0 1} {
+    set words [random_bank]
+    lappend old_banks $words
+    case::load $bank $words
+}
+case::tile [random_rows [lindex $tables_main 0]] 0 0 1 [ordinary_scales]
+case::tile [random_rows [lindex $tables_main 1]] 1 1 1 [ordinary_scales]
+case::table $tables_reload
+foreach bank {0 1} {
+    set tensor $bank
+    case::load $bank [reload_bank [lindex $old_banks $bank]]
+    set beats [case::tile [random_rows [lindex $tables_reload $tensor]] $tensor $bank 1 [ordinary_scales]]
+    if {[first_weights $beats $old_table_words $tensor] eq [first_weights $beats $case::table_words $tensor]} {
+        error "reload: the new tables leave the first weights of tile [expr {$case::tiles - 1}] unchanged"
+    }
+}
+case::finish
+
+# fpspecial
+# tokens 0 to 2 carry +1, -1 and 0 on every column, and token 3 repeats
+# one random group pattern. Group sums are then the sum of the group's
+# weights, its negation, zero, and equal for groups with equal weights.
+proc designed_group {sum} {
+    set weights [lrepeat 32 0]
+    set positions {}
+    for {set i 0} {$i < 32} {incr i} {
+        lappend positions $i
+    }
+    set positions [random::shuffle $positions]
+    set sign [expr {$sum < 0 ? -1 : 1}]
+    foreach position [lrange $positions 0 [expr {abs($sum) - 1}]] {
+        lset weights $position $sign
+    }
+    foreach {left right} [lrange $positions [expr {abs($sum)}] [expr {abs($sum) + 7}]] {
+        if {$right eq {}} {
+            break
+        }
+        set step [expr {1 + [random::below 7]}]
+        lset weights $left $step
+        lset weights $right [expr {-$step}]
+    }
+    return $weights
+}
+
+proc special_bank {} {
+    set pattern {}
+    for {set i 0} {$i < 32} {incr i} {
+        lappend pattern [random::below 256]
+    }
+    set words {}
+    for {set column 0} {$column < 256} {incr column} {
+        lappend words [expr {0x01 | (0xFF << 8) | ([lindex $pattern [expr {$column % 32}]] << 24)}]
+    }
+    return $words
+}
+
+proc special_tile {specification} {
+    global lanes
+    set rows {}
+    set scales [lrepeat [expr {8 * $lanes}] 0]
+    set lane 0
+    foreach row_specification [lrange $specification 0 [expr {$lanes - 1}]] {
+        set row {}
+        set group 0
+        foreach {scale sum} $row_specification {
+            if {$scale eq "ordinary"} {
+                set scale [ordinary_scale]
+            }
+            if {$sum eq "same"} {
+                lappend row {*}[lrange $row end-31 end]
+            } else {
+                if {$sum eq "any"} {
+                    set sum [expr {[random::below 41] - 20}]
+                }
+                lappend row {*}[designed_group $sum]
+            }
+            lset scales [expr {$group * $lanes + $lane}] $scale
+            incr group
+        }
+        lappend rows $row
+        incr lane
+    }
+    list $rows $scales
+}
+
+# one row per line: infinities, opposite infinities, NaN encodings, largest
+# finite, cancellation, flush to -0 then -0 + -0, subnormals, rounding
+set special_a {
+    {0x7F80 32  0x3F80 5  0x3F80 -3  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1}
+    {0x7F80 32  0xFF80 32  0x3F80 2  0x3F80 2  0x3F80 2  0x3F80 2  0x3F80 2  0x3F80 2}
+    {0x3F80 7  0x4000 -3  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1  0x7F81 1}
+    {0x7F7F 1  0x7F7F 1  0x3F80 0  0x3F80 0  0x3F80 0  0x3F80 0  0x3F80 0  0x3F80 0}
+    {0x3FC0 9  0xBFC0 same  0x0000 4  0x8000 -4  0x0000 0  0x8000 0  0x8000 3  0x0000 -2}
+    {0x0081 -1  0x0080 1  0x8000 2  0x8001 0  0x8000 5  0x8000 1  0x8000 0  0x8000 7}
+    {0x0080 1  0x0040 1  0x8001 3  0x807F -1  0x0000 2  0x3F80 0  0x0001 0  0x8040 0}
+    {ordinary any  ordinary any  ordinary any  ordinary any  ordinary any  ordinary any  ordinary any  ordinary any}
+}
+set special_b {
+    {0xFF80 -5  ordinary any  ordinary any  ordinary any  ordinary any  ordinary any  ordinary any  ordinary any}
+    {0x3F80 3  0xFFC0 1  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1}
+    {0x3F80 1  0x3F80 1  0x3F80 1  0x7FFF 0  0x3F80 1  0x3F80 1  0x3F80 1  0xFF81 1}
+    {0x7F7F 32  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1  0x3F80 1}
+    {0x4700 11  0xC700 same  0x4000 0  0xC000 0  0x3F80 0  0xBF80 0  0x0000 5  0x8000 5}
+    {0x8000 4  0x8081 1  0x0080 1  0x0000 -3  0x8000 0  0xFF7F 0  0x8000 6  0x8080 0}
+    {0xFF7F 1  0xFF7F 1  0x3F80 5  0x3F80 5  0x3F80 5  0x3F80 5  0x3F80 5  0x3F80 5}
+    {0x4B80 1  0x3F80 1  0x3F80 1  0x4000 1  0x3F80 1  0x3F80 0  0x3F80 0  0x3F80 0}
+}
+
+case::begin fpspecial 0x5EED0004
+case::table $tables_main
+case::load 0 [special_bank]
+case::load 1 [special_bank]
+set bank 0
+foreach specification [list $special_a $special_b] {
+    lassign [special_tile $specification] rows scales
+    case::tile $rows 0 $bank 1 $scales
+    incr bank
+}
+set missing {}
+foreach event {inf_times_zero inf_minus_inf exact_cancel negative_zeros product_overflow
+        sum_overflow sum_flushed nan_scale subnormal_scale} {
+    if {![info exists fp::events($event)]} {
+        lappend missing $event
+    }
+}
+set values {}
+foreach result $case::results {
+    dict incr values [format %08X [expr {$result & 0xFFFFFFFF}]]
+}
+foreach value {7FC00000 7F800000 FF800000 00000000 80000000} {
+    if {![dict exists $values $value]} {
+        lappend missing $value
+    }
+}
+if {$missing ne {}} {
+    error "fpspecial: results lack $missing"
+}
+case::finish
+
+# short
+case::begin short 0x5EED0005
+case::table $tables_main
+case::load 0 [random_bank]
+case::tile [random_rows [lindex $tables_main 0]] 0 0 1 [ordinary_scales]
+case::finish
+
+puts [format "generated in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
