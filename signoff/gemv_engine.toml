@@ -3,9 +3,9 @@ design = "design.json"
 patience = 2
 
 [files]
-synth = "build/synth/gemv_engine.v"
-def = "build/final/gemv_engine.def"
-gds = "build/final/gemv_engine.gds"
+synth = "build/gemv_engine/synth.v"
+def = "build/gemv_engine/6_final.def"
+gds = "build/gemv_engine/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +14,13 @@ sdc = ["constraints/gemv_engine_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gemv_engine_shift.sdc"]
+
+# scan ports in functional mode, where only case analysis uses them
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[macro]]
 name = "fakeram7_256x32"

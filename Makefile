@@ -1,0 +1,153 @@
+DESIGN ?= gemv_engine
+LANES ?= 8
+THREADS ?= 8
+BUILD ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+FUNC_SDC = constraints/$(DESIGN)_func.sdc
+SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
+
+# slow corner, LVT and RVT free and SLVT limited by count
+VTS = L R SL
+VT_NAME_L = LVT
+VT_NAME_R = RVT
+VT_NAME_SL = SLVT
+SS_LIBS = $(foreach vt,$(VTS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(LIB_DIR)/fakeram7_256x32.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+# the layout scripts read these
+export DESIGN LANES BUILD PLATFORM_DIR FUNC_SDC SHIFT_SDC TECH_LEF
+export LAYOUT_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+export LAYOUT_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+
+STAMPS = $(BUILD)/stamps
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl
+
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a stage reruns on a change of content, not of dates.
+# $(1): the input files, $(2): words that also count
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan place equiv equiv-synth early-def check-floorplan picture clean FORCE
+all: place
+
+# synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SS_LIBS) $(MACRO_LIBS),$(DESIGN) $(LANES) $(SYNTH_EFFORT))
+
+$(BUILD)/synth.v: $(STAMPS)/synth
+	@mkdir -p $(BUILD)/synth && rm -rf $(BUILD)/synth/stages
+	$(call run_synth,$(BUILD)/synth)
+	cp $(BUILD)/synth/synth.v $@
+
+synth: $(BUILD)/synth.v
+
+# floorplan, macros, pins, taps, power grid and scan flops
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl flow/scan_swap.tcl $(FUNC_SDC) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(DESIGN))
+
+$(BUILD)/2_floorplan.def: $(STAMPS)/floorplan
+	$(call run_pnr,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
+
+floorplan: $(BUILD)/2_floorplan.def
+
+# global placement, scan stitching and the placement after it
+$(STAMPS)/global_place: $(BUILD)/2_floorplan.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC),$(DESIGN))
+
+$(BUILD)/3_global_place.def: $(STAMPS)/global_place
+	$(call run_pnr,flow/global_place.tcl,$(BUILD)/3_global_place.log)
+
+# detailed placement
+$(STAMPS)/detail_place: $(BUILD)/3_global_place.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/detail_place.tcl $(FUNC_SDC),$(DESIGN))
+
+$(BUILD)/3_place.def: $(STAMPS)/detail_place
+	$(call run_pnr,flow/detail_place.tcl,$(BUILD)/3_place.log)
+
+# floorplan and scan targets on the placed design
+$(STAMPS)/check_floorplan: $(BUILD)/3_place.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) scripts/check_floorplan.tcl,$(DESIGN))
+
+$(BUILD)/check_floorplan.pass: $(STAMPS)/check_floorplan
+	$(call run_pnr,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+	touch $@
+
+check-floorplan: $(BUILD)/check_floorplan.pass
+place: $(BUILD)/3_place.def $(BUILD)/check_floorplan.pass
+
+# the placed design for the early sign-off check
+early-def: $(BUILD)/3_place.def
+	@echo $(BUILD)/3_place.def
+
+# a picture of the placed design
+$(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+picture: $(BUILD)/3_place.png
+
+# equivalence of the synthesized and of the placed, stitched netlist to the text
+$(BUILD)/equiv/synth.pass: $(BUILD)/synth.v
+	@mkdir -p $(@D)
+	rm -rf $(EQ_DIR)/synth && mkdir -p $(EQ_DIR)/synth
+	$(call eq_reference,$(EQ_DIR)/synth)
+	$(call eq_job,$(EQ_DIR)/synth,$(BUILD)/synth.v,$(BUILD)/synth/stages)
+	touch $@
+
+$(BUILD)/equiv/place.pass: $(BUILD)/3_place.def
+	@mkdir -p $(@D)
+	rm -rf $(EQ_DIR)/place && mkdir -p $(EQ_DIR)/place
+	$(call eq_reference,$(EQ_DIR)/place)
+	$(call eq_job,$(EQ_DIR)/place,$(BUILD)/3_place.v,$(BUILD)/synth/stages)
+	touch $@
+
+equiv-synth: $(BUILD)/equiv/synth.pass
+equiv: $(BUILD)/equiv/synth.pass $(BUILD)/equiv/place.pass
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# reference model: the committed cases must equal what the generator writes
+.PHONY: cases model-check bench early ci
+cases:
+	tclsh model/gen_cases.tcl
+
+model-check:
+	rm -rf build/cases && mkdir -p build/cases
+	tclsh model/gen_cases.tcl -out build/cases > build/cases/gen.log
+	diff -r tests/cases build/cases/ -x gen.log
+	tclsh model/check.tcl
+
+# sign-off checks of the sources, and the early checks of the placed design
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+ci: check-tools model-check bench place equiv early

@@ -1,0 +1,65 @@
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+
+# libraries
+set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+set macro_master fakeram7_256x32
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# floorplan
+set core_utilization 0.52
+set aspect_ratio 2.2
+set core_margin 2.16
+set ring_band_height 30.0
+set least_ingress_height 10.0
+set macro_halo 1.08
+
+# pins
+set pin_length 0.5
+set vertical_pin_layer M5
+set horizontal_pin_layer M4
+set ring_pin_layers {M4 M6}
+set ring_pin_step 0.192
+set pin_step 0.192
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.120 pitch 5.4 offset 1.35}
+set m6_strap {width 0.288 pitch 5.4 offset 2.7}
+set m7_strap {width 0.544 pitch 10.8 offset 5.4}
+set macro_m5_strap {width 0.120 pitch 2.0 offset 1.0}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+
+# scan
+set scan_chain_count 16
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set reset_sync_flops {u_*_reset*.stage_*}
+set scan_flop_pattern {^SDFHx[0-9]_ASAP7_75t_}
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_strip_width 6.0
+set scan_enable_port scan_en
+
+# sides of the ports, for the pins and their check
+set pin_sides {
+    ring_in* west cfg_in* west cfg_clk west cfg_rst_n west
+    ring_out* east cfg_out* east psum_* east
+    wgt_* north scl_* north core_clk north core_rst_n north
+    act_* south scan_* south test_mode south
+}
+
+# placed design
+set utilization_margin 0.08
+set slvt_share_limit 0.25
+set top_routing_layer M7
