@@ -172,7 +172,9 @@ record type.
 Table record
 ~~~~~~~~~~~~
 
-The header beat holds only the type. Table beat *k* (0 to 63) carries table
+The header beat holds only the type, and ``wgt_tlast`` must be high on the
+64th table beat only. Otherwise the ``wgt_last`` error bit is set and the
+record still ends after 64 table beats. Table beat *k* (0 to 63) carries table
 words 4k to 4k+3, word 4k+j in bits 32j+31:32j. Every lane's table receives
 the same 256 words. A table word holds two decode tables, tensor 0 in bits
 15:0 and tensor 1 in bits 31:16. Each half is one table entry:
@@ -291,12 +293,15 @@ holds, and a tile that names a bank that never loads waits for ever.
 Scale stream
 ------------
 
-Each tile takes 8 · ``LANES`` scales, as 4 · ``LANES`` beats: group 0 first,
-and within a group the lanes in pairs, lane 2p in bits 15:0 and lane 2p+1 in
-bits 31:16 of beat *p*. The scale FIFO holds three groups, and
-``scl_ready`` is high while it has room for a beat. The drain takes a group's
-scales when it starts on that group's sums, so scales can arrive at any time
-before then.
+Each tile takes 8 · ``LANES`` scales, two a beat. Scale *i* is
+numbered *i* = g · ``LANES`` + *r* for row *r* of group *g*, group 0 first,
+and goes to bits 15:0 of beat floor(*i*/2) of the tile when *i* is even and
+to bits 31:16 when it is odd. With 8 lanes a group is four beats, lane 2p in
+bits 15:0 and lane 2p+1 in bits 31:16 of its beat *p*.
+
+The scale FIFO holds three groups, and ``scl_ready`` is high while it has room for a beat. The drain needs a
+group's scales when it starts on that group's sums and frees their entries
+after the group's last sum, so scales can arrive at any time before then.
 
 Result stream
 -------------
@@ -305,9 +310,9 @@ After the last group of a tile, its ``LANES`` x 4 results leave in the order
 row 0 token 0, row 0 token 1, ..., row 0 token 3, row 1 token 0, and so on.
 ``psum_tuser`` gives row and token, and ``psum_tlast`` is high on the last
 result of the tile. Results of one tile leave before any of the next. The
-output buffer holds one tile's results, and the engine stalls while the
-results of a tile would reach the buffer before the previous tile's results
-have all left.
+output buffer holds one tile's results. The engine stalls while the final
+group of a tile would start draining before every result of the previous
+tile has left.
 
 Arithmetic
 ----------
@@ -428,7 +433,8 @@ Registers
      - ``STALL_BANK``
      - RO
      - 0
-     - Snapshot: stalled cycles with the tile's bank not loaded
+     - Snapshot: cycles in which a tile whose record has arrived waits for
+       its bank to be loaded
    * - 0x15
      - ``STALL_SCALE``
      - RO
@@ -451,7 +457,9 @@ is busy while a tile is between its step 0 and its step 256, or its group sums
 are still in the drain, or results are in the output buffer. A cycle is
 advancing when the lanes take a decode step (steps 1 to 256), so a tile adds
 exactly 256 to ``ADVANCE``. A stalled cycle counts in every stall counter
-whose condition holds in it.
+whose condition holds in it. A tile starts only once its bank is loaded, so
+a missing bank never stalls a tile in progress, and ``STALL_BANK`` counts the
+idle cycles spent waiting for it.
 
 A write to ``COMMAND`` with bit 0 or bit 1 set starts a command, sets BUSY,
 clears SNAPPED and crosses to ``core_clk``. A write with neither bit set does
@@ -471,8 +479,10 @@ Resets
 
 Each reset is asserted and released in step with the clock of every domain
 that it reaches: a plain two-flop synchronizer in that domain delays both
-edges by two or three of its cycles. Every register of the domain then resets
-synchronously. Ready outputs are cleared by the synchronized reset itself, so
+edges by two or three of its cycles. Every control and valid register of
+the domain then resets synchronously. Data registers that are always
+written before they are read (window words, partial sums, output buffer,
+scale entries) have no reset. Ready outputs are cleared by the synchronized reset itself, so
 no port accepts a transfer while the logic behind it is in reset, and a ready
 output falls just after a clock edge, never between edges.
 
@@ -560,8 +570,8 @@ Where requests meet
    * - Scale beat and drain read of the scale FIFO
      - Independent; a full FIFO holds ``scl_ready`` low.
    * - Result leaving and results of the next tile arriving in the buffer
-     - The next tile's results enter only entries whose previous result has
-       left; the stall holds them back otherwise.
+     - The next tile's final group starts draining only after every result
+       of the previous tile has left; the stall holds it back otherwise.
 
 Scan
 ----

@@ -1,0 +1,314 @@
+Specification
+=============
+
+``gemv_engine`` is the weight-stream GEMV engine of an LLM decode accelerator.
+It decodes tANS-coded INT4 weights, multiplies them by INT8 activations of
+four tokens, scales each 32-weight group by its BF16 scale and adds the
+scaled sums into FP32 partial sums. The die carries 64 engines, 16 for each
+HBM stack. Each engine is hardened as one flat ASAP7 block and closed at
+941 ps (``core_clk``, 1.0625 GHz) at the slow corner (SS, 0.63 V, 100 C).
+What is visible at the ports is specified in the interface chapter; this
+chapter gives the structure, the floorplan, the clocking and the budgets that
+the layout is built to.
+
+Work unit and rate
+------------------
+
+A tile is ``LANES`` rows by 256 columns. ``LANES`` is a parameter, legal from
+6 to 8, and is 8 in the delivered design (see Sizing below). Each lane decodes
+one row, one weight per cycle, so a tile takes 256 decode cycles plus one
+priming cycle, and the lanes advance on 256 of every 257 cycles when the
+streams keep up. The required rate is 256 cycles a tile plus at most 8 at
+each chunk start, and the sustained workload must keep the lanes advancing
+on at least 95% of its cycles.
+
+At the workload's 2.3 to 2.8 bits a weight, a tile record holds about
+5,700 bits, or 22 bits a cycle at full rate, against the 32 bits a cycle
+that the DMA offers. Activations need 256 words a bank and a bank serves
+several tiles, and scales need 32 beats a tile, so neither limits the rate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``stream_window``
+     - Weight-stream ingress register, record parser, a window of refill
+       words, the refill grant in lane order, and table writes
+   * - ``decode_lane`` (x ``LANES``)
+     - Bit buffer of 40 bits, two interleaved tANS states on the lane's table
+       macro, the weight output
+   * - ``table_ram`` (x ``LANES``)
+     - Wrapper of one fakeram7_256x32 with its own clock gate
+   * - ``activation_banks``
+     - South stream loader, two bank macros in ping-pong, column read and
+       the activation broadcast pipeline
+   * - ``mac_lane`` (x ``LANES``)
+     - Four INT4 x INT8 multipliers, four 17-bit group accumulators, and
+       the lane's shadow registers on the group-sum chain
+   * - ``scale_fifo``
+     - BF16 scales for three groups
+   * - ``drain``
+     - One multiplier and one adder for the whole array, FP32 partial sums
+   * - ``result_stream``
+     - Output buffer of one tile's results and the east stream
+   * - ``tile_control``
+     - Tile sequencing, column and group counters, the global stall
+   * - ``ring_segment``
+     - The 288-bit reduction-ring pass-through, two flop stages
+   * - ``config_node``
+     - Register ring node on ``cfg_clk``, registers, counters and their
+       crossings to ``core_clk``
+   * - ``clock_gate``, ``synchronizer``, ``reset_sync``
+     - Wrappers of the kit's clock gate cell and of the two-flop
+       synchronizers
+
+Decoder lane
+------------
+
+Each lane owns one table macro that holds the two decode tables of the
+current layer pair, one per half-word. The two states of a lane alternate on
+the macro. The state register written in one cycle addresses the macro in the
+next, the macro returns the entry a cycle later, and the update logic forms
+the next state from the entry and the bit buffer. Each state therefore spends
+one cycle in the read and one in the update, and a lane yields one weight
+every cycle.
+
+The critical loop runs from the macro's clock-to-output through the
+half-word select, the bit-count mask, the 8-bit base add and the shift of the
+bit buffer by the bit count. The granted refill word is registered at the
+window and merged into the lane's buffer in the next cycle, at the position
+given by the registered count and ahead of the shift, so that only the final
+shift waits for the late bit count.
+
+The stream window grants requests in lane order every cycle. Lane *i* takes
+the word at offset popcount(requests of lanes below *i*) and the head moves by
+the total in the same cycle. The refill rule in the interface chapter keeps
+at least 8 bits in every lane at every step, so a state update never waits
+for a refill, and no buffer ever holds more than 39 bits.
+
+A frozen cycle leaves every table read result as it was, since the macro's
+clock gate is closed and ``rd_out`` holds. A re-read of the held address
+would not serve, because a write or a disabled edge changes ``rd_out``.
+
+Global stall
+------------
+
+The stall is decided in one cycle from registered state only, and freezes
+every decoder, MAC, bank read and drain register in the next cycle. While a
+tile is in progress two terms count: the window level after this cycle's
+grants below min(``LANES``, words of the tile record not yet granted), and
+the tile's bank not loaded. Two more count at all times: the scales of the
+group that the drain reaches next not present, and no space in the output
+buffer for the tile that ends next. Between tiles the lanes wait idle with the
+stall low, so the group-sum chain and the drain finish the last group and its
+results leave.
+
+The decision is replicated. Each region (each lane with its MACs, the bank
+read, the drain) has its own stall register fed by the same few status bits,
+and that register enables the region's clock gates. The freeze therefore
+reaches thousands of flops through tens of gates, each driven by a register
+whose output is early in the cycle. The window ingress, the bank loader, the
+scale FIFO input and the output stream are never frozen.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - lane tables
+     - fakeram7_256x32
+     - ``LANES``
+     - two tensors' tables, one per half-word; one read a cycle; written
+       only by a table record
+   * - activation banks
+     - fakeram7_256x32
+     - 2
+     - one column of four INT8 tokens a word; one loads while the other is
+       read
+
+A table record writes the same 256 words into every table, one write per
+macro per cycle, and is taken only between tiles. The macro has no write
+mask, so both halves are written together. Each macro has its own clock gate,
+enabled by an advancing read or a write, so writes never wait for the stall.
+A bank is released only after the broadcast register has taken the last
+column of the releasing tile in an advancing cycle.
+
+The kit's simulation model of fakeram7_256x32 ORs a write into the old word
+and starts as X. The project keeps its own model (tb/fakeram7_256x32.v), in
+which a write replaces the word, ``rd_out`` takes the old word on a write,
+and an edge with ``ce_in`` low gives X. The sign-off configuration names it,
+and every simulation uses it. The macro has a single timing view, so its
+timing carries a 10% derate, and figures that rest on it are estimates.
+
+Drain arithmetic
+----------------
+
+Group sums are 17-bit signed integers (32 x 8 x 128 = 32,768). At each group
+end the ``LANES`` x 4 sums move to shadow registers that shift west to east
+into the drain, one a cycle, so one multiplier and one adder serve the whole
+array. Every lane receives the activation word through the same number of
+registers, with the weights delayed to match, so all lanes end a group in the
+same cycle and the 32 sums leave the chain in exactly 32 cycles. The drain's
+pipeline is shorter than 32 cycles, so no partial sum is read before its
+previous update has been written. After the last group of a tile each final
+sum goes to the output buffer.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period, func
+     - Period, shift
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 941 ps
+     - 10 ns
+     - everything but the register ring node
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 5.0 ns
+     - 10 ns
+     - register ring node and its registers
+
+The clocks are asynchronous. Commands cross to ``core_clk`` by a toggle
+handshake through two-flop synchronizers, and the counters cross back as a
+snapshot that is held while it can be read, with the read select taken from
+the synchronized acknowledgement.
+
+Each reset pin feeds a plain two-flop synchronizer in each of the two
+domains, so that both its assertion and its release happen on a clock edge
+of the domain. All registers reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset, and each ready output is ANDed with its domain's
+synchronized reset after its register. A reset of one domain is synchronized
+into the other as well and clears both ends of every crossing, so that a
+command in flight is dropped instead of replayed or invented. The reset pins
+are timed as asynchronous inputs with a bound on their paths to the first
+synchronizer flop.
+
+The minimum reset length follows from these synchronizers. Assertion reaches
+a domain after at most three of its cycles, every register then needs one
+edge, and the two ends of the command crossing must be in reset together.
+Four cycles of the slower clock (20 ns with the functional clocks) cover
+this, and the interface chapter states it as the minimum for each reset.
+
+The ring segment's flops have no reset and keep passing data while
+``core_rst_n`` is low.
+
+Sign-off modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns). In ``test_mode``
+the reset synchronizers are bypassed, so the reset pins act directly. Scan is
+full. Every flop except those of the reset synchronizers is on one of 16
+chains, stitched by location after the first global placement. A chain
+crosses clocks only through a lockup latch and never ends on a synchronizer's
+first stage. Clock gates are the kit's ICG cells with their test enable on
+``scan_en``.
+
+Timing budgets
+--------------
+
+The period is 941 ps with 28 ps of setup uncertainty and 8 ps of hold
+uncertainty, at the slow corner for setup and at the slow and fast corners for
+hold. Cells and nets carry 5% derates, early and late, and the macros 10%.
+A register-to-register path therefore has about 870 ps of underated delay.
+The lane loop starts at the macro's clock-to-output, 218 ps or 240 ps
+derated, and has about 640 ps of underated delay left for the half-word
+select, the mask, the add and the shift.
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+     - Left inside the block
+   * - ``wgt_*``, ``scl_*``
+     - 470 ps
+     - 443 ps, less setup or clock-to-output
+   * - ``act_*``, ``psum_*``
+     - 376 ps
+     - 537 ps
+   * - ``ring_in``, ``ring_out``
+     - 423 ps
+     - 490 ps
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - 2.25 ns of 5 ns
+     - 2.72 ns
+   * - every port in ``shift``
+     - 4 ns of 10 ns
+     - 6 ns
+
+Every stream port has a register at the boundary, so each port path is a
+buffer and a wire. The ring segment's two stages sit at about one third and
+two thirds of the width, so each of its three hops spans about 65 um.
+
+The clock tree is built to an insertion delay under 300 ps and a skew within
+30 ps at the port registers, which sign-off holds to 5% of the period or 30 ps
+of the mean.
+
+Floorplan
+---------
+
+The block is a rectangle of 2.2:1 with its long edges north and south, sized
+for 52% utilization from the synthesized area with flops counted. Data flows
+from north to south: weights enter at the north edge, pass the window and
+the lanes, and leave as results at the east end. Activations enter from the
+south, and the reduction ring crosses the south part from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Band, north to south
+     - Height
+     - Contents
+   * - ingress
+     - about 12 um
+     - ``wgt_`` registers under the north pins at the centre, the stream
+       window and the record parser; ``scl_`` pins and the scale FIFO at the
+       east end, next to the drain
+   * - lane row
+     - 42 um of macros
+     - the ten macros upright, lanes as mirrored pairs [table MY][lane][lane]
+       [table R0] with the bank pair at the centre, each macro's pin edge
+       facing its lane's logic
+   * - MAC row and ring band
+     - the rest
+     - each lane's MACs below it; the group-sum chain from west to east into
+       the drain at the east end; the ring segment's flop clusters at one
+       third and two thirds of the width on M4 and M6 below the macros
+
+The macros are fakeram7_256x32 (8.36 um by 42.0 um, pins on M4 along one long
+edge). They stand upright (R0 or MY, never rotated) and block M1 to M4, so
+M5 to M7 cross them. The ring band's wires use M4 and M6, so the macro row
+starts above the band.
+
+Signal routing uses M1 to M7. The power grid has M1 rails, M5 and M6
+straps and M7 straps that are the block's supply pins. The top level's M8
+connects to them. Each macro's M4 supply pins are strapped from M5. The
+static IR limit is 3% per rail with 2.0 mW per table macro and 1.0 mW per
+bank. The macro's Liberty already charges 1.345 pJ per clock edge, about
+2.9 mW at 1.0625 GHz, so sign-off adds no extra macro power, and the
+project's own check reads each macro's power in the IR run.
+
+``core_clk`` enters at the north centre, and a trunk takes it to the middle
+of the lane row, where the tree fans out to the region clock gates and the
+flops. Each macro is clocked from its own gate beside it.
+
+Vt: LVT and RVT cells are free, and SLVT cells are at most 25% of the cells
+and used only where a path needs them.

@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slack is
+at the slow corner (SS, 0.63 V, 100 C) with derates and uncertainty; before
+the clock tree it is timed with ideal clocks. A dash means that the stage
+does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 9 9 9 9 7 12 7
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial-synth
+     - aae3e91
+     - synthesis
+     - -51.7
+     - -4,582
+     - \-
+     - \-
+     - \-
+     - 4,471.6
+     - trial_synthesis.rst
+   * - trial-place
+     - aae3e91
+     - detailed placement
+     - +63.9
+     - 0
+     - not timed
+     - \-
+     - \-
+     - 5,389
+     - trial_placement.rst
