@@ -151,3 +151,7 @@ early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
 ci: check-tools model-check bench place equiv early
+
+# pictures for the documents, reduced from the layout pictures
+doc/images/placed.png: $(BUILD)/3_place.png
+	convert $< -resize 720x -colors 64 -strip $@
