@@ -1,0 +1,69 @@
+# the project's own checks beside sign-off, included by the Makefile
+
+SIM_TOOL ?= poppy
+CHECK_TIMEOUT ?= 600
+CHECKS_DIR = $(BUILD)/checks
+
+# the kit's cell models, read in place; the chain tracer maps every Vt to RVT
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(foreach file,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
+    -v $(KIT_MODELS)/asap7sc7p5t_$(file).v) -v $(KIT_MODELS)/empty.v
+ICG_MODELS = -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+.PHONY: checks scan-shift xcheck cell-report macro-power
+checks: scan-shift xcheck cell-report
+
+# scan shift through every chain of a stitched netlist, from X, without delays
+SCAN_NETLIST ?= $(BUILD)/3_place.v
+SCAN_DIR = $(CHECKS_DIR)/scan_shift
+
+scan-shift: $(SCAN_NETLIST)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@echo "scan shift: $(SCAN_NETLIST), logs in $(SCAN_DIR)"
+	@timeout $(CHECK_TIMEOUT) tclsh scripts/scan_shift_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR) > $(SCAN_DIR)/chains.log 2>&1 \
+	    || { sed '/^    while executing/,$$d' $(SCAN_DIR)/chains.log | tail -4; echo "scan shift: chain trace failed"; exit 1; }
+	@timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps $(CELL_MODELS) -v tb/fakeram7_256x32.v \
+	    $(SCAN_DIR)/netlist.v tests/scan/scan_shift_tb.sv --top scan_shift_tb --seed 1 +chains=$(SCAN_DIR)/chains.hex \
+	    > $(SCAN_DIR)/sim.log 2>&1 || { tail -30 $(SCAN_DIR)/sim.log; echo "scan shift: simulation failed"; exit 1; }
+	@grep -q '^scan shift passed' $(SCAN_DIR)/sim.log || { tail -30 $(SCAN_DIR)/sim.log; echo "scan shift: no verdict"; exit 1; }
+	@grep '^chain\|^scan shift' $(SCAN_DIR)/sim.log
+
+# no control output unknown after reset, on the RTL in four states, then
+# from random two-state starts of the engine. The RTL's assertions are left
+# out of the two-state runs because they would judge the random start before
+# the reset has reached them; the four-state run keeps them.
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_SEEDS ?= 1 2 3
+XCHECK_DIR = $(CHECKS_DIR)/xcheck
+XCHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim --timescale 1ns/1ps $(ICG_MODELS) $(XCHECK_RTL) \
+    tb/fakeram7_256x32.v tests/xcheck/xcheck_tb.sv --top xcheck_tb
+
+# $(1): the log, $(2): the simulator's options
+define xcheck_run
+	@$(XCHECK_SIM) $(2) > $(1) 2>&1 || { tail -20 $(1); echo "xcheck: $(1) failed"; exit 1; }
+	@grep -q '^xcheck passed' $(1) || { tail -20 $(1); echo "xcheck: no verdict in $(1)"; exit 1; }
+	@echo "$(notdir $(1)): $$(grep 'core cycles' $(1))"
+
+endef
+
+xcheck:
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	@echo "xcheck: logs in $(XCHECK_DIR)"
+	$(call xcheck_run,$(XCHECK_DIR)/four_state.log,--seed 1)
+	$(foreach seed,$(XCHECK_SEEDS),$(call xcheck_run,$(XCHECK_DIR)/two_state_$(seed).log,\
+	    --seed $(seed) --two-state=random:$(seed) --two-state-module $(DESIGN) --two-state-no-assert))
+
+# utilization and SLVT share of a placed or final DEF
+CELL_DEF ?= $(BUILD)/3_place.def
+
+cell-report: $(CELL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@CELL_DEF=$(CELL_DEF) timeout $(CHECK_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -exit scripts/cell_report.tcl \
+	    > $(CHECKS_DIR)/cell_report.log 2>&1 || { tail -12 $(CHECKS_DIR)/cell_report.log; exit 1; }
+	@sed -n '/^cell report of/,$$p' $(CHECKS_DIR)/cell_report.log
+
+# power of the table and bank macros in a full sign-off run
+POWER_TABLE ?= build/signoff_full/power/instances.tsv
+
+macro-power:
+	@timeout $(CHECK_TIMEOUT) tclsh scripts/macro_power.tcl $(POWER_TABLE) $(LANES)
