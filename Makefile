@@ -11,17 +11,21 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 FUNC_SDC = constraints/$(DESIGN)_func.sdc
 SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
 
-# slow corner, LVT and RVT free and SLVT limited by count
+# Liberty by corner, LVT and RVT free and SLVT limited by count
 VTS = L R SL
 VT_NAME_L = LVT
 VT_NAME_R = RVT
 VT_NAME_SL = SLVT
-SS_LIBS = $(foreach vt,$(VTS),\
-    $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_SS_nldm_220122.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_SS_nldm_220123.lib \
-    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_SS_nldm_211120.lib.gz)
+# $(1): the corner, SS or FF
+corner_libs = $(foreach vt,$(VTS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(VT_NAME_$(vt))_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(vt))_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(VT_NAME_$(vt))_$(1)_nldm_211120.lib.gz)
+SS_LIBS = $(call corner_libs,SS)
+# fast corner, for hold
+FF_LIBS = $(call corner_libs,FF)
 MACRO_LIBS = $(LIB_DIR)/fakeram7_256x32.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -31,10 +35,12 @@ comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
+include tools/checks.mk
 
 # the layout scripts read these
 export DESIGN LANES BUILD PLATFORM_DIR FUNC_SDC SHIFT_SDC TECH_LEF
 export LAYOUT_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+export LAYOUT_FAST_LIBS = $(FF_LIBS) $(MACRO_LIBS)
 export LAYOUT_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 
 STAMPS = $(BUILD)/stamps
@@ -49,7 +55,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place equiv equiv-synth early-def check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts route final equiv equiv-synth early-def check-floorplan picture clean FORCE
 all: place
 
 # synthesis
@@ -96,6 +102,33 @@ $(BUILD)/check_floorplan.pass: $(STAMPS)/check_floorplan
 
 check-floorplan: $(BUILD)/check_floorplan.pass
 place: $(BUILD)/3_place.def $(BUILD)/check_floorplan.pass
+
+# clock trees, then setup and hold repair at both corners
+$(STAMPS)/cts: $(BUILD)/3_place.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl flow/cts.tcl $(FUNC_SDC) $(FF_LIBS),$(DESIGN))
+
+$(BUILD)/4_cts.def: $(STAMPS)/cts
+	$(call run_pnr,flow/cts.tcl,$(BUILD)/4_cts.log)
+
+cts: $(BUILD)/4_cts.def
+
+# global and detailed routing
+$(STAMPS)/route: $(BUILD)/4_cts.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl flow/route.tcl $(FUNC_SDC),$(DESIGN))
+
+$(BUILD)/5_2_route.def: $(STAMPS)/route
+	$(call run_pnr,flow/route.tcl,$(BUILD)/5_route.log)
+
+route: $(BUILD)/5_2_route.def
+
+# fillers, then the final database and netlist
+$(STAMPS)/final: $(BUILD)/5_2_route.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl flow/final.tcl $(FUNC_SDC),$(DESIGN))
+
+$(BUILD)/6_final.def: $(STAMPS)/final
+	$(call run_pnr,flow/final.tcl,$(BUILD)/6_final.log)
+
+final: $(BUILD)/6_final.def
 
 # the placed design for the early sign-off check
 early-def: $(BUILD)/3_place.def
