@@ -58,15 +58,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3",
       "+test=hold",
       "+test=layer",
       "+test=pause",
       "+test=fpspecial",
       "+test=ring",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=reset_both"
+      "+test=reset_core +seed=4",
+      "+test=reset_cfg +seed=5",
+      "+test=reset_both +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

@@ -25,8 +25,9 @@ runs recorded in runs/.
      - high
      - The window term compares the level with min(``LANES``, words of the
        tile record not yet granted).
-     - ``test=stream_end``: the stream ends after the last tile, and pauses
-       at every record boundary.
+     - ``test=pause``: the weight stream pauses at every record boundary
+       until all earlier results have left, and every run ends its stream
+       after the last tile.
    * - R2
      - The bank term froze the group-sum chain and the drain between tiles.
        When the next layer's activations are this layer's results, the
@@ -36,24 +37,27 @@ runs recorded in runs/.
      - The window, bank and scale terms count only while a tile is in
        progress. Between tiles the lanes wait idle with the stall low and
        the drain finishes.
-     - ``test=layer_end``: the next bank is sent only after the previous
-       tile's last result has left.
+     - ``test=layer``: each bank load is sent only after every earlier
+       result has left.
    * - R3
      - Table and bank writes came through the lane clock gates, so a table
        record or bank load under a stall lost every write.
      - high
      - Each macro has its own clock gate, enabled by an advancing read or a
        write. Table writes do not wait for the stall.
-     - ``test=reload``: table record and bank loads while ``psum_tready``
-       is held low.
+     - ``test=hold``: the table record and both bank reloads are sent with
+       ``psum_tready`` held low and the last scale group withheld, so the
+       stall is high while they go in.
    * - R4
      - A reset of one side cleared only its end of a toggle handshake, so
        the other side saw a toggle and performed or repeated a command.
      - high
      - Each reset is synchronized into both domains and clears both ends of
        every crossing. A command in flight is dropped.
-     - ``test=reset_crossing``: each reset asserted in each cycle of a
-       command transfer.
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``: each
+       reset asserted in every core cycle from two before to 45 after a
+       SNAPSHOT or CLEAR write, with checks that no command is applied twice
+       or after the reset.
    * - R5
      - ``wgt_tready`` came from a synchronously reset register and stayed
        high at the first edge of a reset, so the source counted a beat that
@@ -62,8 +66,8 @@ runs recorded in runs/.
      - Superseded by S2. Ready outputs are gated by the synchronized reset
        after their register, so they fall at the edge at which the logic
        enters reset.
-     - Reset runs, with the bench's assertion that no handshake completes
-       while the logic behind the port is in reset.
+     - The reset runs, with the bench's check that no handshake completes
+       at an edge at which the logic behind the port is in reset.
    * - R6
      - The kit's SRAM model ORs a write into the old word and starts as X,
        so a reload reads wrong data in simulation.
@@ -71,7 +75,8 @@ runs recorded in runs/.
      - The project's own model of fakeram7_256x32 replaces the word and
        gives X after an edge with ``ce_in`` low. Sign-off and every
        simulation use it.
-     - ``test=reload``: table and bank reloads with changed data.
+     - ``test=hold`` and ``test=layer``: table and bank reloads with
+       changed data.
    * - R7
      - Grant and merge in one cycle cross the lane row twice, about 1.3 ns at
        the slow corner against 941 ps.
@@ -112,9 +117,9 @@ runs recorded in runs/.
      - high
      - A bank is released only after the broadcast register has taken the
        releasing tile's last column in an advancing cycle.
-     - ``test=release_freeze``: a freeze at the end of a releasing tile with
-       the next load waiting; an assertion in the RTL that a bank is not
-       written while its last word is not yet taken.
+     - An assertion in the RTL that the loader never writes the bank that
+       the tile in the broadcast pipeline reads, checked in every run;
+       ``test=hold`` freezes the engine while bank loads wait.
    * - S2
      - A reset asserted asynchronously dropped ``wgt_tready`` between clock
        edges and cleared the far end of a crossing out of step with its
@@ -123,5 +128,5 @@ runs recorded in runs/.
      - Both edges of each reset are synchronized in every domain that it
        reaches, ready is gated by that registered reset, and the minimum
        reset length includes the synchronizer delay.
-     - Reset runs, with the bench's check that ready changes only just after
-       a ``core_clk`` edge.
+     - The reset runs, with the bench's check that ready and valid outputs
+       change only just after their own clock edge.

@@ -1,0 +1,1794 @@
+`timescale 1ns/1ps
+
+module gemv_engine_tb;
+
+  localparam int WGT_DEPTH = 65536;
+  localparam int ACT_DEPTH = 131072;
+  localparam int SCL_DEPTH = 32768;
+  localparam int PSUM_DEPTH = 32768;
+  localparam int RECORD_DEPTH = 16384;
+  localparam int TILE_DEPTH = 8192;
+  localparam int LOAD_DEPTH = 1024;
+  localparam int TAG_DEPTH = 4096;
+
+  localparam logic [31:0] ENGINE_ID = 32'h4745_4D56;
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_PARAM = 8'h01;
+  localparam logic [7:0] REG_SCRATCH = 8'h02;
+  localparam logic [7:0] REG_COMMAND = 8'h03;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_CYCLES = 8'h10;
+  localparam logic [7:0] REG_ADVANCE = 8'h11;
+  localparam logic [7:0] REG_TILES = 8'h12;
+  localparam logic [7:0] REG_ERRORS = 8'h17;
+
+  localparam int SNAPSHOT = 1;
+  localparam int CLEAR = 2;
+
+  localparam real CFG_PERIOD = 5.0;
+  localparam real RESET_LENGTH = 20.0;
+
+  localparam int RNG_WGT = 0;
+  localparam int RNG_ACT = 1;
+  localparam int RNG_SCL = 2;
+  localparam int RNG_PSUM = 3;
+  localparam int RNG_RING = 4;
+  localparam int RNG_SEQ = 5;
+  localparam int RNG_SEGMENT = 6;
+  localparam int RNG_PACE = 7;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [127:0] wgt_tdata = '0;
+  logic wgt_tvalid = 1'b0;
+  logic wgt_tlast = 1'b0;
+  wire wgt_tready;
+  logic [31:0] scl_data = '0;
+  logic scl_valid = 1'b0;
+  wire scl_ready;
+  logic [31:0] act_tdata = '0;
+  logic act_tvalid = 1'b0;
+  logic act_tlast = 1'b0;
+  wire act_tready;
+  wire [31:0] psum_tdata;
+  wire [4:0] psum_tuser;
+  wire psum_tvalid;
+  wire psum_tlast;
+  logic psum_tready = 1'b0;
+  logic [287:0] ring_in = '0;
+  wire [287:0] ring_out;
+  logic cfg_in_valid = 1'b0;
+  logic [47:0] cfg_in_data = '0;
+  wire cfg_out_valid;
+  wire [47:0] cfg_out_data;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+
+  gemv_engine dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .wgt_tdata(wgt_tdata),
+    .wgt_tvalid(wgt_tvalid),
+    .wgt_tlast(wgt_tlast),
+    .wgt_tready(wgt_tready),
+    .scl_data(scl_data),
+    .scl_valid(scl_valid),
+    .scl_ready(scl_ready),
+    .act_tdata(act_tdata),
+    .act_tvalid(act_tvalid),
+    .act_tlast(act_tlast),
+    .act_tready(act_tready),
+    .psum_tdata(psum_tdata),
+    .psum_tuser(psum_tuser),
+    .psum_tvalid(psum_tvalid),
+    .psum_tlast(psum_tlast),
+    .psum_tready(psum_tready),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_data(cfg_in_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // run state
+  string test_name = "";
+  int seed = 1;
+  real period_ns = 0.941;
+  real core_high = 0.470;
+  real core_low = 0.471;
+  real core_start = 0.5;
+  real cfg_start = 1.7;
+  bit failed = 1'b0;
+
+  longint core_cycle = 0;
+  longint cfg_cycle = 0;
+  real core_edge_time = -1.0;
+  real cfg_edge_time = -1.0;
+  bit edge_checks_on = 1'b0;
+
+  // reset tracking, in edges of each clock since the pin last changed
+  int core_reset_edges = 0;
+  int core_run_edges = 100;
+  bit core_recovering = 1'b0;
+  int cfg_reset_edges = 0;
+  int cfg_run_edges = 100;
+  bit cfg_recovering = 1'b0;
+  bit ring_checks_on = 1'b0;
+  int core_resets = 0;
+  int cfg_resets = 0;
+
+  logic [31:0] random_state [8];
+
+  function automatic logic [31:0] random32(input int stream);
+    logic [31:0] x;
+    x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic bit chance(input int stream, input int percent);
+    return (random32(stream) % 100) < percent;
+  endfunction
+
+  function automatic int random_below(input int stream, input int limit);
+    if (limit <= 0)
+      return 0;
+    return int'(random32(stream) % limit);
+  endfunction
+
+  function automatic void fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL: %s (time %0.3f ns, core cycle %0d, cfg cycle %0d)", message, $realtime, core_cycle, cfg_cycle);
+    end
+    $finish;
+  endfunction
+
+  // case data
+  logic [128:0] wgt_mem [WGT_DEPTH];
+  logic [32:0] act_mem [ACT_DEPTH];
+  logic [31:0] scl_mem [SCL_DEPTH];
+  logic [37:0] psum_mem [PSUM_DEPTH];
+  logic [31:0] count_mem [8];
+  string case_name = "";
+  int wgt_total = 0;
+  int act_total = 0;
+  int scl_total = 0;
+  int psum_total = 0;
+  int tile_total = 0;
+  int tile_beat_total = 0;
+  int table_total = 0;
+  int load_total = 0;
+  int results_per_tile = 32;
+  int lanes = 8;
+  int param_lanes = 0;
+
+  int record_total = 0;
+  int record_first [RECORD_DEPTH];
+  int record_last [RECORD_DEPTH];
+  int record_kind [RECORD_DEPTH];
+  int record_tiles_before [RECORD_DEPTH];
+  int beat_record [WGT_DEPTH];
+  int tile_bank [TILE_DEPTH];
+  int tile_release [TILE_DEPTH];
+  int tile_load [TILE_DEPTH];
+  int load_first_tile [LOAD_DEPTH];
+  int tlast_mismatches = 0;
+
+  // stream settings
+  int case_epoch = 0;
+  bit case_active = 1'b0;
+  bit stream_freeze = 1'b0;
+  int wgt_gap_pct = 0;
+  int act_gap_pct = 0;
+  int scl_gap_pct = 0;
+  int psum_ready_pct = 100;
+  bit pace_random = 1'b0;
+  bit credit_mode = 1'b0;
+  bit pause_mode = 1'b0;
+  bit hold_mode = 1'b0;
+  bit layer_mode = 1'b0;
+
+  // weight source state
+  int wgt_epoch_seen = 0;
+  int wgt_index = 0;
+  int wgt_credit = 0;
+  int wgt_junk = 0;
+  bit wgt_junk_first = 1'b0;
+  bit wgt_junk_on_bus = 1'b0;
+  int wgt_junk_accepted = 0;
+  bit wgt_pause_pending = 1'b0;
+  int wgt_pause_tiles = 0;
+  int wgt_pause_extra = 0;
+  int tiles_taken = 0;
+  int wgt_tile_beats_sent = 0;
+  int window_beats = 0;
+  longint first_tile_header_cycle = -1;
+  bit table_gate_on = 1'b0;
+  int table_gate_from = 0;
+  int table_gate_record = -1;
+  int table_gate_count = 0;
+
+  // activation source state
+  int act_epoch_seen = 0;
+  int act_index = 0;
+  bit load_gate_on = 1'b0;
+  int load_gate_from = 0;
+  int load_gate_load = -1;
+  int load_gate_count = 0;
+  int act_layer_waits = 0;
+  longint first_load_cycle = -1;
+
+  // scale source state
+  int scl_epoch_seen = 0;
+  int scl_index = 0;
+  int scl_hold_cycles = 0;
+  int scl_held_cycles = 0;
+  int table_beats_in_hold = 0;
+  int load_beats_in_hold = 0;
+
+  // result sink state
+  int psum_epoch_seen = 0;
+  bit psum_live = 1'b0;
+  int result_index = 0;
+  int tiles_done = 0;
+  longint tile_done_cycle [TILE_DEPTH];
+  longint last_result_cycle = 0;
+  int held_ready_cycles = 0;
+
+  // clocks
+  task automatic core_clock();
+    #(core_start);
+    forever begin
+      core_cycle++;
+      if (!core_rst_n)
+        core_reset_edges++;
+      else begin
+        core_run_edges++;
+        if (core_run_edges > 3)
+          core_recovering = 1'b0;
+      end
+      core_edge_time = $realtime;
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+      #(core_low);
+    end
+  endtask
+
+  task automatic cfg_clock();
+    #(cfg_start);
+    forever begin
+      cfg_cycle++;
+      if (!cfg_rst_n)
+        cfg_reset_edges++;
+      else begin
+        cfg_run_edges++;
+        if (cfg_run_edges > 3)
+          cfg_recovering = 1'b0;
+      end
+      cfg_edge_time = $realtime;
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD / 2.0);
+      cfg_clk = 1'b0;
+      #(CFG_PERIOD / 2.0);
+    end
+  endtask
+
+  function automatic real clock_phase(input real t, input real start, input real period);
+    real offset;
+    offset = t - start;
+    return offset - period * $floor(offset / period);
+  endfunction
+
+  function automatic bit clear_of_edges(input real t);
+    real core_phase;
+    real cfg_phase;
+    core_phase = clock_phase(t, core_start, period_ns);
+    cfg_phase = clock_phase(t, cfg_start, CFG_PERIOD);
+    return core_phase > 0.06 && core_phase < period_ns - 0.06 && cfg_phase > 0.06 && cfg_phase < CFG_PERIOD - 0.06;
+  endfunction
+
+  // A reset pin that changes on a clock edge makes the synchronizer's first
+  // sample a race, so both edges of every reset pulse are kept 60 ps clear.
+  function automatic real reset_time(input real t);
+    real moved;
+    moved = t;
+    for (int step = 0; step < 400; step++) begin
+      if (clear_of_edges(moved) && clear_of_edges(moved + RESET_LENGTH))
+        return moved;
+      moved = moved + 0.013;
+    end
+    return moved;
+  endfunction
+
+  // case files
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string base;
+    base = {"tests/cases/", name, "/"};
+    foreach (count_mem[i])
+      count_mem[i] = '0;
+    if (!file_exists({base, "counts.hex"}) || !file_exists({base, "wgt.hex"}) || !file_exists({base, "act.hex"})
+        || !file_exists({base, "scl.hex"}) || !file_exists({base, "psum.hex"}))
+      fail($sformatf("case %s is missing a file in %s", name, base));
+    $readmemh({base, "counts.hex"}, count_mem);
+    wgt_total = int'(count_mem[0]);
+    act_total = int'(count_mem[1]);
+    scl_total = int'(count_mem[2]);
+    psum_total = int'(count_mem[3]);
+    tile_total = int'(count_mem[4]);
+    tile_beat_total = int'(count_mem[5]);
+    table_total = int'(count_mem[6]);
+    load_total = int'(count_mem[7]);
+    if (wgt_total > WGT_DEPTH || act_total > ACT_DEPTH || scl_total > SCL_DEPTH || psum_total > PSUM_DEPTH
+        || tile_total > TILE_DEPTH || load_total > LOAD_DEPTH)
+      fail($sformatf("case %s exceeds the bench's arrays", name));
+    if (tile_total == 0 || psum_total % tile_total != 0 || act_total != 256 * load_total)
+      fail($sformatf("case %s has inconsistent counts", name));
+    $readmemh({base, "wgt.hex"}, wgt_mem);
+    $readmemh({base, "act.hex"}, act_mem);
+    $readmemh({base, "scl.hex"}, scl_mem);
+    $readmemh({base, "psum.hex"}, psum_mem);
+    case_name = name;
+    results_per_tile = psum_total / tile_total;
+    lanes = results_per_tile / 4;
+    if (results_per_tile != 4 * lanes || lanes < 6 || lanes > 8)
+      fail($sformatf("case %s has %0d results per tile", name, results_per_tile));
+    if (param_lanes != 0 && param_lanes != lanes)
+      fail($sformatf("case %s is written for %0d lanes but PARAM reads %0d", name, lanes, param_lanes));
+    if (scl_total != tile_total * 4 * lanes)
+      fail($sformatf("case %s has %0d scale beats for %0d tiles", name, scl_total, tile_total));
+    parse_case();
+    if (record_tiles_before[record_total - 1] + (record_kind[record_total - 1] == 2 ? 1 : 0) != tile_total
+        || tile_beat_total != count_tile_beats() || table_total != count_records(1))
+      fail($sformatf("case %s: records do not match counts.hex", name));
+    if (tlast_mismatches != 0)
+      fail($sformatf("case %s: %0d records whose wgt_tlast does not match N", name, tlast_mismatches));
+    $display("case %s: %0d weight beats, %0d tiles, %0d table records, %0d bank loads, %0d results",
+             name, wgt_total, tile_total, table_total, load_total, psum_total);
+  endtask
+
+  function automatic int count_records(input int kind);
+    int total;
+    total = 0;
+    for (int r = 0; r < record_total; r++)
+      if (record_kind[r] == kind)
+        total++;
+    return total;
+  endfunction
+
+  function automatic int count_tile_beats();
+    int total;
+    total = 0;
+    for (int r = 0; r < record_total; r++)
+      if (record_kind[r] == 2)
+        total += record_last[r] - record_first[r] + 1;
+    return total;
+  endfunction
+
+  // Records follow N for tile records, 65 beats for table records and
+  // wgt_tlast for any other type, which is how the engine reads them.
+  function automatic void parse_case();
+    int beat;
+    int length;
+    int kind;
+    int tiles;
+    int refill_words;
+    int current_load [2];
+    logic [127:0] header;
+    beat = 0;
+    record_total = 0;
+    tiles = 0;
+    tlast_mismatches = 0;
+    while (beat < wgt_total) begin
+      header = wgt_mem[beat][127:0];
+      if (header[3:0] == 4'd2) begin
+        kind = 2;
+        refill_words = int'(header[19:8]);
+        length = 2 + (refill_words + 7) / 8;
+      end else if (header[3:0] == 4'd1) begin
+        kind = 1;
+        length = 65;
+      end else begin
+        kind = 0;
+        length = 1;
+        while (beat + length - 1 < wgt_total - 1 && !wgt_mem[beat + length - 1][128])
+          length++;
+      end
+      if (beat + length > wgt_total) begin
+        fail($sformatf("weight stream of case %s ends inside record %0d", case_name, record_total));
+        return;
+      end
+      for (int b = beat; b < beat + length; b++) begin
+        beat_record[b] = record_total;
+        if (wgt_mem[b][128] != (b == beat + length - 1))
+          tlast_mismatches++;
+      end
+      record_first[record_total] = beat;
+      record_last[record_total] = beat + length - 1;
+      record_kind[record_total] = kind;
+      record_tiles_before[record_total] = tiles;
+      if (kind == 2) begin
+        tile_bank[tiles] = int'(header[5]);
+        tile_release[tiles] = int'(header[6]);
+        tiles++;
+      end
+      record_total++;
+      beat += length;
+    end
+    // loads go to banks 0, 1, 0, 1, and a released bank takes the load two on
+    current_load[0] = 0;
+    current_load[1] = 1;
+    for (int t = 0; t < tiles; t++) begin
+      tile_load[t] = current_load[tile_bank[t]];
+      if (tile_release[t] != 0)
+        current_load[tile_bank[t]] += 2;
+    end
+    for (int k = 0; k < load_total; k++) begin
+      load_first_tile[k] = tiles;
+      for (int t = 0; t < tiles; t++)
+        if (tile_load[t] >= k) begin
+          load_first_tile[k] = t;
+          break;
+        end
+    end
+  endfunction
+
+  function automatic logic [127:0] junk_beat(input bit first);
+    logic [127:0] beat;
+    beat = {random32(RNG_WGT), random32(RNG_WGT), random32(RNG_WGT), random32(RNG_WGT)};
+    if (first)
+      beat[3:0] = 4'd3 + 4'(random32(RNG_WGT) % 13);
+    else
+      beat[3:0] = 4'd1 + 4'(random32(RNG_WGT) % 2);
+    return beat;
+  endfunction
+
+  // a record of an unknown type, dropped up to its wgt_tlast
+  task automatic send_junk(input int beats);
+    wgt_junk_first = 1'b1;
+    wgt_junk = beats;
+  endtask
+
+  // weight source
+  always @(posedge core_clk) begin : weight_source
+    bit fire;
+    bit bus_valid;
+    bit offer;
+    int record;
+    fire = wgt_tvalid && wgt_tready;
+    bus_valid = wgt_tvalid;
+    if (wgt_epoch_seen != case_epoch) begin
+      wgt_epoch_seen = case_epoch;
+      wgt_index = 0;
+      wgt_credit = 128;
+      wgt_junk_on_bus = 1'b0;
+      wgt_pause_pending = 1'b0;
+      tiles_taken = 0;
+      wgt_tile_beats_sent = 0;
+      window_beats = 0;
+      first_tile_header_cycle = -1;
+      table_gate_on = 1'b0;
+      table_gate_record = -1;
+      fire = 1'b0;
+      bus_valid = 1'b0;
+    end else if (stream_freeze) begin
+      fire = 1'b0;
+      bus_valid = 1'b1;
+      wgt_tvalid <= 1'b1;
+    end
+    if (!stream_freeze) begin
+      if (fire) begin
+        if (wgt_junk_on_bus) begin
+          wgt_junk_on_bus = 1'b0;
+          wgt_junk_accepted++;
+          if (wgt_junk > 0)
+            wgt_junk--;
+        end else begin
+          record = beat_record[wgt_index];
+          if (wgt_index == record_first[record] && record_kind[record] == 2) begin
+            if (tiles_taken == 0)
+              first_tile_header_cycle = core_cycle;
+            tiles_taken++;
+          end
+          if (record_kind[record] == 2)
+            wgt_tile_beats_sent++;
+          if (first_tile_header_cycle >= 0)
+            window_beats++;
+          if (wgt_index == record_last[record]) begin
+            if (table_gate_on && table_gate_record == record)
+              table_gate_on = 1'b0;
+            if (pause_mode) begin
+              wgt_pause_pending = 1'b1;
+              wgt_pause_tiles = tiles_taken;
+              wgt_pause_extra = random_below(RNG_WGT, 24);
+            end
+          end
+          wgt_index++;
+        end
+        bus_valid = 1'b0;
+      end
+      if (credit_mode) begin
+        wgt_credit += 32;
+        if (wgt_credit > 128)
+          wgt_credit = 128;
+      end
+      if (wgt_pause_pending) begin
+        if (result_index >= results_per_tile * wgt_pause_tiles) begin
+          if (wgt_pause_extra > 0)
+            wgt_pause_extra--;
+          else
+            wgt_pause_pending = 1'b0;
+        end
+      end
+      if (!bus_valid) begin
+        offer = 1'b0;
+        if (wgt_junk > 0) begin
+          wgt_tdata <= junk_beat(wgt_junk_first);
+          wgt_tlast <= wgt_junk == 1;
+          wgt_junk_first = 1'b0;
+          wgt_junk_on_bus = 1'b1;
+          offer = 1'b1;
+        end else if (case_active && wgt_index < wgt_total && !wgt_pause_pending) begin
+          offer = 1'b1;
+          record = beat_record[wgt_index];
+          if (credit_mode && wgt_credit < 128)
+            offer = 1'b0;
+          if (hold_mode && wgt_index == record_first[record] && record_kind[record] == 1
+              && record_tiles_before[record] > 0) begin
+            if (table_gate_record != record) begin
+              table_gate_record = record;
+              table_gate_from = results_per_tile * (record_tiles_before[record] - 1);
+              table_gate_on = 1'b1;
+              table_gate_count++;
+            end
+            if (result_index < table_gate_from)
+              offer = 1'b0;
+          end
+          if (offer && wgt_index > 0 && chance(RNG_WGT, wgt_gap_pct))
+            offer = 1'b0;
+          if (offer) begin
+            wgt_tdata <= wgt_mem[wgt_index][127:0];
+            wgt_tlast <= wgt_mem[wgt_index][128];
+            if (credit_mode)
+              wgt_credit -= 128;
+          end
+        end
+        if (!offer) begin
+          wgt_tdata <= {random32(RNG_WGT), random32(RNG_WGT), random32(RNG_WGT), random32(RNG_WGT)};
+          wgt_tlast <= random32(RNG_WGT) % 2 == 1;
+        end
+        wgt_tvalid <= offer;
+      end
+    end
+  end
+
+  // activation source
+  always @(posedge core_clk) begin : activation_source
+    bit fire;
+    bit bus_valid;
+    bit offer;
+    int load;
+    fire = act_tvalid && act_tready;
+    bus_valid = act_tvalid;
+    if (act_epoch_seen != case_epoch) begin
+      act_epoch_seen = case_epoch;
+      act_index = 0;
+      first_load_cycle = -1;
+      load_gate_on = 1'b0;
+      load_gate_load = -1;
+      fire = 1'b0;
+      bus_valid = 1'b0;
+    end else if (stream_freeze) begin
+      fire = 1'b0;
+      bus_valid = 1'b1;
+      act_tvalid <= 1'b1;
+    end
+    if (!stream_freeze) begin
+      if (fire) begin
+        act_index++;
+        if (act_index == 256)
+          first_load_cycle = core_cycle;
+        if (act_index % 256 == 0 && load_gate_on && load_gate_load == act_index / 256 - 1)
+          load_gate_on = 1'b0;
+        bus_valid = 1'b0;
+      end
+      if (!bus_valid) begin
+        offer = 1'b0;
+        if (case_active && act_index < act_total) begin
+          offer = 1'b1;
+          load = act_index / 256;
+          if (act_index % 256 == 0 && load >= 1) begin
+            // the next layer's bank is sent once every earlier result has left
+            if (layer_mode && result_index < results_per_tile * load_first_tile[load]) begin
+              offer = 1'b0;
+              if (load_gate_load != load) begin
+                load_gate_load = load;
+                act_layer_waits++;
+              end
+            end
+            if (hold_mode && load >= 2 && load_first_tile[load] >= 1) begin
+              if (load_gate_load != load) begin
+                load_gate_load = load;
+                load_gate_from = results_per_tile * (load_first_tile[load] - 1);
+                load_gate_on = 1'b1;
+                load_gate_count++;
+              end
+              if (result_index < load_gate_from)
+                offer = 1'b0;
+            end
+          end
+          if (offer && act_index > 0 && chance(RNG_ACT, act_gap_pct))
+            offer = 1'b0;
+        end
+        if (offer) begin
+          act_tdata <= act_mem[act_index][31:0];
+          act_tlast <= act_mem[act_index][32];
+        end else begin
+          act_tdata <= random32(RNG_ACT);
+          act_tlast <= random32(RNG_ACT) % 2 == 1;
+        end
+        act_tvalid <= offer;
+      end
+    end
+  end
+
+  // With a reload pending, the last group's scales of the tile before it are
+  // held back, so the drain waits with the stall high while the table or bank
+  // is written. They are let go after 3000 cycles in case the engine needs
+  // them first.
+  function automatic int last_group_scale(input int tile);
+    return 4 * lanes * tile + 4 * lanes - lanes / 2;
+  endfunction
+
+  function automatic bit scale_held();
+    int from;
+    from = scl_total;
+    if (table_gate_on)
+      from = last_group_scale(table_gate_from / results_per_tile);
+    if (load_gate_on && last_group_scale(load_gate_from / results_per_tile) < from)
+      from = last_group_scale(load_gate_from / results_per_tile);
+    return scl_hold_cycles < 3000 && scl_index >= from;
+  endfunction
+
+  // scale source
+  always @(posedge core_clk) begin : scale_source
+    bit fire;
+    bit bus_valid;
+    bit offer;
+    fire = scl_valid && scl_ready;
+    bus_valid = scl_valid;
+    if (scl_epoch_seen != case_epoch) begin
+      scl_epoch_seen = case_epoch;
+      scl_index = 0;
+      fire = 1'b0;
+      bus_valid = 1'b0;
+    end else if (stream_freeze) begin
+      fire = 1'b0;
+      bus_valid = 1'b1;
+      scl_valid <= 1'b1;
+    end
+    if (table_gate_on || load_gate_on)
+      scl_hold_cycles++;
+    else
+      scl_hold_cycles = 0;
+    if (scale_held()) begin
+      scl_held_cycles++;
+      if (wgt_tvalid && wgt_tready && table_gate_on && beat_record[wgt_index] == table_gate_record)
+        table_beats_in_hold++;
+      if (act_tvalid && act_tready && load_gate_on)
+        load_beats_in_hold++;
+    end
+    if (!stream_freeze) begin
+      if (fire) begin
+        scl_index++;
+        bus_valid = 1'b0;
+      end
+      if (!bus_valid) begin
+        offer = case_active && scl_index < scl_total && !(scl_index > 0 && chance(RNG_SCL, scl_gap_pct));
+        if (scale_held())
+          offer = 1'b0;
+        scl_data <= offer ? scl_mem[scl_index] : random32(RNG_SCL);
+        scl_valid <= offer;
+      end
+    end
+  end
+
+  // result sink
+  always @(posedge core_clk) begin : result_sink
+    logic [37:0] expected;
+    logic [37:0] seen;
+    int position;
+    bit gate;
+    if (psum_epoch_seen != case_epoch) begin
+      psum_epoch_seen = case_epoch;
+      result_index = 0;
+      tiles_done = 0;
+      psum_live = 1'b1;
+    end else if (psum_live && psum_tvalid && psum_tready) begin
+      if (result_index >= psum_total)
+        fail($sformatf("case %s: result beyond the %0d expected: tdata %08x tuser %02x tlast %0d",
+                       case_name, psum_total, psum_tdata, psum_tuser, psum_tlast));
+      expected = psum_mem[result_index];
+      seen = {psum_tlast, psum_tuser, psum_tdata};
+      position = result_index % results_per_tile;
+      if (expected[37] != (position == results_per_tile - 1) || expected[36:32] != 5'(position))
+        fail($sformatf("case %s: psum.hex entry %0d has the wrong row, token or last bit", case_name, result_index));
+      if (seen !== expected)
+        fail($sformatf("case %s: result %0d (tile %0d, row %0d, token %0d): expected tdata %08x tuser %02x tlast %0d, got tdata %08x tuser %02x tlast %0d",
+                       case_name, result_index, result_index / results_per_tile, position / 4, position % 4,
+                       expected[31:0], expected[36:32], expected[37], psum_tdata, psum_tuser, psum_tlast));
+      result_index++;
+      last_result_cycle = core_cycle;
+      if (psum_tlast) begin
+        tile_done_cycle[tiles_done] = core_cycle;
+        tiles_done++;
+      end
+    end
+    gate = (table_gate_on && result_index >= table_gate_from) || (load_gate_on && result_index >= load_gate_from);
+    if (gate)
+      held_ready_cycles++;
+    psum_tready <= !gate && chance(RNG_PSUM, psum_ready_pct);
+  end
+
+  // traffic pace changes every 128 cycles in the backpressure runs
+  always @(posedge core_clk) begin : pace
+    int choice [4];
+    if (pace_random && core_cycle % 128 == 0) begin
+      for (int s = 0; s < 4; s++)
+        choice[s] = random_below(RNG_PACE, 8);
+      wgt_gap_pct <= choice[0] < 3 ? 0 : choice[0] < 5 ? 20 : choice[0] < 7 ? 60 : 95;
+      act_gap_pct <= choice[1] < 3 ? 0 : choice[1] < 5 ? 30 : choice[1] < 7 ? 70 : 95;
+      scl_gap_pct <= choice[2] < 3 ? 0 : choice[2] < 5 ? 40 : choice[2] < 7 ? 80 : 98;
+      psum_ready_pct <= choice[3] < 3 ? 100 : choice[3] < 5 ? 70 : choice[3] < 7 ? 30 : 5;
+    end
+  end
+
+  // reduction-ring segment
+  logic [287:0] segment_history [2];
+  int segment_samples = 0;
+  int segment_checks = 0;
+  int segment_checks_in_reset = 0;
+
+  always @(posedge core_clk) begin : segment_check
+    if (segment_samples >= 2) begin
+      if (ring_out !== segment_history[1])
+        fail($sformatf("ring_out differs from ring_in two cycles earlier (core_rst_n %0d)", core_rst_n));
+      segment_checks++;
+      if (!core_rst_n)
+        segment_checks_in_reset++;
+    end
+    segment_history[1] = segment_history[0];
+    segment_history[0] = ring_in;
+    if (segment_samples < 2)
+      segment_samples++;
+    for (int w = 0; w < 9; w++)
+      ring_in[32 * w +: 32] <= random32(RNG_SEGMENT);
+  end
+
+  // stream rules and reset behaviour at the core ports
+  logic [127:0] last_wgt_tdata;
+  logic last_wgt_tvalid = 1'b0;
+  logic last_wgt_tready = 1'b0;
+  logic last_wgt_tlast;
+  logic [31:0] last_act_tdata;
+  logic last_act_tvalid = 1'b0;
+  logic last_act_tready = 1'b0;
+  logic last_act_tlast;
+  logic [31:0] last_scl_data;
+  logic last_scl_valid = 1'b0;
+  logic last_scl_ready = 1'b0;
+  logic [37:0] last_psum;
+  logic last_psum_tvalid = 1'b0;
+  logic last_psum_tready = 1'b0;
+  int ready_fall_edge [3];
+  int ready_rise_edge [3];
+  int first_handshake_edge [3];
+
+  always @(posedge core_clk) begin : port_rules
+    bit in_reset;
+    bit valid_must_be_low;
+    bit excused;
+    in_reset = (!core_rst_n && core_reset_edges >= 3) || (core_recovering && core_run_edges <= 2);
+    valid_must_be_low = (!core_rst_n && core_reset_edges >= 4) || (core_recovering && core_run_edges <= 3);
+    excused = !core_rst_n || core_recovering;
+    // the domain is in reset from the third edge after the pin falls to the
+    // second edge after it rises, so no ready may be high at those edges
+    if (in_reset && (wgt_tready || scl_ready || act_tready))
+      fail($sformatf("ready high at a core_clk edge in reset (edge %0d after the fall, %0d after the release): wgt %0d scl %0d act %0d",
+                     core_reset_edges, core_rst_n ? core_run_edges : 0, wgt_tready, scl_ready, act_tready));
+    if (valid_must_be_low && psum_tvalid)
+      fail("psum_tvalid high while the core domain is in reset");
+    if (!core_rst_n && core_reset_edges <= 3) begin
+      if (wgt_tready)
+        ready_fall_edge[0] = core_reset_edges;
+      if (scl_ready)
+        ready_fall_edge[1] = core_reset_edges;
+      if (act_tready)
+        ready_fall_edge[2] = core_reset_edges;
+    end
+    if (core_rst_n && core_run_edges <= 1000) begin
+      if (wgt_tready && ready_rise_edge[0] == 0)
+        ready_rise_edge[0] = core_run_edges;
+      if (scl_ready && ready_rise_edge[1] == 0)
+        ready_rise_edge[1] = core_run_edges;
+      if (act_tready && ready_rise_edge[2] == 0)
+        ready_rise_edge[2] = core_run_edges;
+    end
+    if (!excused) begin
+      if (last_wgt_tvalid && !last_wgt_tready && (!wgt_tvalid || wgt_tdata !== last_wgt_tdata || wgt_tlast !== last_wgt_tlast))
+        fail("weight beat withdrawn or changed before wgt_tready");
+      if (last_act_tvalid && !last_act_tready && (!act_tvalid || act_tdata !== last_act_tdata || act_tlast !== last_act_tlast))
+        fail("activation beat withdrawn or changed before act_tready");
+      if (last_scl_valid && !last_scl_ready && (!scl_valid || scl_data !== last_scl_data))
+        fail("scale beat withdrawn or changed before scl_ready");
+      if (last_psum_tvalid && !last_psum_tready && (!psum_tvalid || {psum_tlast, psum_tuser, psum_tdata} !== last_psum))
+        fail($sformatf("result withdrawn or changed before psum_tready: was %010x, now valid %0d %010x",
+                       last_psum, psum_tvalid, {psum_tlast, psum_tuser, psum_tdata}));
+      if ($isunknown({wgt_tready, scl_ready, act_tready, psum_tvalid}))
+        fail("unknown ready or valid output");
+      if (psum_tvalid && $isunknown({psum_tlast, psum_tuser, psum_tdata}))
+        fail("unknown result while psum_tvalid is high");
+    end
+    last_wgt_tdata = wgt_tdata;
+    last_wgt_tvalid = wgt_tvalid;
+    last_wgt_tready = wgt_tready;
+    last_wgt_tlast = wgt_tlast;
+    last_act_tdata = act_tdata;
+    last_act_tvalid = act_tvalid;
+    last_act_tready = act_tready;
+    last_act_tlast = act_tlast;
+    last_scl_data = scl_data;
+    last_scl_valid = scl_valid;
+    last_scl_ready = scl_ready;
+    last_psum = {psum_tlast, psum_tuser, psum_tdata};
+    last_psum_tvalid = psum_tvalid;
+    last_psum_tready = psum_tready;
+  end
+
+  // outputs change only just after an edge of their own clock
+  always @(wgt_tready or scl_ready or act_tready or psum_tvalid or psum_tlast or psum_tuser or psum_tdata or ring_out)
+    if (edge_checks_on && $realtime != core_edge_time)
+      fail("a core_clk output changed between core_clk edges");
+
+  always @(cfg_out_valid or cfg_out_data)
+    if (edge_checks_on && $realtime != cfg_edge_time)
+      fail("a register ring output changed between cfg_clk edges");
+
+  // register ring source, one frame per cfg_clk cycle
+  logic [47:0] ring_queue [$];
+  int ring_queue_tag [$];
+  int ring_bus_tag = 0;
+  int ring_next_tag = 1;
+  bit ring_noise = 1'b0;
+  int ring_response_state [TAG_DEPTH];
+  logic [31:0] ring_response_data [TAG_DEPTH];
+  real ring_capture_time [TAG_DEPTH];
+  int ring_frames = 0;
+  int ring_dropped = 0;
+  int ring_noise_frames = 0;
+
+  function automatic logic [7:0] unmapped_address();
+    logic [7:0] address;
+    address = 8'(random32(RNG_RING));
+    while (address <= 8'h04 || (address >= 8'h10 && address <= 8'h17))
+      address = 8'(random32(RNG_RING));
+    return address;
+  endfunction
+
+  function automatic logic [48:0] noise_frame();
+    logic [31:0] pick;
+    logic write;
+    logic response;
+    logic [5:0] hop;
+    logic [7:0] address;
+    pick = random32(RNG_RING);
+    write = pick[0];
+    response = pick[3:1] == 3'd0;
+    hop = pick[6:4] == 3'd0 ? 6'(random32(RNG_RING) % 63 + 1) : 6'd0;
+    case (pick[10:8])
+      3'd0: address = REG_ID;
+      3'd1: address = REG_PARAM;
+      3'd2: address = REG_SCRATCH;
+      3'd3: address = REG_SCRATCH;
+      3'd4: address = REG_STATUS;
+      3'd5: address = 8'h10 + 8'(pick[13:11]);
+      default: address = unmapped_address();
+    endcase
+    if (write && !response && hop == 0 && address == REG_COMMAND)
+      address = REG_SCRATCH;
+    return {(pick[15:14] != 2'd0 || cfg_recovering), write, response, hop, address, random32(RNG_RING)};
+  endfunction
+
+  always @(posedge cfg_clk) begin : ring_source
+    logic [48:0] frame;
+    int tag;
+    tag = 0;
+    if (ring_queue.size() > 0) begin
+      frame = {1'b1, ring_queue.pop_front()};
+      tag = ring_queue_tag.pop_front();
+    end else if (ring_noise) begin
+      frame = noise_frame();
+      ring_noise_frames++;
+    end else begin
+      frame = {1'b0, random32(RNG_RING) % 4 == 0 ? {2'b10, 6'd0, REG_SCRATCH} : 16'(random32(RNG_RING)), random32(RNG_RING)};
+    end
+    cfg_in_valid <= frame[48];
+    cfg_in_data <= frame[47:0];
+    ring_bus_tag <= tag;
+  end
+
+  // register ring checker, with STATUS and the snapshots left to the tests
+  logic [31:0] scratch_model = '0;
+  bit pending_valid = 1'b0;
+  bit pending_dropped = 1'b0;
+  bit pending_dynamic = 1'b0;
+  logic [47:0] pending_expected;
+  int pending_tag = 0;
+  int scratch_writes = 0;
+
+  function automatic bit register_value(input logic [7:0] address, output logic [31:0] value);
+    value = '0;
+    case (address)
+      REG_ID: value = ENGINE_ID;
+      REG_PARAM: begin
+        if (param_lanes == 0)
+          return 1'b0;
+        value = 32'(param_lanes);
+      end
+      REG_SCRATCH: value = scratch_model;
+      REG_COMMAND: value = '0;
+      REG_STATUS: return 1'b0;
+      default: if (address >= 8'h10 && address <= 8'h17) return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  always @(posedge cfg_clk) begin : ring_checker
+    bit node_reset;
+    logic [47:0] frame;
+    logic [31:0] value;
+    logic [47:0] seen;
+    seen = cfg_out_data;
+    if (ring_checks_on && pending_valid) begin
+      if (pending_dropped) begin
+        if (cfg_out_valid || cfg_out_data != 0)
+          fail($sformatf("register ring frame came out although the node was in reset: %012x", cfg_out_data));
+        if (pending_tag != 0)
+          ring_response_state[pending_tag] = 2;
+      end else if (!cfg_out_valid) begin
+        fail($sformatf("register ring frame lost: expected %012x", pending_expected));
+      end else if (pending_dynamic) begin
+        if (seen[47:32] != pending_expected[47:32])
+          fail($sformatf("register ring read of %02x: expected control %04x, got frame %012x", pending_expected[39:32], pending_expected[47:32], seen));
+        if (pending_expected[39:32] == REG_STATUS && seen[31:2] != 0)
+          fail($sformatf("STATUS reads %08x with undefined bits set", seen[31:0]));
+        if (pending_tag != 0) begin
+          ring_response_data[pending_tag] = seen[31:0];
+          ring_response_state[pending_tag] = 1;
+        end
+      end else begin
+        if (seen !== pending_expected)
+          fail($sformatf("register ring: expected frame %012x, got %012x", pending_expected, seen));
+        if (pending_tag != 0) begin
+          ring_response_data[pending_tag] = seen[31:0];
+          ring_response_state[pending_tag] = 1;
+        end
+      end
+    end else if (ring_checks_on && (cfg_out_valid || cfg_out_data != 0)) begin
+      fail($sformatf("register ring frame out with no frame in: %012x", cfg_out_data));
+    end
+
+    node_reset = (!cfg_rst_n && cfg_reset_edges >= 3) || (cfg_recovering && cfg_run_edges <= 2);
+    if (!cfg_rst_n && cfg_reset_edges >= 3)
+      ring_checks_on = 1'b1;
+    frame = cfg_in_data;
+    pending_tag = ring_bus_tag;
+    pending_valid = 1'b1;
+    pending_dropped = 1'b0;
+    pending_dynamic = 1'b0;
+    pending_expected = '0;
+    if (pending_tag != 0)
+      ring_capture_time[pending_tag] = $realtime;
+    if (node_reset) begin
+      scratch_model = '0;
+      pending_dropped = 1'b1;
+      if (cfg_in_valid)
+        ring_dropped++;
+    end else if (!cfg_in_valid) begin
+      pending_dropped = 1'b1;
+    end else begin
+      ring_frames++;
+      if (frame[46]) begin
+        pending_expected = frame;
+      end else if (frame[45:40] != 0) begin
+        pending_expected = {frame[47:46], frame[45:40] - 6'd1, frame[39:0]};
+      end else if (frame[47]) begin
+        pending_expected = {2'b11, 6'd0, frame[39:0]};
+        if (frame[39:32] == REG_SCRATCH) begin
+          scratch_model = frame[31:0];
+          scratch_writes++;
+        end
+      end else begin
+        pending_dynamic = !register_value(frame[39:32], value);
+        pending_expected = {2'b01, 6'd0, frame[39:32], value};
+      end
+    end
+  end
+
+  // register ring access
+  task automatic ring_send(input logic [47:0] frame, output int tag);
+    tag = ring_next_tag;
+    ring_next_tag = ring_next_tag % (TAG_DEPTH - 1) + 1;
+    ring_response_state[tag] = 0;
+    ring_queue.push_back(frame);
+    ring_queue_tag.push_back(tag);
+  endtask
+
+  task automatic ring_wait(input int tag);
+    int waited;
+    int limit;
+    waited = 0;
+    limit = 200 + ring_queue.size();
+    while (ring_response_state[tag] == 0) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > limit)
+        fail("register ring frame never answered");
+    end
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] value);
+    int tag;
+    ring_send({2'b00, 6'd0, address, random32(RNG_SEQ)}, tag);
+    ring_wait(tag);
+    if (ring_response_state[tag] != 1)
+      fail($sformatf("read of register %02x dropped outside a reset", address));
+    value = ring_response_data[tag];
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] value);
+    int tag;
+    ring_send({2'b10, 6'd0, address, value}, tag);
+    ring_wait(tag);
+    if (ring_response_state[tag] != 1)
+      fail($sformatf("write of register %02x dropped outside a reset", address));
+  endtask
+
+  longint command_write_cycle = 0;
+  longint command_done_cycle = 0;
+
+  // COMMAND write, then STATUS in the next frame and until BUSY falls
+  task automatic run_command(input int bits);
+    int write_tag;
+    int status_tag;
+    int snapshot_tag;
+    logic [31:0] status;
+    int polls;
+    ring_send({2'b10, 6'd0, REG_COMMAND, 32'(bits)}, write_tag);
+    ring_send({2'b00, 6'd0, REG_STATUS, 32'h0}, status_tag);
+    ring_send({2'b00, 6'd0, REG_TILES + 8'(random_below(RNG_SEQ, 6)), 32'hFFFF_FFFF}, snapshot_tag);
+    ring_wait(write_tag);
+    command_write_cycle = longint'($floor((ring_capture_time[write_tag] - core_start) / period_ns)) + 1;
+    ring_wait(status_tag);
+    status = ring_response_data[status_tag];
+    if (status != 32'h1)
+      fail($sformatf("STATUS %08x in the frame after COMMAND %0d, expected BUSY and not SNAPPED", status, bits));
+    ring_wait(snapshot_tag);
+    if (ring_response_data[snapshot_tag] != 0)
+      fail($sformatf("snapshot register reads %08x while a command is BUSY", ring_response_data[snapshot_tag]));
+    polls = 0;
+    while (status[0]) begin
+      register_read(REG_STATUS, status);
+      polls++;
+      if (polls > 100)
+        fail($sformatf("COMMAND %0d never finished", bits));
+    end
+    command_done_cycle = core_cycle;
+    if (status != ((bits & SNAPSHOT) != 0 ? 32'h2 : 32'h0))
+      fail($sformatf("STATUS %08x after COMMAND %0d", status, bits));
+  endtask
+
+  task automatic read_snapshot(output logic [31:0] values [8]);
+    for (int r = 0; r < 8; r++)
+      register_read(REG_CYCLES + 8'(r), values[r]);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %02x reads %08x, expected %08x", what, address, value, expected));
+  endtask
+
+  task automatic check_identity();
+    logic [31:0] value;
+    expect_register(REG_ID, ENGINE_ID, "ID");
+    register_read(REG_PARAM, value);
+    if (value < 6 || value > 8)
+      fail($sformatf("PARAM reads %08x", value));
+    param_lanes = int'(value);
+  endtask
+
+  // counts of tile completions seen at the result port
+  function automatic int tiles_done_by(input longint cycle);
+    int count;
+    count = 0;
+    for (int t = 0; t < tiles_done; t++)
+      if (tile_done_cycle[t] <= cycle)
+        count++;
+    return count;
+  endfunction
+
+  // snapshot at the end of a case, counted from a reset or from a CLEAR
+  logic [31:0] counter_values [8];
+
+  task automatic check_counters(input int first_tiles, input int last_tiles, input bit cleared_in_traffic,
+                                input logic [31:0] errors, input string what);
+    logic [31:0] values [8];
+    run_command(SNAPSHOT);
+    read_snapshot(values);
+    counter_values = values;
+    $display("%s: CYCLES %0d ADVANCE %0d TILES %0d stalls window %0d bank %0d scale %0d output %0d ERRORS %0x",
+             what, values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7]);
+    if (values[2] < 32'(first_tiles) || values[2] > 32'(last_tiles))
+      fail($sformatf("%s: TILES %0d, expected %0d to %0d", what, values[2], first_tiles, last_tiles));
+    if (!cleared_in_traffic) begin
+      if (values[1] != 32'(256 * last_tiles))
+        fail($sformatf("%s: ADVANCE %0d, expected %0d", what, values[1], 256 * last_tiles));
+      if (values[0] < values[1] + values[2])
+        fail($sformatf("%s: CYCLES %0d below ADVANCE plus one step 0 per tile", what, values[0]));
+    end else begin
+      // up to two tiles can have advanced before a CLEAR and left after it
+      if (values[1] + 512 < 256 * values[2] || values[1] > 32'(256 * tile_total))
+        fail($sformatf("%s: ADVANCE %0d does not fit TILES %0d", what, values[1], values[2]));
+      if (values[0] < values[1])
+        fail($sformatf("%s: CYCLES %0d below ADVANCE", what, values[0]));
+    end
+    if (values[7] != errors)
+      fail($sformatf("%s: ERRORS %0x, expected %0x", what, values[7], errors));
+  endtask
+
+  // cases
+  task automatic start_case();
+    case_epoch++;
+    case_active = 1'b1;
+    stream_freeze = 1'b0;
+    @(posedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic wait_case_done(input int limit);
+    int idle;
+    int last_progress;
+    int progress;
+    idle = 0;
+    last_progress = -1;
+    while (!(result_index == psum_total && wgt_index == wgt_total && act_index == act_total && scl_index == scl_total)) begin
+      @(posedge core_clk);
+      #0.1;
+      progress = result_index + wgt_index + act_index + scl_index;
+      if (progress != last_progress) begin
+        last_progress = progress;
+        idle = 0;
+      end else begin
+        idle++;
+        if (idle > limit)
+          fail($sformatf("case %s hangs: results %0d/%0d, weight beats %0d/%0d, activation beats %0d/%0d, scale beats %0d/%0d, wgt %0d/%0d act %0d/%0d scl %0d/%0d psum %0d/%0d",
+                         case_name, result_index, psum_total, wgt_index, wgt_total, act_index, act_total, scl_index, scl_total,
+                         wgt_tvalid, wgt_tready, act_tvalid, act_tready, scl_valid, scl_ready, psum_tvalid, psum_tready));
+      end
+    end
+    case_active = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic wait_results(input int target);
+    int idle;
+    int last;
+    idle = 0;
+    last = result_index;
+    while (result_index < target) begin
+      @(posedge core_clk);
+      if (result_index != last) begin
+        last = result_index;
+        idle = 0;
+      end else begin
+        idle++;
+        if (idle > 20000)
+          fail($sformatf("case %s hangs at result %0d of %0d", case_name, result_index, psum_total));
+      end
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    start_case();
+    wait_case_done(20000);
+    $display("case %s: %0d results correct", name, psum_total);
+  endtask
+
+  // resets
+  task automatic assert_resets(input bit core, input bit cfg);
+    if (core) begin
+      core_reset_edges = 0;
+      core_rst_n = 1'b0;
+      core_resets++;
+      for (int s = 0; s < 3; s++) begin
+        ready_fall_edge[s] = 0;
+        ready_rise_edge[s] = 0;
+      end
+    end
+    if (cfg) begin
+      cfg_reset_edges = 0;
+      cfg_rst_n = 1'b0;
+      cfg_resets++;
+    end
+  endtask
+
+  task automatic release_resets(input bit core, input bit cfg);
+    if (core) begin
+      core_run_edges = 0;
+      core_recovering = 1'b1;
+      core_rst_n = 1'b1;
+    end
+    if (cfg) begin
+      cfg_run_edges = 0;
+      cfg_recovering = 1'b1;
+      cfg_rst_n = 1'b1;
+    end
+  endtask
+
+  // A reset of the minimum length at a time clear of both clocks' edges.
+  // With the core reset the streams keep their valids high, switch to the
+  // first beats of next_case once ready must be low, and offer them until the
+  // first cycle in which ready is high again.
+  task automatic pulse_reset(input bit core, input bit cfg, input string next_case);
+    real fall;
+    fall = reset_time($realtime + 0.2);
+    #(fall - $realtime);
+    if (core) begin
+      stream_freeze = 1'b1;
+      psum_live = 1'b0;
+    end
+    assert_resets(core, cfg);
+    if (core) begin
+      wait (core_reset_edges >= 3);
+      #0.1;
+      if (next_case != "") begin
+        load_case(next_case);
+        case_epoch++;
+        case_active = 1'b1;
+      end else begin
+        case_epoch++;
+        case_active = 1'b0;
+      end
+      stream_freeze = 1'b0;
+    end
+    #(fall + RESET_LENGTH - $realtime);
+    release_resets(core, cfg);
+    if (core)
+      wait (!core_recovering);
+    if (cfg)
+      wait (!cfg_recovering);
+    if (core)
+      fork
+        begin
+          repeat (30) @(posedge core_clk);
+          $display("core reset %0d: ready last high at edge %0d/%0d/%0d after the fall (wgt/scl/act, 0 = low), first high at edge %0d/%0d/%0d after the release",
+                   core_resets, ready_fall_edge[0], ready_fall_edge[1], ready_fall_edge[2], ready_rise_edge[0], ready_rise_edge[1], ready_rise_edge[2]);
+        end
+      join_none
+  endtask
+
+  task automatic wait_random_point(input int part, input int parts);
+    int target;
+    target = psum_total * part / parts + random_below(RNG_SEQ, psum_total / parts);
+    wait_results(target);
+    repeat (random_below(RNG_SEQ, 300)) @(posedge core_clk);
+    #0.1;
+  endtask
+
+  // tests
+  task automatic test_workload();
+    logic [31:0] values [8];
+    longint window;
+    longint clear_cycle;
+    longint total_cycles;
+    real advance_pct;
+    real bits_per_weight;
+    real stream_bits;
+    load_case("workload");
+    credit_mode = 1'b1;
+    psum_ready_pct = 100;
+    run_command(CLEAR);
+    clear_cycle = command_write_cycle;
+    start_case();
+    wait_case_done(20000);
+    run_command(SNAPSHOT);
+    total_cycles = command_done_cycle - clear_cycle;
+    read_snapshot(values);
+    $display("workload: CYCLES %0d ADVANCE %0d TILES %0d stalls window %0d bank %0d scale %0d output %0d ERRORS %0x",
+             values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7]);
+    window = last_result_cycle - first_tile_header_cycle;
+    advance_pct = 100.0 * real'(values[1]) / real'(values[0]);
+    bits_per_weight = 128.0 * real'(wgt_tile_beats_sent) / (real'(tile_total) * real'(lanes) * 256.0);
+    stream_bits = 128.0 * real'(window_beats) / real'(window);
+    $display("workload: %0d cycles from the first tile header to the last result, %0d weight beats in it", window, window_beats);
+    $display("FIGURE lane_advance_pct %0.2f", advance_pct);
+    $display("FIGURE workload_cycles %0d", values[0]);
+    $display("FIGURE bits_per_weight %0.4f", bits_per_weight);
+    $display("FIGURE stream_bits_per_cycle %0.3f", stream_bits);
+    if (values[1] != 32'(256 * tile_total))
+      fail($sformatf("ADVANCE %0d, expected 256 per tile, %0d", values[1], 256 * tile_total));
+    if (values[2] != 32'(tile_total))
+      fail($sformatf("TILES %0d, expected %0d", values[2], tile_total));
+    if (values[7] != 0)
+      fail($sformatf("ERRORS %0x after the workload", values[7]));
+    // busy starts a few cycles after the first header and can pause between
+    // layers, so CYCLES may be up to 2% plus 64 cycles under the port window
+    if (longint'(values[0]) > window + 2 || longint'(values[0]) < window - window / 50 - 64)
+      fail($sformatf("CYCLES %0d does not match the %0d cycles seen at the ports", values[0], window));
+    for (int s = 3; s < 7; s++)
+      if (longint'(values[s]) > total_cycles)
+        fail($sformatf("stall counter %02x reads %0d, more than the %0d cycles since CLEAR", 8'h10 + s, values[s], total_cycles));
+    if (wgt_tile_beats_sent != tile_beat_total)
+      fail("tile-record beats sent differ from counts.hex");
+    if (advance_pct < 95.0)
+      fail($sformatf("lanes advance on %0.2f%% of cycles, under 95%%", advance_pct));
+  endtask
+
+  task automatic test_backpressure();
+    string cases [4];
+    int first;
+    int done_at_write;
+    int done_at_finish;
+    cases[0] = "basic";
+    cases[1] = "reload";
+    cases[2] = "short";
+    cases[3] = "fpspecial";
+    first = seed % 4;
+    pace_random = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (c > 0)
+        pulse_reset(1'b1, 1'b0, "");
+      load_case(cases[(first + c) % 4]);
+      start_case();
+      // a CLEAR in mid-traffic, then TILES counts the tiles that follow it
+      wait_results(psum_total / 3);
+      #0.1;
+      run_command(CLEAR);
+      done_at_write = tiles_done_by(command_write_cycle - 2);
+      done_at_finish = tiles_done_by(command_done_cycle + 2);
+      wait_case_done(40000);
+      $display("case %s: %0d results correct under backpressure", case_name, psum_total);
+      check_counters(tile_total - done_at_finish, tile_total - done_at_write, 1'b1, 0, case_name);
+    end
+  endtask
+
+  task automatic test_hold();
+    psum_ready_pct = 80;
+    wgt_gap_pct = 10;
+    act_gap_pct = 10;
+    scl_gap_pct = 10;
+    hold_mode = 1'b1;
+    run_case("reload");
+    $display("hold: %0d table records and %0d bank loads sent with psum_tready held low for %0d cycles",
+             table_gate_count, load_gate_count, held_ready_cycles);
+    $display("hold: scales held for %0d cycles, in which %0d table beats and %0d bank beats were taken",
+             scl_held_cycles, table_beats_in_hold, load_beats_in_hold);
+    if (table_gate_count == 0 || load_gate_count == 0)
+      fail("the reload case gives no table record or bank reload after a tile");
+    check_counters(tile_total, tile_total, 1'b0, 0, "reload");
+  endtask
+
+  task automatic test_layer();
+    layer_mode = 1'b1;
+    psum_ready_pct = 90;
+    run_case("reload");
+    $display("layer: %0d bank loads waited for every earlier result", act_layer_waits);
+    check_counters(tile_total, tile_total, 1'b0, 0, "reload");
+    pulse_reset(1'b1, 1'b0, "");
+    run_case("basic");
+    check_counters(tile_total, tile_total, 1'b0, 0, "basic");
+  endtask
+
+  task automatic test_pause();
+    pause_mode = 1'b1;
+    run_case("short");
+    check_counters(tile_total, tile_total, 1'b0, 0, "short");
+    pulse_reset(1'b1, 1'b0, "");
+    run_case("basic");
+    check_counters(tile_total, tile_total, 1'b0, 0, "basic");
+  endtask
+
+  // Results leave slowly here, so the engine stays busy from the start of the
+  // first tile (its header and its bank both taken) to the last result, and
+  // CYCLES must match that window closely.
+  task automatic test_fpspecial();
+    longint window;
+    wgt_gap_pct = 20;
+    act_gap_pct = 20;
+    scl_gap_pct = 20;
+    psum_ready_pct = 12;
+    run_case("fpspecial");
+    check_counters(tile_total, tile_total, 1'b0, 0, "fpspecial");
+    window = last_result_cycle - (first_load_cycle > first_tile_header_cycle ? first_load_cycle : first_tile_header_cycle);
+    if (longint'(counter_values[0]) > window + 2 || longint'(counter_values[0]) < window - 64)
+      fail($sformatf("CYCLES %0d does not match the %0d busy cycles seen at the ports", counter_values[0], window));
+  endtask
+
+  // register ring
+  task automatic sweep_addresses(input bit writes);
+    int tags [256];
+    logic [31:0] value;
+    if (writes)
+      for (int a = 0; a < 256; a++)
+        if (a != REG_COMMAND)
+          ring_send({2'b10, 6'd0, 8'(a), random32(RNG_SEQ)}, tags[a]);
+    for (int a = 0; a < 256; a++)
+      ring_send({2'b00, 6'd0, 8'(a), random32(RNG_SEQ)}, tags[a]);
+    ring_wait(tags[255]);
+    repeat (2) @(posedge cfg_clk);
+    for (int a = 0; a < 256; a++) begin
+      if (ring_response_state[tags[a]] != 1)
+        fail($sformatf("read of address %02x not answered", a));
+      value = ring_response_data[tags[a]];
+      if ((a == REG_STATUS || (a >= 8'h10 && a <= 8'h17)) && value != 0)
+        fail($sformatf("address %02x reads %08x with SNAPPED low", a, value));
+    end
+  endtask
+
+  task automatic test_ring();
+    int tag;
+    int tags [64];
+    logic [31:0] value;
+    logic [31:0] values [8];
+    logic [47:0] frame;
+    int tiles_mid_low;
+    int tiles_mid_high;
+    logic [31:0] mid_tiles;
+    int junk_at_start;
+    int tile_records;
+
+    // every address, before and after a write to each
+    sweep_addresses(1'b0);
+    sweep_addresses(1'b1);
+    register_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    expect_register(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+    register_write(REG_SCRATCH, 32'h0);
+    expect_register(REG_SCRATCH, 32'h0, "SCRATCH");
+    register_write(REG_SCRATCH, 32'hA5C3_0F96);
+    expect_register(REG_COMMAND, 32'h0, "COMMAND");
+
+    // hop counts 1 to 63 pass with the count less one and no access
+    for (int h = 1; h < 64; h++) begin
+      frame = {1'b1, 1'b0, 6'(h), REG_SCRATCH, random32(RNG_SEQ)};
+      ring_send(frame, tags[h]);
+    end
+    ring_wait(tags[63]);
+    for (int h = 1; h < 64; h++) begin
+      frame = {1'b0, 1'b0, 6'(h), REG_COMMAND, 32'h3};
+      ring_send(frame, tags[h]);
+    end
+    ring_wait(tags[63]);
+    // responses pass unchanged
+    for (int h = 0; h < 64; h++) begin
+      frame = {random32(RNG_SEQ) % 2 == 1, 1'b1, 6'(h), h % 2 == 0 ? REG_SCRATCH : REG_COMMAND, random32(RNG_SEQ)};
+      ring_send(frame, tags[h]);
+    end
+    ring_wait(tags[63]);
+    expect_register(REG_SCRATCH, 32'hA5C3_0F96, "SCRATCH after frames that pass");
+    expect_register(REG_STATUS, 32'h0, "STATUS after frames that pass");
+
+    // back-to-back random traffic, checked frame by frame
+    ring_noise = 1'b1;
+    repeat (600) @(posedge cfg_clk);
+    ring_noise = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+
+    // commands with no bit set, and CLEAR, leave SNAPPED low
+    register_write(REG_COMMAND, 32'h0);
+    expect_register(REG_STATUS, 32'h0, "STATUS after an empty COMMAND");
+    register_write(REG_COMMAND, 32'hFFFF_FFFC);
+    expect_register(REG_STATUS, 32'h0, "STATUS after a COMMAND without SNAPSHOT or CLEAR");
+    run_command(CLEAR);
+    expect_register(REG_TILES, 32'h0, "snapshot with SNAPPED low");
+
+    // Every error bit is set by a record of unknown type, a tile record with
+    // wgt_tlast missing, one with wgt_tlast on its state beat and a bank load
+    // with act_tlast on beat 100. The engine still follows N and 256 beats.
+    load_case("basic");
+    tile_records = 0;
+    for (int r = 0; r < record_total; r++)
+      if (record_kind[r] == 2) begin
+        if (tile_records == 0)
+          wgt_mem[record_last[r]][128] = 1'b0;
+        if (tile_records == 1)
+          wgt_mem[record_first[r] + 1][128] = 1'b1;
+        tile_records++;
+      end
+    act_mem[100][32] = 1'b1;
+    act_mem[255][32] = 1'b0;
+    junk_at_start = wgt_junk_accepted;
+    send_junk(3);
+    while (wgt_junk != 0)
+      @(posedge core_clk);
+    ring_noise = 1'b1;
+    start_case();
+    wait_results(psum_total / 2);
+    ring_noise = 1'b0;
+    // a snapshot in mid-traffic holds its values until the next SNAPSHOT
+    run_command(SNAPSHOT);
+    tiles_mid_low = tiles_done_by(command_write_cycle - 2);
+    tiles_mid_high = tiles_done_by(command_done_cycle + 2);
+    register_read(REG_TILES, mid_tiles);
+    if (mid_tiles < 32'(tiles_mid_low) || mid_tiles > 32'(tiles_mid_high))
+      fail($sformatf("TILES %0d in mid-traffic, expected %0d to %0d", mid_tiles, tiles_mid_low, tiles_mid_high));
+    expect_register(REG_ERRORS, 32'h7, "ERRORS after the faulty records");
+    ring_noise = 1'b1;
+    wait_case_done(20000);
+    ring_noise = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    $display("case basic with faulty records: %0d results correct", psum_total);
+    expect_register(REG_TILES, mid_tiles, "TILES held until the next SNAPSHOT");
+    expect_register(REG_STATUS, 32'h2, "STATUS while a snapshot is held");
+
+    // a COMMAND while BUSY is ignored, so this CLEAR does nothing
+    ring_send({2'b10, 6'd0, REG_COMMAND, 32'(SNAPSHOT)}, tag);
+    ring_send({2'b10, 6'd0, REG_COMMAND, 32'(CLEAR)}, tag);
+    ring_wait(tag);
+    value = 32'h1;
+    while (value[0])
+      register_read(REG_STATUS, value);
+    if (value != 32'h2)
+      fail($sformatf("STATUS %08x after SNAPSHOT", value));
+    // the cycle in which the mid-traffic SNAPSHOT was applied lost its events
+    read_snapshot(values);
+    if (values[2] + 1 < 32'(tile_total) || values[2] > 32'(tile_total) || values[1] + 1 < 32'(256 * tile_total)
+        || values[1] > 32'(256 * tile_total) || values[7] != 32'h7)
+      fail($sformatf("snapshot after the case: TILES %0d ADVANCE %0d ERRORS %0x", values[2], values[1], values[7]));
+    run_command(SNAPSHOT);
+    expect_register(REG_TILES, values[2], "TILES after a CLEAR sent while BUSY");
+    expect_register(REG_ADVANCE, values[1], "ADVANCE after a CLEAR sent while BUSY");
+    expect_register(REG_ERRORS, 32'h7, "ERRORS after a CLEAR sent while BUSY");
+
+    // SNAPSHOT and CLEAR together take the values from before the clear
+    run_command(SNAPSHOT | CLEAR);
+    expect_register(REG_TILES, values[2], "TILES from SNAPSHOT with CLEAR");
+    expect_register(REG_ADVANCE, values[1], "ADVANCE from SNAPSHOT with CLEAR");
+    expect_register(REG_ERRORS, 32'h7, "ERRORS from SNAPSHOT with CLEAR");
+    run_command(SNAPSHOT);
+    read_snapshot(values);
+    if (values[0] != 0 || values[1] != 0 || values[2] != 0 || values[7] != 0)
+      fail($sformatf("counters after CLEAR at idle: CYCLES %0d ADVANCE %0d TILES %0d ERRORS %0x", values[0], values[1], values[2], values[7]));
+    if (tile_records < 2)
+      fail("case basic has fewer than two tiles");
+    if (wgt_junk_accepted - junk_at_start != 3)
+      fail("junk beats not all taken");
+    run_command(CLEAR);
+    sweep_addresses(1'b0);
+  endtask
+
+  // Reset in every cycle of a command's crossing. The record_type error bit,
+  // set after the reset, shows a CLEAR that is applied late; STATUS shows a
+  // SNAPSHOT that is applied late, and two further commands must work.
+  task automatic command_reset_sweep(input bit core, input bit cfg);
+    int tag;
+    int span;
+    real capture;
+    real fall;
+    real first_core_edge;
+    logic [31:0] value;
+    logic [31:0] scratch;
+
+    // the crossing's length, from the write's capture to BUSY low
+    ring_send({2'b10, 6'd0, REG_COMMAND, 32'(SNAPSHOT)}, tag);
+    ring_wait(tag);
+    capture = ring_capture_time[tag];
+    value = 32'h1;
+    while (value[0]) begin
+      register_read(REG_STATUS, value);
+    end
+    span = int'((cfg_edge_time - capture) / period_ns) + 2;
+    $display("command crossing: BUSY low within %0d core cycles of the write", span);
+
+    for (int command = SNAPSHOT; command <= CLEAR; command++)
+      for (int offset = -2; offset <= span; offset++) begin
+        scratch = random32(RNG_SEQ) | 32'h1;
+        register_write(REG_SCRATCH, scratch);
+        send_junk(1);
+        while (wgt_junk != 0)
+          @(posedge core_clk);
+        @(posedge cfg_clk);
+        #0.1;
+        ring_send({2'b10, 6'd0, REG_COMMAND, 32'(command)}, tag);
+        capture = cfg_edge_time + 2.0 * CFG_PERIOD;
+        first_core_edge = core_start + period_ns * $ceil((capture - core_start) / period_ns);
+        fall = reset_time(first_core_edge + real'(offset) * period_ns + 0.35 * period_ns);
+        #(fall - $realtime);
+        assert_resets(core, cfg);
+        if (cfg && !core) begin
+          // once the cfg reset has cleared the core end of the crossing
+          repeat (5) @(posedge core_clk);
+          #0.1;
+          send_junk(1);
+        end
+        if (core) begin
+          wait (core_reset_edges >= 3);
+          #0.1;
+          send_junk(1);
+        end
+        #(fall + RESET_LENGTH - $realtime);
+        release_resets(core, cfg);
+        if (core)
+          wait (!core_recovering);
+        if (cfg)
+          wait (!cfg_recovering);
+        repeat (3) @(posedge cfg_clk);
+        #0.1;
+        while (wgt_junk != 0)
+          @(posedge core_clk);
+        if (ring_capture_time[tag] < capture - 0.001 || ring_capture_time[tag] > capture + 0.001)
+          fail("command frame not captured at the planned edge");
+        for (int r = 0; r < 4; r++)
+          expect_register(REG_STATUS, 32'h0, $sformatf("STATUS after a reset %0d core cycles into COMMAND %0d", offset, command));
+        expect_register(REG_ERRORS, 32'h0, "snapshot with SNAPPED low after a reset");
+        expect_register(REG_SCRATCH, cfg ? 32'h0 : scratch, "SCRATCH after a reset");
+        run_command(SNAPSHOT | CLEAR);
+        expect_register(REG_ERRORS, 32'h1, $sformatf("ERRORS after a reset %0d core cycles into COMMAND %0d", offset, command));
+        expect_register(REG_TILES, 32'h0, "TILES at idle");
+        run_command(SNAPSHOT);
+        expect_register(REG_ERRORS, 32'h0, "ERRORS after SNAPSHOT with CLEAR");
+        expect_register(REG_CYCLES, 32'h0, "CYCLES at idle");
+      end
+  endtask
+
+  task automatic test_reset(input bit core, input bit cfg);
+    string case_order [6];
+    int resets;
+    logic [31:0] value;
+    case_order[0] = "basic";
+    case_order[1] = "short";
+    case_order[2] = "reload";
+    case_order[3] = "basic";
+    case_order[4] = "fpspecial";
+    case_order[5] = "reload";
+    resets = core ? 5 : 3;
+    pace_random = 1'b1;
+    load_case(case_order[0]);
+    // both ends of the crossing then hold a finished command, which a reset
+    // of one end alone must not replay
+    run_command(SNAPSHOT);
+    start_case();
+    for (int r = 0; r < resets; r++) begin
+      wait_random_point(core ? 0 : r, core ? 1 : resets);
+      register_write(REG_SCRATCH, random32(RNG_SEQ) | 32'h1);
+      ring_noise = 1'b1;
+      if (core)
+        pulse_reset(core, cfg, case_order[r + 1]);
+      else
+        pulse_reset(core, cfg, "");
+      repeat (3) @(posedge cfg_clk);
+      ring_noise = 1'b0;
+      repeat (2) @(posedge cfg_clk);
+      #0.1;
+      expect_register(REG_STATUS, 32'h0, "STATUS after a reset in mid-traffic");
+      register_read(REG_SCRATCH, value);
+    end
+    ring_noise = 1'b1;
+    wait_case_done(40000);
+    ring_noise = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    $display("case %s after %0d core and %0d cfg resets: %0d results correct", case_name, core_resets, cfg_resets, psum_total);
+    check_counters(tile_total, tile_total, 1'b0, 0, case_name);
+    pace_random = 1'b0;
+    wgt_gap_pct = 0;
+    act_gap_pct = 0;
+    scl_gap_pct = 0;
+    psum_ready_pct = 100;
+    run_command(CLEAR);
+
+    command_reset_sweep(core, cfg);
+
+    // a fresh case after the sweep
+    pulse_reset(1'b1, 1'b0, "");
+    run_case("short");
+    check_counters(tile_total, tile_total, 1'b0, 0, "short");
+  endtask
+
+  // watchdog, about twice the longest run
+  real time_limit = 100000.0;
+
+  initial begin : watchdog
+    #1;
+    #(time_limit);
+    fail($sformatf("watchdog: test %s did not finish within %0.0f ns", test_name, time_limit));
+  end
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    core_high = $floor(period_ns * 500.0) / 1000.0;
+    core_low = period_ns - core_high;
+    cfg_start = 1.3 + 0.0731 * real'(seed % 41);
+    for (int s = 0; s < 8; s++)
+      random_state[s] = 32'h9E37_79B9 * 32'(seed + 1) ^ 32'(s * 7919 + 1);
+    foreach (ring_response_state[i])
+      ring_response_state[i] = 0;
+    for (int s = 0; s < 3; s++) begin
+      ready_fall_edge[s] = 0;
+      ready_rise_edge[s] = 0;
+    end
+    $display("test %s, seed %0d, core_clk %0.3f ns, cfg_clk %0.1f ns", test_name, seed, period_ns, CFG_PERIOD);
+
+    fork
+      core_clock();
+      cfg_clock();
+    join_none
+
+    // power-on reset
+    #(reset_time(30.0) - $realtime);
+    release_resets(1'b1, 1'b1);
+    wait (!core_recovering && !cfg_recovering);
+    edge_checks_on = 1'b1;
+    psum_live = 1'b1;
+    repeat (2) @(posedge cfg_clk);
+    #0.1;
+    check_identity();
+
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "hold": test_hold();
+      "layer": test_layer();
+      "pause": test_pause();
+      "fpspecial": test_fpspecial();
+      "ring": test_ring();
+      "reset_core": test_reset(1'b1, 1'b0);
+      "reset_cfg": test_reset(1'b0, 1'b1);
+      "reset_both": test_reset(1'b1, 1'b1);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (4) @(posedge cfg_clk);
+    if (ring_queue.size() != 0)
+      fail("register ring frames left unsent");
+    if (segment_checks < 100)
+      fail("ring segment hardly checked");
+    $display("ring segment: %0d cycles checked, %0d of them in core reset", segment_checks, segment_checks_in_reset);
+    $display("register ring: %0d frames checked, %0d dropped in reset", ring_frames, ring_dropped);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
