@@ -31,3 +31,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from cfg_clk to core_clk registers"
+
+# clock-domain crossings of the register node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request_toggle", "u_config.acknowledge_toggle"]
+reason = "toggle handshake of the register commands; each toggle is held until the other side's toggle answers it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.command_snapshot", "u_config.command_clear"]
+reason = "the command bits are held on cfg_clk from the write until the acknowledgement returns, and the core takes them only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.errors_snapshot", "u_config.g_counter[*].snapshot"]
+reason = "snapshots change only when a SNAPSHOT is applied, which clears SNAPPED first; the read select is SNAPPED, taken from the synchronized acknowledgement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin feeds only the first flop of a two-flop synchronizer in each domain, which takes both of its edges"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
