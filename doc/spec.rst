@@ -67,6 +67,53 @@ Units
      - Wrappers of the kit's clock gate cell and of the two-flop
        synchronizers
 
+Sizing
+------
+
+The first synthesis of the full RTL at ``LANES`` = 8 (run trial-synth in
+runs/) gave 29,383 cells, 7,754 of them registers, and 4,471.6 um2 of
+standard cells. The requirements ask for about 50,000 placed cells and let
+``LANES`` range from 6 to 8. Eight lanes come nearest, and the design stays at
+8: it places at about 34,000 cells, the estimate is not met, and no logic is
+added to reach it.
+
+The outline is derived from the synthesized area with every flop counted at
+the size of its scan flop (SDFHx1, 0.36 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells with scan flops
+     - 5,108.2 um2
+   * - Macros, 10 x 8.36 um x 42.0 um
+     - 3,511.2 um2
+   * - Core for 52% utilization
+     - 16,605.4 um2
+   * - Core, 2.2:1
+     - 191.00 um x 86.94 um
+   * - Die, with a 2.16 um margin
+     - 195.32 um x 91.26 um, 17,824.7 um2
+   * - Macro row
+     - y = 32.4 um to 74.4 um
+   * - Ring band below it
+     - 30 um
+   * - Ingress band above it
+     - about 14.7 um
+   * - Lane pair pitch, table to table
+     - about 38.7 um, with a 21 um logic strip for two lanes
+   * - Bank pair at the centre
+     - logic strip of about 20.4 um between the banks
+   * - Pin pitch, all edges
+     - 0.192 um (four M4 or M5 tracks)
+
+Each lane's logic needs about 130 um2 of cells beside its macro, and half of a
+21 um by 42 um strip gives it 440 um2, so the lane strips hold their logic
+below 30% density and leave room for the merge and shift near the macro's
+pins. The ring band's 288 pin pairs at 0.192 um fill about 28 um of each
+edge on two layers alternating by bit.
+
 Decoder lane
 ------------
 

@@ -1,4 +1,4 @@
-include = "signoff/gemv_engine.limits.toml"
+include = ["signoff/gemv_engine.limits.toml", "signoff/gemv_engine.power.toml"]
 design = "design.json"
 patience = 2
 
