@@ -268,6 +268,14 @@ words. The reference model's encoder writes records by this rule.
 Throughput
 ~~~~~~~~~~
 
+The lanes take a step only when the refill words received so far cover the
+step's grants and leave at least min(``LANES``, words of the record not yet
+granted) for the next step. Otherwise they wait for more refill beats, so a
+tile whose record has arrived only in part advances up to the first step at
+which this fails. A record whose *N* differs from the number of requests that
+the rule gives is outside the format, and the results of that tile and the
+next are not specified.
+
 The lanes take a tile in 257 cycles (steps 0 to 256), of which 256 decode a
 column. With its record, bank and scales available, and space for its
 results, the next tile's step 0 follows the current tile's step 256 after at

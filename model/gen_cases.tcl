@@ -541,4 +541,150 @@ case::load 0 [random_bank]
 case::tile [random_rows [lindex $tables_main 0]] 0 0 1 [ordinary_scales]
 case::finish
 
+# refill
+# Tensor 0 has power-of-two counts only, so every symbol has a fixed bit
+# count (2 to 6) and the rows set each lane's request steps directly.
+# Tensor 1 gives symbol 0 a count of 163, so 70 of its entries take no bits
+# and lanes hold exactly 24 bits at some steps.
+set counts_fixed {64 32 16 16 8 8 8 8 4 4 8 8 8 16 16 32}
+set counts_peaked [tans::geometric_counts 1 5]
+set tables_refill [list [tans::build_table $counts_fixed 163] [tans::build_table $counts_peaked 91]]
+
+proc lane_requests {table row} {
+    lassign [tans::encode_row $table $row] state_a state_b bit_counts
+    tans::request_steps $bit_counts
+}
+
+# requests of every step (0 to 255) over all lanes
+proc step_requests {table rows} {
+    set counts [lrepeat 256 0]
+    foreach row $rows {
+        foreach step [lane_requests $table $row] {
+            lset counts $step [expr {[lindex $counts $step] + 1}]
+        }
+    }
+    return $counts
+}
+
+# steps that start with exactly 24 bits after a step that took none
+proc exact_steps {bit_counts} {
+    set held 0
+    set requested 0
+    set steps {}
+    for {set step 0} {$step <= 255} {incr step} {
+        set available [expr {$held + 16 * $requested}]
+        if {$step >= 2 && $available == 24 && [lindex $bit_counts $step-2] == 0} {
+            lappend steps $step
+        }
+        set used [expr {$step == 0 ? 0 : [lindex $bit_counts $step-1]}]
+        set held [expr {$available - $used}]
+        set requested [expr {$available < 24}]
+    }
+    return $steps
+}
+
+proc late_steps {steps} {
+    lsearch -all -inline -regexp $steps {^25[45]$}
+}
+
+# Rows whose record ends with requests from five lanes at step 254 and from
+# the lanes in last_lanes at step 255, with N one above a multiple of 8, so
+# that the last beat holds a single word.
+proc ending_rows {table last_lanes} {
+    global lanes
+    set classes {}
+    set early 0
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        if {$lane in $last_lanes} {
+            lappend classes {255}
+        } elseif {$early < 5} {
+            lappend classes {254}
+            incr early
+        } else {
+            lappend classes {}
+        }
+    }
+    set rows {}
+    set words {}
+    foreach class $classes {
+        while 1 {
+            set row [random_row $table]
+            set steps [lane_requests $table $row]
+            if {[late_steps $steps] eq $class} {
+                break
+            }
+        }
+        lappend rows $row
+        lappend words [llength $steps]
+    }
+    set lane 0
+    while {[tcl::mathop::+ {*}$words] % 8 != 1} {
+        set class [lindex $classes $lane]
+        set row [random_row $table]
+        set steps [lane_requests $table $row]
+        if {[late_steps $steps] eq $class} {
+            lset rows $lane $row
+            lset words $lane [llength $steps]
+        }
+        set lane [expr {($lane + 1) % $lanes}]
+    }
+    return $rows
+}
+
+case::begin refill 0x5EED0006
+case::table $tables_refill
+case::load 0 [random_bank]
+case::load 1 [random_bank]
+
+# Tile 0 is sent a beat at a time by the testbench. It has a step with three
+# requests that leaves 7 words in the window when the stream stops 10 words
+# past the words granted before it.
+while 1 {
+    set rows [random_rows [lindex $tables_refill 0]]
+    set counts [step_requests [lindex $tables_refill 0] $rows]
+    set total [tcl::mathop::+ {*}$counts]
+    set granted 0
+    set found 0
+    foreach count $counts {
+        if {$count == 3 && $granted % 8 == 6 && $total - $granted >= 11} {
+            set found 1
+        }
+        incr granted $count
+    }
+    if {$found} {
+        break
+    }
+}
+case::tile $rows 0 0 0 [ordinary_scales]
+
+# endings of five requests then one or three, each followed by a tile
+set endings {{3} {0} {5}}
+if {$lanes == 8} {
+    set endings {{3} {0 6 7} {5}}
+}
+foreach last_lanes $endings {
+    case::tile [ending_rows [lindex $tables_refill 0] $last_lanes] 0 0 0 [ordinary_scales]
+}
+
+# tensor 1 tiles, in which every lane starts some step with exactly 24 bits
+# after a step that took none
+set exact_lanes {}
+for {set tile 0} {$tile < 3} {incr tile} {
+    set rows [random_rows [lindex $tables_refill 1]]
+    set lane 0
+    foreach row $rows {
+        lassign [tans::encode_row [lindex $tables_refill 1] $row] state_a state_b bit_counts
+        if {[exact_steps $bit_counts] ne {} && $lane ni $exact_lanes} {
+            lappend exact_lanes $lane
+        }
+        incr lane
+    }
+    case::tile $rows 1 [expr {$tile > 0}] [expr {$tile == 0}] [ordinary_scales]
+}
+if {[llength $exact_lanes] != $lanes} {
+    error "refill: lanes [lsort $exact_lanes] alone start a step with exactly 24 bits"
+}
+case::tile [random_rows [lindex $tables_refill 0]] 0 1 1 [ordinary_scales]
+case::finish
+
 puts [format "generated in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]

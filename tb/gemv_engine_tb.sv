@@ -223,6 +223,7 @@ module gemv_engine_tb;
   int table_gate_from = 0;
   int table_gate_record = -1;
   int table_gate_count = 0;
+  int wgt_step_limit = -1;
 
   // activation source state
   int act_epoch_seen = 0;
@@ -569,6 +570,8 @@ module gemv_engine_tb;
             if (result_index < table_gate_from)
               offer = 1'b0;
           end
+          if (wgt_step_limit >= 0 && wgt_index >= wgt_step_limit)
+            offer = 1'b0;
           if (offer && wgt_index > 0 && chance(RNG_WGT, wgt_gap_pct))
             offer = 1'b0;
           if (offer) begin
@@ -1364,7 +1367,7 @@ module gemv_engine_tb;
   endtask
 
   task automatic test_backpressure();
-    string cases [4];
+    string cases [5];
     int first;
     int done_at_write;
     int done_at_finish;
@@ -1372,12 +1375,13 @@ module gemv_engine_tb;
     cases[1] = "reload";
     cases[2] = "short";
     cases[3] = "fpspecial";
+    cases[4] = "refill";
     first = seed % 4;
     pace_random = 1'b1;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 5; c++) begin
       if (c > 0)
         pulse_reset(1'b1, 1'b0, "");
-      load_case(cases[(first + c) % 4]);
+      load_case(c < 4 ? cases[(first + c) % 4] : cases[4]);
       start_case();
       // a CLEAR in mid-traffic, then TILES counts the tiles that follow it
       wait_results(psum_total / 3);
@@ -1425,6 +1429,137 @@ module gemv_engine_tb;
     pulse_reset(1'b1, 1'b0, "");
     run_case("basic");
     check_counters(tile_total, tile_total, 1'b0, 0, "basic");
+    pulse_reset(1'b1, 1'b0, "");
+    load_case("refill");
+    stepwise_first_tile();
+  endtask
+
+  // refill words granted at each step of a tile record, by the refill rule
+  int step_grants [257];
+
+  function automatic void replay_refill_rule(input int record);
+    logic [127:0] header;
+    logic [127:0] state_beat;
+    logic [31:0] table_word;
+    logic [15:0] entry;
+    logic [7:0] states [8][2];
+    logic [63:0] buffers [8];
+    int held [8];
+    int table_record;
+    int words;
+    int next;
+    int available;
+    int bits;
+    int half;
+    header = wgt_mem[record_first[record]][127:0];
+    words = int'(header[19:8]);
+    table_record = -1;
+    for (int r = 0; r < record; r++)
+      if (record_kind[r] == 1)
+        table_record = r;
+    if (table_record < 0) begin
+      fail($sformatf("case %s: tile record %0d comes before any table record", case_name, record));
+      return;
+    end
+    state_beat = wgt_mem[record_first[record] + 1][127:0];
+    for (int lane = 0; lane < lanes; lane++) begin
+      states[lane][0] = state_beat[16 * lane +: 8];
+      states[lane][1] = state_beat[16 * lane + 8 +: 8];
+      buffers[lane] = '0;
+      held[lane] = 0;
+    end
+    next = 0;
+    for (int step = 0; step <= 256; step++) begin
+      step_grants[step] = 0;
+      for (int lane = 0; lane < lanes; lane++) begin
+        available = held[lane];
+        if (step >= 1) begin
+          half = (step - 1) % 2;
+          table_word = wgt_mem[record_first[table_record] + 1 + states[lane][half] / 4][32 * (states[lane][half] % 4) +: 32];
+          entry = header[4] ? table_word[31:16] : table_word[15:0];
+          bits = int'(entry[7:4]);
+          states[lane][half] = entry[15:8] + 8'(buffers[lane] & ((64'd1 << bits) - 64'd1));
+          buffers[lane] = buffers[lane] >> bits;
+          available -= bits;
+        end
+        if (step <= 255 && held[lane] < 24) begin
+          if (next >= words) begin
+            fail($sformatf("case %s: tile record %0d holds %0d refill words, step %0d wants more", case_name, record, words, step));
+            return;
+          end
+          buffers[lane] |= 64'(wgt_mem[record_first[record] + 2 + next / 8][16 * (next % 8) +: 16]) << available;
+          available += 16;
+          next++;
+          step_grants[step]++;
+        end
+        held[lane] = available;
+      end
+    end
+    if (next != words)
+      fail($sformatf("case %s: tile record %0d holds %0d refill words, the rule grants %0d", case_name, record, words, next));
+  endfunction
+
+  // Decode steps (1 to 256) that a tile takes when only the first `arrived`
+  // refill words of its record have come in. A step waits while the words
+  // left in the window after the grants before it are fewer than
+  // min(LANES, words of the record not yet granted).
+  function automatic int steps_with_words(input int arrived, input int words);
+    int granted;
+    int left;
+    granted = 0;
+    for (int step = 0; step <= 255; step++) begin
+      left = words - granted;
+      if (arrived - granted < (left < lanes ? left : lanes))
+        return step > 0 ? step - 1 : 0;
+      granted += step_grants[step];
+    end
+    return 256;
+  endfunction
+
+  // The first tile record of the case is sent one refill beat at a time, and
+  // after each beat ADVANCE must show the lanes stopped where the stall rule
+  // says. The rest of the case then runs as usual.
+  task automatic stepwise_first_tile();
+    int record;
+    int words;
+    int beats;
+    int expected;
+    int previous;
+    logic [31:0] advance;
+    record = 0;
+    while (record_kind[record] != 2)
+      record++;
+    replay_refill_rule(record);
+    words = int'(wgt_mem[record_first[record]][19:8]);
+    beats = record_last[record] - record_first[record] - 1;
+    repeat (4) @(posedge cfg_clk);
+    #0.1;
+    run_command(CLEAR);
+    wgt_step_limit = record_first[record] + 2;
+    start_case();
+    while (act_index < 256)
+      @(posedge core_clk);
+    previous = 0;
+    for (int beat = 0; beat <= beats; beat++) begin
+      wgt_step_limit = record_first[record] + 2 + beat;
+      while (wgt_index < wgt_step_limit)
+        @(posedge core_clk);
+      expected = steps_with_words(8 * beat, words);
+      repeat (2 * (expected - previous) + 64)
+        @(posedge core_clk);
+      #0.1;
+      run_command(SNAPSHOT);
+      register_read(REG_ADVANCE, advance);
+      if (advance != 32'(expected))
+        fail($sformatf("case %s: ADVANCE %0d with %0d of %0d refill beats sent, expected %0d",
+                       case_name, advance, beat, beats, expected));
+      previous = expected;
+    end
+    wgt_step_limit = -1;
+    $display("case %s: first tile sent a beat at a time, %0d stops checked", case_name, beats + 1);
+    wait_case_done(20000);
+    $display("case %s: %0d results correct", case_name, psum_total);
+    check_counters(tile_total, tile_total, 1'b0, 0, case_name);
   endtask
 
   // Results leave slowly here, so the engine stays busy from the start of the
