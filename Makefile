@@ -55,7 +55,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final equiv equiv-synth early-def check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts route final gds views clock-report equiv equiv-synth early-def check-floorplan picture clean FORCE
 all: place
 
 # synthesis
@@ -130,6 +130,51 @@ $(BUILD)/6_final.def: $(STAMPS)/final
 
 final: $(BUILD)/6_final.def
 
+# GDS of the final layout, with the cells' own layouts as instances; the
+# macro has an abstract only and is drawn as its pins
+PYTHON_EXE ?= python3
+export LAYOUT_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_EMPTY_CELLS = fakeram7_.*
+
+$(STAMPS)/gds: $(BUILD)/6_final.def FORCE
+	$(call stamp,$< flow/stream_gds.py $(LAYOUT_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(DESIGN))
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	@echo "stream: $@, log $(BUILD)/6_final_gds.log"
+	@$(PYTHON_EXE) flow/stream_gds.py > $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
+
+gds: $(BUILD)/6_final.gds
+
+# hand-off views: each corner's timing model and parasitics in a session of
+# its own, the abstract, the netlist and the constraints
+VIEWS = $(BUILD)/views
+
+$(STAMPS)/views: $(BUILD)/6_final.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/views.tcl $(FUNC_SDC) $(SS_LIBS) $(FF_LIBS),$(DESIGN))
+
+$(VIEWS)/$(DESIGN)_SS.lib: export VIEW_CORNER = SS
+$(VIEWS)/$(DESIGN)_SS.lib: export VIEW_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+$(VIEWS)/$(DESIGN)_SS.lib: $(STAMPS)/views
+	$(call run_pnr,flow/views.tcl,$(BUILD)/views_SS.log)
+
+$(VIEWS)/$(DESIGN)_FF.lib: export VIEW_CORNER = FF
+$(VIEWS)/$(DESIGN)_FF.lib: export VIEW_LIBS = $(FF_LIBS) $(MACRO_LIBS)
+$(VIEWS)/$(DESIGN)_FF.lib: $(STAMPS)/views
+	$(call run_pnr,flow/views.tcl,$(BUILD)/views_FF.log)
+
+views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
+
+# insertion delay and skew at the port registers, on the final layout
+$(STAMPS)/clock_report: $(BUILD)/6_final.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl scripts/clock_report.tcl $(FUNC_SDC),$(DESIGN))
+
+$(BUILD)/clock_report.pass: $(STAMPS)/clock_report
+	$(call run_pnr,scripts/clock_report.tcl,$(BUILD)/clock_report.log)
+	@grep -E "port registers|clock report" $(BUILD)/clock_report.log
+	touch $@
+
+clock-report: $(BUILD)/clock_report.pass
+
 # the placed design for the early sign-off check
 early-def: $(BUILD)/3_place.def
 	@echo $(BUILD)/3_place.def
@@ -176,15 +221,44 @@ model-check:
 
 # sign-off checks of the sources, and the early checks of the placed design
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff_ci
+
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-ci: check-tools model-check bench place equiv early
+# every sign-off check on the final layout, then the project's own checks on
+# it; each runs even when an earlier one fails, and any failure fails the target
+.PHONY: signoff ci-bench
+signoff: $(BUILD)/6_final.gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory cell-report CELL_DEF=$(BUILD)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory macro-power POWER_TABLE=build/signoff_full/power/instances.tsv || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
+	exit $$status
+
+ci: check-tools model-check ci-bench place equiv early
+
+# a picture of the final layout
+$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
 
 # pictures for the documents, reduced from the layout pictures
 doc/images/placed.png: $(BUILD)/3_place.png
 	convert $< -resize 720x -colors 64 -strip $@
+
+doc/images/routed.png: $(BUILD)/6_final.png
+	convert $< -resize 720x -colors 64 -strip $@
+
+# sign-off feed points of the grid, from the final layout; the output is committed
+power-sources: $(BUILD)/6_final.def
+	tclsh scripts/power_sources.tcl $< signoff/$(DESIGN).power.toml

@@ -63,3 +63,24 @@ set pin_sides {
 set utilization_margin 0.08
 set slvt_share_limit 0.25
 set top_routing_layer M7
+
+# corners
+set corners {SS FF}
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set macro_gate_offset 1.0
+
+# repair after the tree
+set setup_margin 20
+set hold_margin 20
+
+# routing
+set route_adjustment 0.25
+# fillers of each threshold voltage, since a row's implant follows its cells
+set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $filler_cells TAPCELL_ASAP7_75t_R]

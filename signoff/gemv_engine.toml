@@ -32,11 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after the floorplan"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from cfg_clk to core_clk registers"
-
 # clock-domain crossings of the register node
 [[crossing]]
 scheme = "synchroniser"
