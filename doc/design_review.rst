@@ -84,7 +84,9 @@ runs recorded in runs/.
      - The grant and the window head update stay in one cycle; the granted
        word is registered at the window and merged in the lane in the next
        cycle. The refill rule keeps 8 bits available at every step.
-     - Placed timing of the grant and merge paths at the slow corner.
+     - Runs trial-place and final-route: the grant and merge paths meet at
+       SS (the window's worst placed path has +66.5 ps), and the worst paths
+       of the block are in the drain's multiplier.
    * - R8
      - The activation word passed fewer registers to the inner lanes, so
        lanes ended a group in different cycles and the group-sum chain
@@ -100,7 +102,8 @@ runs recorded in runs/.
      - medium
      - The scale FIFO holds three groups. The outline is sized from the
        first synthesis with flops counted.
-     - First synthesis area and placed utilization.
+     - Runs trial-synth and trial-place: the outline is sized from 5,108 um2
+       of cells with scan flops, and the placed design measures 53.6%.
    * - R10
      - Adding 2.0 mW of macro power on top of the Liberty's own 1.345 pJ per
        edge would count every macro twice.
@@ -108,7 +111,9 @@ runs recorded in runs/.
      - The sign-off configuration sets no extra macro power. The project's
        own check reads each macro's power in the IR run against its stated
        figure.
-     - Sign-off power and IR run with the macros' power lines.
+     - Run final-route: the project's macro power check reads about 2.95 mW
+       for each table macro and 1.3 to 1.8 mW for each bank from the
+       sign-off power table, and the IR drop is 0.92%.
    * - S1
      - Column 255 of a releasing tile is on the bank's ``rd_out`` while the
        next cycle is frozen. The bank counted as released once all reads

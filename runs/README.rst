@@ -40,3 +40,23 @@ does not give the figure.
      - \-
      - 5,389
      - trial_placement.rst
+   * - first-route
+     - before 35e2fe9
+     - sign-off
+     - +61.5
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 26 (V1.S.3)
+     - 5,614
+     - first_route.rst
+   * - final-route
+     - 35e2fe9
+     - sign-off
+     - +50.5
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 5,800
+     - final_route.rst
