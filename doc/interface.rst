@@ -533,8 +533,9 @@ output falls just after a clock edge, never between edges.
      - no effect, keeps passing data
      - no effect
 
-A command that is dropped by a reset is neither applied twice nor applied
-after the reset. It can have been applied once, before the reset reached the
+Both resets together do what each does alone, and the engine then starts
+as after power-up with the tables kept. A command that is dropped by a reset
+is neither applied twice nor applied after the reset. It can have been applied once, before the reset reached the
 core domain.
 
 Each reset must be held low for at least four ``cfg_clk`` cycles and four

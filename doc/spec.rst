@@ -359,3 +359,14 @@ flops. Each macro is clocked from its own gate beside it.
 
 Vt: LVT and RVT cells are free, and SLVT cells are at most 25% of the cells
 and used only where a path needs them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d792a4e, after the first full pass through
+routing and sign-off called for no change. A later change to the RTL needs a
+reason from a report, a review or a failing test. The outline at the freeze
+is the one given under Sizing: a core of 191.00 um by 86.94 um and a die of
+195.32 um by 91.26 um for 52% utilization of the synthesized area. The
+placed design measures 53.6% and the final design 56.5% (runs trial-place
+and final-route).

@@ -60,3 +60,13 @@ does not give the figure.
      - 0
      - 5,800
      - final_route.rst
+   * - clean-signoff
+     - 35e2fe9
+     - sign-off, PASS
+     - +50.5
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 5,800
+     - clean_signoff.rst
