@@ -20,10 +20,9 @@ Routing
 
 Global routing first left 581 tracks over capacity, and two more rounds
 cleared them; the fullest cell of the grid was at 81%. Detailed routing then
-ended with 448 violations, every one a V6 cut spacing on VDD or VSS over the
-macros::
-
-    [DRT-9910] 448 violations are left after 8 rounds
+ended with 448 violations after eight rounds, every one a V6 cut spacing on
+VDD or VSS over the macros (the router's message is quoted in
+tools/log_excerpts.rst).
 
 The macro grid repeated the core grid's M6 to M7 connection over the
 macros, so two via arrays (3 x 2 at 80 nm and 1 x 2 at the strap edges)
