@@ -9,8 +9,8 @@ their behaviour are in the interface chapter.
 Views
 -----
 
-``make views`` builds every hand-off view from the committed files into
-``build/gemv_engine/views``. None of them is committed.
+``make gds views`` builds every hand-off view from the committed files.
+None of them is committed. Paths are under ``build/gemv_engine``.
 
 .. list-table::
    :header-rows: 1
@@ -18,20 +18,24 @@ Views
    * - View
      - File
    * - Layout
-     - ``gemv_engine.gds``, with the kit's cells and the fakeram7_256x32
-       layout merged in
+     - ``6_final.gds``, with the kit's cells merged in; the fakeram7_256x32
+       instances are empty cells, because the platform has no layout of the
+       macro, and the top level merges the macro's own layout
    * - Abstract
-     - ``gemv_engine.lef``
+     - ``views/gemv_engine.lef``
    * - Netlist
-     - ``gemv_engine.v``, the routed netlist with scan
+     - ``views/gemv_engine.v``, the routed netlist with scan
    * - Timing models
-     - ``gemv_engine_SS.lib`` and ``gemv_engine_FF.lib``, each written in a
-       session with only its corner loaded, from an SDC without the driving
-       cells
+     - ``views/gemv_engine_SS.lib`` and ``views/gemv_engine_FF.lib``, each
+       written in a session with only its corner loaded, from
+       ``views/gemv_engine_model.sdc``, which leaves out the driving cells
    * - Parasitics
-     - ``gemv_engine_SS.spef`` and ``gemv_engine_FF.spef``
+     - ``views/gemv_engine_SS.spef`` and ``views/gemv_engine_FF.spef``
+       (ASAP7 has one set of RC rules, so the two are nearly equal)
    * - Constraints
-     - ``gemv_engine_func.sdc`` and ``gemv_engine_shift.sdc``
+     - ``views/gemv_engine_func.sdc`` as the layout tool writes it after the
+       clock tree, and the committed ``constraints/gemv_engine_func.sdc``
+       and ``constraints/gemv_engine_shift.sdc``
 
 The macro's own timing view is typical only, so every figure that rests on
 it is an estimate, and the block's timing models inherit that.
@@ -70,11 +74,11 @@ Clocks and resets
 
 ``core_clk`` enters at the north centre and ``cfg_clk`` at the west edge.
 The clock trees inside the block put the mean arrival at the port registers
-at about 205 ps at SS and 123 ps at FF for ``core_clk``, and at about 118 ps
-and 71 ps for ``cfg_clk`` (run first-route). The timing models carry these
-latencies, and the top level balances its own registers against them. Port
-budgets count from the mean arrival at the registers, as the constraints
-state.
+at 206 ps at SS and 123 ps at FF for ``core_clk``, and at 118 ps and 71 ps
+for ``cfg_clk``, with at most 6 ps of skew (run clean-signoff). The timing
+models carry these latencies, and the top level balances its own registers
+against them. Port budgets count from the mean arrival at the registers, as
+the constraints state.
 
 Both resets are asynchronous at the pins. Each is synchronized inside the
 block, for assertion and release, in both clock domains, and must be held low
