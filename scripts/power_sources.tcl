@@ -1,8 +1,5 @@
-# Writes the sign-off feed points of the block's grid: every crossing of a
-# block M7 strap with a top-level M8 strap of the same net. The top grid is
-# the one the integration notes state: VDD and VSS straps on M8, each net at
-# a pitch of 21.6 um, VDD from y = 5.4 um and VSS from y = 16.2 um.
-# usage: tclsh scripts/power_sources.tcl FINAL.def OUT.toml
+# feed points of the block's grid where the top level's M8 straps, each net
+# at 21.6 um as the integration notes give them, cross the block's M7 straps
 
 lassign $argv def_file out_file
 if {$def_file eq "" || $out_file eq ""} {
