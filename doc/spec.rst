@@ -16,9 +16,10 @@ Work unit and rate
 
 A tile is ``LANES`` rows by 256 columns. ``LANES`` is a parameter, legal from
 6 to 8, and is 8 in the delivered design (see Sizing below). Each lane decodes
-one row, one weight per cycle, so a tile takes 256 decode cycles plus one
-priming cycle, and the lanes advance on 256 of every 257 cycles when the
-streams keep up. The required rate is 256 cycles a tile plus at most 8 at
+one row, one weight per cycle. A tile takes 256 decode cycles, one priming
+cycle that reads the first table entry, and one cycle that loads the next
+tile's states, so the lanes decode on 256 of every 258 cycles (99.2%) when
+the streams keep up. The required rate is 256 cycles a tile plus at most 8 at
 each chunk start, and the sustained workload must keep the lanes advancing
 on at least 95% of its cycles.
 
@@ -85,6 +86,8 @@ the size of its scan flop (SDFHx1, 0.36 um2):
 
    * - Quantity
      - Value
+   * - Flops, 7,754 at 0.3645 um2 (SDFHx1)
+     - 2,826.3 um2
    * - Standard cells with scan flops
      - 5,108.2 um2
    * - Macros, 10 x 8.36 um x 42.0 um
