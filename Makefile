@@ -80,7 +80,7 @@ floorplan: $(BUILD)/2_floorplan.def
 
 # global placement, scan stitching and the placement after it
 $(STAMPS)/global_place: $(BUILD)/2_floorplan.def FORCE
-	$(call stamp,$< $(FLOW_SETTINGS) flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC),$(DESIGN))
+	$(call stamp,$< $(FLOW_SETTINGS) flow/global_place.tcl flow/regions.tcl flow/scan_stitch.tcl $(FUNC_SDC),$(DESIGN))
 
 $(BUILD)/3_global_place.def: $(STAMPS)/global_place
 	$(call run_pnr,flow/global_place.tcl,$(BUILD)/3_global_place.log)

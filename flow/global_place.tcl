@@ -11,6 +11,8 @@ buffer_ports
 set_case_analysis 0 $test_ports
 connect_supplies
 
+source [file join [file dirname [info script]] regions.tcl]
+
 # first placement, by timing, for the scan order
 global_placement -timing_driven -density $place_density
 

@@ -42,6 +42,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 
+# regions; the ring clusters leave room for the hold buffers on ring_in
+set mac_row_height 19.44
+set region_channel 1.08
+set region_density 0.45
+set ring_logic_factor 1.5
+
 # scan
 set scan_chain_count 16
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
