@@ -328,20 +328,34 @@ south, and the reduction ring crosses the south part from west to east.
      - Height
      - Contents
    * - ingress
-     - about 12 um
+     - about 14.7 um
      - ``wgt_`` registers under the north pins at the centre, the stream
-       window and the record parser; ``scl_`` pins and the scale FIFO at the
-       east end, next to the drain
+       window and the record parser; the scale FIFO at the east end under
+       the ``scl_`` pins
    * - lane row
      - 42 um of macros
      - the ten macros upright, lanes as mirrored pairs [table MY][lane][lane]
        [table R0] with the bank pair at the centre, each macro's pin edge
        facing its lane's logic
-   * - MAC row and ring band
-     - the rest
-     - each lane's MACs below it; the group-sum chain from west to east into
-       the drain at the east end; the ring segment's flop clusters at one
-       third and two thirds of the width on M4 and M6 below the macros
+   * - MAC row
+     - 19.4 um
+     - each lane's MACs below its macro and half strip, so the group-sum
+       chain runs west to east in lane order
+   * - ring band
+     - the south 8.6 um
+     - the ring segment's two flop clusters at one third and two thirds of
+       the width, with the ring's wires on M4 and M6
+
+The lanes and the ring segment are held there by placement regions that
+the flow derives from the placed macros: each lane's decode registers in the
+half of the logic strip at its macro's pin edge, its MAC registers below, and
+the ring's two stages in clusters, so that each of the ring's three hops is
+about 65 um. The logic that feeds only one region's registers joins that
+region. The drain and the output buffer, about 2,500 registers, do not fit
+beside the ``psum_`` pins once lanes 6 and 7 hold the east end, so they are
+left to the placer, which puts them beside the bank column. The last hop of
+the group-sum chain and the path to the ``psum_`` registers are register to
+register.
 
 The macros are fakeram7_256x32 (8.36 um by 42.0 um, pins on M4 along one long
 edge). They stand upright (R0 or MY, never rotated) and block M1 to M4, so

@@ -70,3 +70,13 @@ does not give the figure.
      - 0
      - 5,800
      - clean_signoff.rst
+   * - regions
+     - de59584
+     - final
+     - +47.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 5,850
+     - regions.rst
