@@ -200,3 +200,13 @@ proc write_stage {name} {
     write_def $::build/$name.def
     write_verilog $::build/$name.v
 }
+
+# The test inputs have case values in function, which hide their nets from
+# slew repair. They switch between shift and capture, so their trees are
+# repaired with the case values lifted.
+proc repair_electrical {} {
+    set ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $ports
+    repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+    set_case_analysis 0 $ports
+}

@@ -69,6 +69,7 @@ report_corner_timing "clock tree"
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_electrical
 connect_supplies
 detailed_placement
 check_placement

@@ -13,9 +13,12 @@ report_corner_timing "global route"
 
 # repair on the routes, then route the changed nets again
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# timing repair adds buffers of its own, so the slew is checked again last
+repair_electrical
 connect_supplies
 detailed_placement
 check_placement

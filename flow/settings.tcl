@@ -84,6 +84,9 @@ set macro_gate_offset 1.0
 set setup_margin 20
 set hold_margin 20
 
+# slew and capacitance repair keeps this share (%) below the library limits
+set electrical_margin 10
+
 # routing
 set route_adjustment 0.25
 # fillers of each threshold voltage, since a row's implant follows its cells
