@@ -78,5 +78,15 @@ does not give the figure.
      - +9.9 (FF)
      - 0
      - 0
-     - 5,850
+     - \-
      - regions.rst
+   * - clean-signoff-2
+     - de59584
+     - sign-off, FAIL (slew)
+     - +56.7
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 5,848
+     - scan_enable_slew.rst
