@@ -73,10 +73,10 @@ Clocks and resets
 -----------------
 
 ``core_clk`` enters at the north centre and ``cfg_clk`` at the west edge.
-The clock trees inside the block put the mean arrival at the port registers
-at 206 ps at SS and 123 ps at FF for ``core_clk``, and at 118 ps and 71 ps
-for ``cfg_clk``, with at most 6 ps of skew (run clean-signoff). The timing
-models carry these latencies, and the top level balances its own registers
+The clock trees inside the block put the latest arrival at the port
+registers at 217 ps at SS and 129 ps at FF for ``core_clk``, with 20 ps and
+12 ps of skew, and at 118 ps and 70 ps for ``cfg_clk``, with 3 ps of skew
+(run clean-signoff-3). The timing models carry these latencies, and the top level balances its own registers
 against them. Port budgets count from the mean arrival at the registers, as
 the constraints state.
 

@@ -385,5 +385,5 @@ routing and sign-off called for no change. A later change to the RTL needs a
 reason from a report, a review or a failing test. The outline at the freeze
 is the one given under Sizing: a core of 191.00 um by 86.94 um and a die of
 195.32 um by 91.26 um for 52% utilization of the synthesized area. The
-placed design measures 53.6% and the final design 56.5% (runs trial-place
-and final-route).
+placed design measures 53.6% and the final design 56.8% (runs trial-place
+and clean-signoff-3).

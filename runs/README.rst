@@ -90,3 +90,13 @@ does not give the figure.
      - 0
      - 5,848
      - scan_enable_slew.rst
+   * - clean-signoff-3
+     - addc20c
+     - sign-off, PASS
+     - +67.1
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 5,848
+     - clean_signoff_3.rst
