@@ -62,8 +62,11 @@ The port-register skew of ``core_clk`` grew from 5.9 ps to 19.6 ps, because
 the ring segment's two stages now sit in clusters 65 um apart (the earliest
 and latest port registers are both ring flops); it stays inside 30 ps.
 
+Three more draws of the DRC check on the same layout, ``signoff run --only
+drc --seed 2`` (and 3, 4), passed as well, each on 40 windows.
+
 What the run left out or estimated is as in runs/clean_signoff.rst: timing
 and power through the SRAM rest on its typical view, the DRC deck ran on 40
-of 200 windows, the macro is a black box in the GDS and in LVS, 17 of 24,081
+of 200 windows in each draw, the macro is a black box in the GDS and in LVS, 17 of 24,081
 compare points of the RTL check rest on random cycles, mutants 106 and 107
 survive, and the crossings of shift mode were not searched.
