@@ -162,7 +162,18 @@ $(VIEWS)/$(DESIGN)_FF.lib: export VIEW_LIBS = $(FF_LIBS) $(MACRO_LIBS)
 $(VIEWS)/$(DESIGN)_FF.lib: $(STAMPS)/views
 	$(call run_pnr,flow/views.tcl,$(BUILD)/views_FF.log)
 
-views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
+$(STAMPS)/view_sdc: $(BUILD)/6_final.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/view_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SS_LIBS),$(DESIGN))
+
+$(VIEWS)/$(DESIGN)_func.sdc: export VIEW_MODE = func
+$(VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/view_sdc $(VIEWS)/$(DESIGN)_SS.lib
+	$(call run_pnr,flow/view_sdc.tcl,$(BUILD)/view_sdc_func.log)
+
+$(VIEWS)/$(DESIGN)_shift.sdc: export VIEW_MODE = shift
+$(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/view_sdc $(VIEWS)/$(DESIGN)_SS.lib
+	$(call run_pnr,flow/view_sdc.tcl,$(BUILD)/view_sdc_shift.log)
+
+views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 
 # insertion delay and skew at the port registers, on the final layout
 $(STAMPS)/clock_report: $(BUILD)/6_final.def FORCE

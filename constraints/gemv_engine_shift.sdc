@@ -44,12 +44,16 @@ set_input_delay {*}$cfg_edge -min 0 $cfg_inputs
 set_output_delay {*}$cfg_edge -max 4000 $cfg_outputs
 set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 
-# With test_mode high the reset pins bypass their synchronizers and reach
-# the registers' reset logic, which a shift does not use. The pins stay
-# asynchronous, so the path is bounded to one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-# the synchronizer resolves either edge, so there is no hold check
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# The reset pins are asynchronous, and their synchronizers' first flops take
+# either edge in any cycle, so those paths are bounded to one shift period
+# and not checked for hold.
+set reset_synchronizers [get_pins {u_core_reset.stage_first*/D u_core_reset_cfg.stage_first*/D
+    u_cfg_reset.stage_first*/D u_cfg_reset_core.stage_first*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] -to $reset_synchronizers
+# as above, the synchronizer resolves either edge
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to $reset_synchronizers
+# With test_mode high the pins also pass around the synchronizers to the
+# registers' reset logic. Those paths are timed as the other inputs.
 
 # clock crossings
 # The shift clocks are asynchronous as in function. A chain crosses between

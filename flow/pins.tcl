@@ -1,4 +1,4 @@
-# pins by side; ring_in and ring_out share bit order, layer and track
+# pins by side; ring_in and ring_out, cfg_in and cfg_out share bit order, layer and track
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
@@ -54,9 +54,12 @@ place_side $psum east $horizontal_pin_layer $band_top $pin_step
 set cfg_top [expr {$band_top + [llength $psum] * $pin_step + 2.0}]
 place_side [concat [bus_ports cfg_out_valid] [bus_ports cfg_out_data*]] east $horizontal_pin_layer $cfg_top $pin_step
 
-# west above the band: register ring in, its clock and reset
-place_side [concat [bus_ports cfg_clk] [bus_ports cfg_rst_n] [bus_ports cfg_in_valid] [bus_ports cfg_in_data*]] \
-    west $horizontal_pin_layer $cfg_top $pin_step
+# west above the band: the register ring enters on the tracks on which it
+# leaves, with its clock and reset above it
+set cfg_in [concat [bus_ports cfg_in_valid] [bus_ports cfg_in_data*]]
+place_side $cfg_in west $horizontal_pin_layer $cfg_top $pin_step
+place_side [list cfg_clk cfg_rst_n] west $horizontal_pin_layer \
+    [expr {$cfg_top + ([llength $cfg_in] + 4) * $pin_step}] $pin_step
 
 # north: clock and reset at the centre, the weight stream around them, scales at the east end
 set centre_x [expr {$die_width / 2}]

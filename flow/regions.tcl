@@ -113,6 +113,14 @@ foreach {stage third} {first 1 second 2} {
         [expr {round($centre + $ring_width / 2)}] $ring_top] "^u_ring\\.stage_$stage"
 }
 
+# The window's grant and level registers take a request from every lane, so
+# they sit at the centre of the ingress band, where the farthest lane is
+# half the width away.
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set window_width [expr {round($window_control_width * $dbu)}]
+add_region window_control [list [expr {$centre - $window_width / 2}] [expr {$macro_top + $halo}] \
+    [expr {$centre + $window_width / 2}] [$core yMax]] $window_control_registers
+
 # The placer keeps every cell outside a group out of its region, inclusive or
 # not, so the logic that feeds the registers of one group only joins it too.
 # Port buffers stay free, beside their pins.

@@ -9,10 +9,13 @@ set site_name asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 
-# floorplan
-set core_utilization 0.52
-set aspect_ratio 2.2
+# floorplan: the outline reserved at RTL freeze, 318 rows of 3594 sites
+set die_width 198.396
+set die_height 90.180
 set core_margin 2.16
+set aspect_ratio 2.2
+set aspect_tolerance 0.005
+set core_utilization 0.52
 set ring_band_height 30.0
 set least_ingress_height 10.0
 set macro_halo 1.08
@@ -47,6 +50,8 @@ set mac_row_height 19.44
 set region_channel 1.08
 set region_density 0.45
 set ring_logic_factor 1.5
+set window_control_width 30.0
+set window_control_registers {^u_window\.(remaining|level|near|head|tail|below|under_near|under_near_pushed|grant|load|slot_select|rotate_select)_q}
 
 # scan
 set scan_chain_count 16

@@ -37,6 +37,5 @@ write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 # corner-free views, written once
 if {$corner eq [lindex $corners 0]} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_sdc $views/${design}_func.sdc
     file copy -force $build/6_final.v $views/$design.v
 }

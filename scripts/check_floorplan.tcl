@@ -25,11 +25,24 @@ set core_height [um [$core dy]]
 set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 
-# outline and utilization
-set ratio [expr {$core_width / $core_height}]
-if {abs($ratio - $aspect_ratio) > 0.02 * $aspect_ratio} {
-    fault [format "core is %.2f x %.2f um, aspect %.3f against %.1f" $core_width $core_height $ratio $aspect_ratio]
+# outline: the reserved die, its aspect, and the core inside the margin
+set die [$block getDieArea]
+set die_x [um [$die dx]]
+set die_y [um [$die dy]]
+if {abs($die_x - $die_width) > 0.0005 || abs($die_y - $die_height) > 0.0005} {
+    fault [format "die is %.3f x %.3f um, the outline is %.3f x %.3f" $die_x $die_y $die_width $die_height]
 }
+set ratio [expr {$die_x / $die_y}]
+if {abs($ratio - $aspect_ratio) > $aspect_tolerance * $aspect_ratio} {
+    fault [format "die aspect %.4f against %.1f" $ratio $aspect_ratio]
+}
+if {abs($core_x - $core_margin) > 0.0005 || abs($core_y - $core_margin) > 0.0005 ||
+    abs($core_width - ($die_x - 2 * $core_margin)) > 0.0005 || abs($core_height - ($die_y - 2 * $core_margin)) > 0.0005} {
+    fault [format "core %.3f x %.3f um at (%.3f, %.3f) is not the die less %.2f um" $core_width $core_height $core_x $core_y $core_margin]
+}
+puts [format "die %.3f x %.3f um (%.1f um2), aspect %.4f; core %.3f x %.3f um (%.1f um2)" \
+    $die_x $die_y [expr {$die_x * $die_y}] $ratio $core_width $core_height [expr {$core_width * $core_height}]]
+
 set cell_area 0.0
 set macros {}
 set cells {}
@@ -162,6 +175,20 @@ foreach bterm [$block getBTerms] {
     }
     if {[pin_layer $bterm] ni $ring_pin_layers || [um [$in_box yMax]] > $core_y + $ring_band_height} {
         fault "ring_in\[$bit\] is not in the ring band on [join $ring_pin_layers { or }]"
+    }
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match cfg_in_* $name]} continue
+    set partner [$block findBTerm [string map {cfg_in_ cfg_out_} $name]]
+    if {$partner eq "NULL"} {
+        fault "$name has no partner on the east edge"
+        continue
+    }
+    set in_box [$bterm getBBox]
+    set out_box [$partner getBBox]
+    if {[$in_box yMin] != [$out_box yMin] || [$in_box dy] != [$out_box dy] || [pin_layer $bterm] ne [pin_layer $partner]} {
+        fault "$name and [$partner getName] differ in track, width or layer"
     }
 }
 

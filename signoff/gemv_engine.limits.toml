@@ -76,6 +76,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# outline at RTL freeze: 52% utilization of 16,605 um2 of core, die 2.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 17900
+
 [[goal]]
 figure = "bench_lane_advance_pct"
 min = 95.0
