@@ -1,6 +1,6 @@
 # scan chains by location: scan flops in a snake of vertical strips, cut
-# into equal chains; the register ring's flops form one run in the middle
-# of the order, so that every chain starts and ends on core_clk
+# into equal chains; the register ring's flops form one run inside one
+# chain, so that every chain starts and ends on core_clk
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -45,6 +45,20 @@ foreach inst $ordered {
     }
 }
 set ring_at [expr {max(1, min($ring_at, [llength $core_order] - 1))}]
+
+# The chains are cut at equal lengths, so the run is centred in the chain
+# where it falls: a chain that started or ended on cfg_clk would cross
+# clocks at its scan port.
+set total [expr {[llength $core_order] + [llength $ring_order]}]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set chain_first [expr {$chain * $total / $scan_chain_count}]
+    set chain_length [expr {($chain + 1) * $total / $scan_chain_count - $chain_first}]
+    if {$ring_at < $chain_first + $chain_length} break
+}
+if {[llength $ring_order] > $chain_length - 16} {
+    error "the register ring's [llength $ring_order] scan flops do not fit inside one chain"
+}
+set ring_at [expr {$chain_first + ($chain_length - [llength $ring_order]) / 2}]
 set ordered [linsert $core_order $ring_at {*}$ring_order]
 
 proc net_of {inst pin} {
@@ -91,7 +105,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     }
 
-    set source [$block findNet "scan_in\[$chain\]"]
+    foreach end [list [lindex $members 0] [lindex $members end]] {
+        if {[dict get $domain [$end getName]] ne "core_clk"} {
+            error "chain $chain starts or ends on [$end getName], which is not on core_clk"
+        }
+    }
+
+    # the scan input reaches its first flop through a port buffer, since the
+    # port was unconnected when the ports were buffered
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect [$block findNet "scan_in\[$chain\]"]
+    set source [odb::dbNet_create $block "scan_in_buffer_$chain\_Y"]
+    [$buffer findITerm Y] connect $source
+    place_near $buffer [lindex $members 0]
     set previous ""
     foreach inst $members {
         if {$previous ne ""} {

@@ -302,6 +302,9 @@ if {$stitched == 0} {
             }
             dict set seen $name $chain
             set here [dict get $domain $name]
+            if {$length == 0 && $here ne "core_clk"} {
+                fault "chain $chain starts on $name, which is on $here, not core_clk"
+            }
             if {$clock ne "" && $here ne $clock && !$latched} {
                 fault "chain $chain crosses from $clock to $here at $name without a lockup latch"
             }
@@ -311,6 +314,9 @@ if {$stitched == 0} {
             incr length
             set net [[$item findITerm QN] getNet]
             set steps [next_in_chain $net]
+        }
+        if {$last ne "" && [dict get $domain [$last getName]] ne "core_clk"} {
+            fault "chain $chain ends on [$last getName], which is on [dict get $domain [$last getName]], not core_clk"
         }
         if {$last ne "" && [dict exists $captures [$last getName]]} {
             fault "chain $chain ends on the synchronizer stage [$last getName]"
