@@ -55,7 +55,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds views clock-report equiv equiv-synth early-def check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views clock-report equiv equiv-synth early-def check-floorplan picture clean FORCE
 all: place
 
 # synthesis
@@ -121,8 +121,17 @@ $(BUILD)/5_2_route.def: $(STAMPS)/route
 
 route: $(BUILD)/5_2_route.def
 
+# hold repair on the extracted routes, an ECO on the routed block
+$(STAMPS)/eco: $(BUILD)/5_2_route.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl flow/eco.tcl $(FUNC_SDC),$(DESIGN))
+
+$(BUILD)/5_3_eco.def: $(STAMPS)/eco
+	$(call run_pnr,flow/eco.tcl,$(BUILD)/5_3_eco.log)
+
+eco: $(BUILD)/5_3_eco.def
+
 # fillers, then the final database and netlist
-$(STAMPS)/final: $(BUILD)/5_2_route.def FORCE
+$(STAMPS)/final: $(BUILD)/5_3_eco.def FORCE
 	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl flow/final.tcl $(FUNC_SDC),$(DESIGN))
 
 $(BUILD)/6_final.def: $(STAMPS)/final

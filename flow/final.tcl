@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners $build/5_2_route.def
+load_corners $build/5_3_eco.def
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 

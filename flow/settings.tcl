@@ -94,6 +94,10 @@ set electrical_margin 10
 
 # routing
 set route_adjustment 0.25
+
+# repair on the extracted routes
+set eco_setup_margin 60
+set eco_hold_margin 12
 # fillers of each threshold voltage, since a row's implant follows its cells
 set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
