@@ -54,10 +54,11 @@ runs recorded in runs/.
      - high
      - Each reset is synchronized into both domains and clears both ends of
        every crossing. A command in flight is dropped.
-     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``: each
-       reset asserted in every core cycle from two before to 45 after a
-       SNAPSHOT or CLEAR write, with checks that no command is applied twice
-       or after the reset.
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``, phase
+       ``crossing_command``: each reset asserted in every core cycle from
+       two before to 45 after a SNAPSHOT or CLEAR write, with checks that no
+       command is applied twice or after the reset. Phase ``first_access``
+       sends a SNAPSHOT at the first ``cfg_clk`` edge after each release.
    * - R5
      - ``wgt_tready`` came from a synchronously reset register and stayed
        high at the first edge of a reset, so the source counted a beat that
@@ -66,8 +67,10 @@ runs recorded in runs/.
      - Superseded by S2. Ready outputs are gated by the synchronized reset
        after their register, so they fall at the edge at which the logic
        enters reset.
-     - The reset runs, with the bench's check that no handshake completes
-       at an edge at which the logic behind the port is in reset.
+     - The reset runs, phases ``traffic`` and ``first_access``: no
+       handshake completes at an edge at which the logic behind the port is
+       in reset, and each ready rises by the fifth edge after the release
+       and takes the beat that waits on it.
    * - R6
      - The kit's SRAM model ORs a write into the old word and starts as X,
        so a reload reads wrong data in simulation.
@@ -134,4 +137,6 @@ runs recorded in runs/.
        reaches, ready is gated by that registered reset, and the minimum
        reset length includes the synchronizer delay.
      - The reset runs, with the bench's check that ready and valid outputs
-       change only just after their own clock edge.
+       change only just after their own clock edge, and phase
+       ``crossing_snapshot``, which reads STATUS and the snapshot registers
+       at every ``cfg_clk`` edge while a reset falls and rises.

@@ -128,6 +128,15 @@ module gemv_engine_tb;
   bit ring_checks_on = 1'b0;
   int core_resets = 0;
   int cfg_resets = 0;
+  real reset_fall_time = 0.0;
+  real reset_release_time = 0.0;
+  longint release_cycle = 0;
+
+  // first transfers after a release, checked in the reset runs
+  bit first_access_on = 1'b0;
+  int resets_in_phase = 0;
+  bit stream_first_due = 1'b0;
+  int stream_first_edge [3];
 
   logic [31:0] random_state [8];
 
@@ -873,6 +882,36 @@ module gemv_engine_tb;
     last_psum_tready = psum_tready;
   end
 
+  // The first beat of the next case waits on each stream through the core
+  // reset, so the edge at which ready first rises must also take that beat.
+  // The synchronizer's two or three cycles and the ready register put that
+  // edge at the fourth or fifth after the release.
+  always @(posedge core_clk) begin : first_beats
+    bit ready [3];
+    bit offered [3];
+    string stream_names [3];
+    stream_names = '{"wgt", "scl", "act"};
+    if (stream_first_due && core_rst_n) begin
+      ready = '{wgt_tready, scl_ready, act_tready};
+      offered = '{wgt_tvalid && wgt_tdata === wgt_mem[0][127:0] && wgt_tlast === wgt_mem[0][128],
+                  scl_valid && scl_data === scl_mem[0],
+                  act_tvalid && act_tdata === act_mem[0][31:0] && act_tlast === act_mem[0][32]};
+      for (int s = 0; s < 3; s++)
+        if (stream_first_edge[s] == 0 && ready[s]) begin
+          if (!offered[s])
+            fail($sformatf("%s ready rose at edge %0d after the core release without the first beat of case %s on the bus",
+                           stream_names[s], core_run_edges, case_name));
+          stream_first_edge[s] = core_run_edges;
+        end
+      if (core_run_edges >= 5)
+        for (int s = 0; s < 3; s++)
+          if (stream_first_edge[s] == 0)
+            fail($sformatf("%s ready still low at edge %0d after the core release", stream_names[s], core_run_edges));
+      if (stream_first_edge[0] != 0 && stream_first_edge[1] != 0 && stream_first_edge[2] != 0)
+        stream_first_due = 1'b0;
+    end
+  end
+
   // outputs change only just after an edge of their own clock
   always @(wgt_tready or scl_ready or act_tready or psum_tvalid or psum_tlast or psum_tuser or psum_tdata or ring_out)
     if (edge_checks_on && $realtime != core_edge_time)
@@ -1085,16 +1124,26 @@ module gemv_engine_tb;
   longint command_write_cycle = 0;
   longint command_done_cycle = 0;
 
+  int write_tag;
+  int status_tag;
+  int snapshot_tag;
+
   // COMMAND write, then STATUS in the next frame and until BUSY falls
-  task automatic run_command(input int bits);
-    int write_tag;
-    int status_tag;
-    int snapshot_tag;
-    logic [31:0] status;
-    int polls;
+
+  task automatic send_command(input int bits);
     ring_send({2'b10, 6'd0, REG_COMMAND, 32'(bits)}, write_tag);
     ring_send({2'b00, 6'd0, REG_STATUS, 32'h0}, status_tag);
     ring_send({2'b00, 6'd0, REG_TILES + 8'(random_below(RNG_SEQ, 6)), 32'hFFFF_FFFF}, snapshot_tag);
+  endtask
+
+  task automatic run_command(input int bits);
+    send_command(bits);
+    finish_command(bits);
+  endtask
+
+  task automatic finish_command(input int bits);
+    logic [31:0] status;
+    int polls;
     ring_wait(write_tag);
     command_write_cycle = longint'($floor((ring_capture_time[write_tag] - core_start) / period_ns)) + 1;
     ring_wait(status_tag);
@@ -1149,6 +1198,8 @@ module gemv_engine_tb;
 
   // snapshot at the end of a case, counted from a reset or from a CLEAR
   logic [31:0] counter_values [8];
+  // a SNAPSHOT applied in traffic loses the events of its cycle
+  int events_lost = 0;
 
   task automatic check_counters(input int first_tiles, input int last_tiles, input bit cleared_in_traffic,
                                 input logic [31:0] errors, input string what);
@@ -1161,7 +1212,7 @@ module gemv_engine_tb;
     if (values[2] < 32'(first_tiles) || values[2] > 32'(last_tiles))
       fail($sformatf("%s: TILES %0d, expected %0d to %0d", what, values[2], first_tiles, last_tiles));
     if (!cleared_in_traffic) begin
-      if (values[1] != 32'(256 * last_tiles))
+      if (values[1] + 32'(events_lost) < 32'(256 * last_tiles) || values[1] > 32'(256 * last_tiles))
         fail($sformatf("%s: ADVANCE %0d, expected %0d", what, values[1], 256 * last_tiles));
       if (values[0] < values[1] + values[2])
         fail($sformatf("%s: CYCLES %0d below ADVANCE plus one step 0 per tile", what, values[0]));
@@ -1275,6 +1326,7 @@ module gemv_engine_tb;
     real fall;
     fall = reset_time($realtime + 0.2);
     #(fall - $realtime);
+    reset_fall_time = fall;
     if (core) begin
       stream_freeze = 1'b1;
       psum_live = 1'b0;
@@ -1294,7 +1346,16 @@ module gemv_engine_tb;
       stream_freeze = 1'b0;
     end
     #(fall + RESET_LENGTH - $realtime);
+    reset_release_time = $realtime;
+    release_cycle = core_cycle;
+    if (first_access_on) begin
+      stream_first_due = core && next_case != "";
+      for (int s = 0; s < 3; s++)
+        stream_first_edge[s] = 0;
+    end
     release_resets(core, cfg);
+    if (first_access_on)
+      send_first_frames(cfg && resets_in_phase % 2 == 1);
     if (core)
       wait (!core_recovering);
     if (cfg)
@@ -1307,6 +1368,63 @@ module gemv_engine_tb;
                    core_resets, ready_fall_edge[0], ready_fall_edge[1], ready_fall_edge[2], ready_rise_edge[0], ready_rise_edge[1], ready_rise_edge[2]);
         end
       join_none
+  endtask
+
+  // register ring frames from the first cfg_clk edge at which the node and
+  // the cfg end of the command crossing are out of reset (the third after
+  // the release), either a SCRATCH write or a SNAPSHOT first
+  int lead_tag = 0;
+  int idle_status_tag = 0;
+  real lead_edge_time;
+
+  task automatic send_first_frames(input bit scratch_leads);
+    int tag;
+    @(posedge cfg_clk);
+    #0.1;
+    lead_edge_time = cfg_edge_time + 2.0 * CFG_PERIOD;
+    idle_status_tag = 0;
+    if (scratch_leads) begin
+      ring_send({2'b10, 6'd0, REG_SCRATCH, random32(RNG_SEQ)}, lead_tag);
+      ring_send({2'b00, 6'd0, REG_SCRATCH, random32(RNG_SEQ)}, tag);
+      ring_send({2'b00, 6'd0, REG_STATUS, random32(RNG_SEQ)}, idle_status_tag);
+      send_command(SNAPSHOT);
+    end else begin
+      send_command(SNAPSHOT);
+      lead_tag = write_tag;
+      ring_send({2'b10, 6'd0, REG_SCRATCH, random32(RNG_SEQ)}, tag);
+      ring_send({2'b00, 6'd0, REG_SCRATCH, random32(RNG_SEQ)}, tag);
+    end
+  endtask
+
+  // After a core reset the counters start from 0, and after a cfg reset
+  // alone they keep counting, so TILES must match the tiles seen to leave.
+  task automatic check_first_frames(input bit core);
+    logic [31:0] values [8];
+    longint elapsed;
+    finish_command(SNAPSHOT);
+    if (ring_capture_time[lead_tag] < lead_edge_time - 0.001 || ring_capture_time[lead_tag] > lead_edge_time + 0.001)
+      fail("first frame after the release not taken at the third cfg_clk edge");
+    if (idle_status_tag != 0 && ring_response_data[idle_status_tag] !== 32'h0)
+      fail($sformatf("STATUS reads %08x after a cfg reset, expected 0", ring_response_data[idle_status_tag]));
+    elapsed = core_cycle - release_cycle;
+    read_snapshot(values);
+    if (core) begin
+      if (values[0] != 0 || values[1] != 0 || values[2] != 0 || values[7] != 0)
+        fail($sformatf("snapshot after a core reset: CYCLES %0d ADVANCE %0d TILES %0d ERRORS %0x, expected 0",
+                       values[0], values[1], values[2], values[7]));
+      for (int c = 3; c < 7; c++)
+        if (longint'(values[c]) > elapsed)
+          fail($sformatf("stall counter %02x reads %0d, %0d core cycles after a core reset", 8'h10 + c, values[c], elapsed));
+    end else begin
+      if (values[2] < 32'(tiles_done_by(command_write_cycle - 2)) || values[2] > 32'(tiles_done_by(command_done_cycle + 2)))
+        fail($sformatf("TILES %0d after a cfg reset, %0d to %0d tiles seen to leave", values[2],
+                       tiles_done_by(command_write_cycle - 2), tiles_done_by(command_done_cycle + 2)));
+      if (values[0] < values[1] || values[7] != 0)
+        fail($sformatf("snapshot after a cfg reset: CYCLES %0d ADVANCE %0d ERRORS %0x", values[0], values[1], values[7]));
+    end
+    $display("phase first_access: %s at cfg_clk edge 3 after the release, streams first ready at core_clk edge %0d/%0d/%0d (wgt/scl/act, 0 = not reset), snapshot CYCLES %0d ADVANCE %0d TILES %0d",
+             idle_status_tag != 0 ? "SCRATCH write" : "SNAPSHOT", stream_first_edge[0], stream_first_edge[1], stream_first_edge[2],
+             values[0], values[1], values[2]);
   endtask
 
   task automatic wait_random_point(input int part, input int parts);
@@ -1802,12 +1920,72 @@ module gemv_engine_tb;
         expect_register(REG_ERRORS, 32'h0, "ERRORS after SNAPSHOT with CLEAR");
         expect_register(REG_CYCLES, 32'h0, "CYCLES at idle");
       end
+    $display("phase crossing_command: a reset at each core_clk cycle from 2 before to %0d after the write, for SNAPSHOT and for CLEAR", span);
+  endtask
+
+  // edge times are rounded to 1 ps, and the reset pins stay 60 ps clear of them
+  function automatic int cfg_edges_between(input real from, input real to);
+    return int'($floor((to - cfg_start + 0.03) / CFG_PERIOD)) - int'($floor((from - cfg_start + 0.03) / CFG_PERIOD));
+  endfunction
+
+  // Reads of STATUS and the snapshot registers in every cfg_clk cycle while
+  // a reset falls and rises. The pins change clear of both clocks' edges, so
+  // each synchronizer takes exactly two edges: the last frame that sees
+  // SNAPPED is taken at the third cfg_clk edge after a core reset falls, and
+  // a cfg reset drops the frames from that edge to the second after the
+  // release.
+  task automatic snapshot_read_sweep(input bit core, input bit cfg);
+    int tags [28];
+    logic [7:0] addresses [28];
+    logic [31:0] expected;
+    real start;
+    int after_fall;
+    int after_release;
+    int held;
+    int zeros;
+    int dropped;
+    bit drop;
+    @(posedge cfg_clk);
+    #0.1;
+    start = cfg_edge_time;
+    for (int f = 0; f < 28; f++) begin
+      addresses[f] = f % 4 == 0 ? REG_STATUS : REG_CYCLES + 8'(random_below(RNG_SEQ, 3));
+      ring_send({2'b00, 6'd0, addresses[f], random32(RNG_SEQ)}, tags[f]);
+    end
+    #(start + (6.0 + 0.1 * real'(random_below(RNG_SEQ, 30))) * CFG_PERIOD - $realtime);
+    pulse_reset(core, cfg, "");
+    ring_wait(tags[27]);
+    held = 0;
+    zeros = 0;
+    dropped = 0;
+    for (int f = 0; f < 28; f++) begin
+      after_fall = cfg_edges_between(reset_fall_time, ring_capture_time[tags[f]]);
+      after_release = cfg_edges_between(reset_release_time, ring_capture_time[tags[f]]);
+      drop = cfg && after_fall >= 3 && after_release <= 2;
+      expected = '0;
+      if (after_fall <= (cfg ? 2 : 3))
+        expected = addresses[f] == REG_STATUS ? 32'h2 : counter_values[addresses[f] - REG_CYCLES];
+      // the ring checker has already held dropped and lost frames to the node's reset
+      if (drop) begin
+        dropped++;
+      end else if (ring_response_data[tags[f]] !== expected) begin
+        fail($sformatf("read of %02x taken at cfg_clk edge %0d after the fall, %0d after the release: got %08x, expected %08x",
+                       addresses[f], after_fall, after_release, ring_response_data[tags[f]], expected));
+      end else if (expected != 0) begin
+        held++;
+      end else begin
+        zeros++;
+      end
+    end
+    if (held < 3 || zeros < 3)
+      fail("snapshot reads do not span the reset");
+    $display("phase crossing_snapshot: %0d reads with the snapshot held, %0d dropped in reset, %0d reading 0 after SNAPPED cleared",
+             held, dropped, zeros);
   endtask
 
   task automatic test_reset(input bit core, input bit cfg);
     string case_order [6];
     int resets;
-    logic [31:0] value;
     case_order[0] = "basic";
     case_order[1] = "short";
     case_order[2] = "reload";
@@ -1821,32 +1999,43 @@ module gemv_engine_tb;
     // of one end alone must not replay
     run_command(SNAPSHOT);
     start_case();
+
+    // minimum-length resets in traffic, each followed by first transfers
+    first_access_on = 1'b1;
     for (int r = 0; r < resets; r++) begin
+      resets_in_phase = r;
+      // the first tile after the last reset must finish to show that the first beats went in
+      if (core && r > 0)
+        wait_results(results_per_tile);
       wait_random_point(core ? 0 : r, core ? 1 : resets);
       register_write(REG_SCRATCH, random32(RNG_SEQ) | 32'h1);
+      $display("phase traffic: %s reset %0d of %0d, %0.3f ns long, at result %0d of %0d of case %s",
+               core && cfg ? "core and cfg" : core ? "core" : "cfg", r + 1, resets, RESET_LENGTH, result_index, psum_total, case_name);
       ring_noise = 1'b1;
       if (core)
         pulse_reset(core, cfg, case_order[r + 1]);
       else
         pulse_reset(core, cfg, "");
-      repeat (3) @(posedge cfg_clk);
       ring_noise = 1'b0;
-      repeat (2) @(posedge cfg_clk);
-      #0.1;
-      expect_register(REG_STATUS, 32'h0, "STATUS after a reset in mid-traffic");
-      register_read(REG_SCRATCH, value);
+      check_first_frames(core);
+      if (!core)
+        events_lost++;
     end
+    first_access_on = 1'b0;
     ring_noise = 1'b1;
     wait_case_done(40000);
     ring_noise = 1'b0;
     repeat (4) @(posedge cfg_clk);
     $display("case %s after %0d core and %0d cfg resets: %0d results correct", case_name, core_resets, cfg_resets, psum_total);
-    check_counters(tile_total, tile_total, 1'b0, 0, case_name);
+    check_counters(tile_total - events_lost, tile_total, 1'b0, 0, case_name);
+    events_lost = 0;
     pace_random = 1'b0;
     wgt_gap_pct = 0;
     act_gap_pct = 0;
     scl_gap_pct = 0;
     psum_ready_pct = 100;
+
+    snapshot_read_sweep(core, cfg);
     run_command(CLEAR);
 
     command_reset_sweep(core, cfg);
