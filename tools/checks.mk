@@ -10,7 +10,7 @@ CELL_MODELS = $(foreach file,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201
     -v $(KIT_MODELS)/asap7sc7p5t_$(file).v) -v $(KIT_MODELS)/empty.v
 ICG_MODELS = -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
-.PHONY: checks scan-shift xcheck cell-report macro-power
+.PHONY: checks scan-shift xcheck cell-report macro-power check-views
 checks: scan-shift xcheck cell-report
 
 # scan shift through every chain of a stitched netlist, from X, without delays
@@ -67,3 +67,19 @@ POWER_TABLE ?= build/signoff_full/power/instances.tsv
 
 macro-power:
 	@timeout $(CHECK_TIMEOUT) tclsh scripts/macro_power.tcl $(POWER_TABLE) $(LANES)
+
+# hand-off views against the final layout, and each timing model against the
+# flat timing of the routed netlist that it was written from
+VIEWS_CHECK_VIEWS ?= $(BUILD)/views
+VIEWS_CHECK_DEF ?= $(BUILD)/6_final.def
+VIEWS_CHECK_DIR ?= build/views_check/run
+
+check-views:
+	@rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "views check: $(VIEWS_CHECK_VIEWS), logs in $(VIEWS_CHECK_DIR)"
+	@PNR_TOOL=$(PNR_TOOL) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	    timeout $(CHECK_TIMEOUT) tclsh scripts/check_views.tcl $(DESIGN) $(VIEWS_CHECK_VIEWS) $(VIEWS_CHECK_DEF) \
+	    $(VIEWS_CHECK_DIR) > $(VIEWS_CHECK_DIR)/check.log 2>&1; status=$$?; \
+	    cat $(VIEWS_CHECK_DIR)/check.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^views check: PASS' $(VIEWS_CHECK_DIR)/check.log; then \
+	        echo "views check: failed, exit $$status"; exit 1; fi
