@@ -263,6 +263,7 @@ signoff: $(BUILD)/6_final.gds views
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory cell-report CELL_DEF=$(BUILD)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory macro-power POWER_TABLE=build/signoff_full/power/instances.tsv || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 

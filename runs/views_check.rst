@@ -1,0 +1,293 @@
+Check of the hand-off views
+===========================
+
+The top level places 64 copies of ``gemv_engine`` from its abstract, its
+netlist and its two timing models, so these views must agree with the final
+layout. ``make check-views`` reads the views in build/gemv_engine/views and
+fails when one of the following holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Fails when
+   * - ``lef size``
+     - the abstract's size differs from the die of the final DEF
+   * - ``pin sides``
+     - a pin is not on the edge that the floorplan settings give its port
+       (the sides of the Integration notes, Pins)
+   * - ``pin pair``
+     - ``ring_in[i]`` and ``ring_out[i]``, ``cfg_in_valid`` and
+       ``cfg_out_valid``, or ``cfg_in_data[i]`` and ``cfg_out_data[i]``
+       differ in y, layer or width
+   * - ``ports lef``, ``ports lib SS``, ``ports lib FF``
+     - a port of the netlist is missing from the view, has another
+       direction there, or the view has a port that the netlist lacks
+   * - ``model SS``, ``model FF``
+     - the model's library is not named for its corner
+   * - ``setup``, ``hold``
+     - the worst slack of a port group through the model differs from the
+       flat timing of the routed netlist by more than 2 ps
+
+A missing view, a line of the abstract, netlist header or constraints that
+the script does not understand, and a timing session that fails or runs
+past 300 s also fail the check. It prints one line for each item and a
+verdict line, and runs in 11 s to 15 s. ``make signoff`` runs it after the
+views are built.
+
+Timing comparison
+-----------------
+
+At each corner the routed netlist is timed flat with its own parasitics, the
+kit's cell Liberty of that corner and the macro's Liberty. The model is
+timed as the only cell of a wrapper netlist with the same ports. Each run
+gives the worst setup and hold slack over the ports of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+   * - weights and scales
+     - ``wgt_*``, ``scl_*``
+   * - activations
+     - ``act_*``
+   * - partial sums
+     - ``psum_*``
+   * - reduction ring
+     - ``ring_in``, ``ring_out``
+   * - register ring
+     - ``cfg_in_*``, ``cfg_out_*``
+
+Both runs read constraints derived from the views' resolved SDC
+(``gemv_engine_func.sdc``, as the layout tool writes it). That file
+sets every port budget with ``-reference_pin`` on a register near the mean
+clock arrival, and the model has no such register. The check therefore
+removes the reference pin and moves each budget by the mean arrival of the
+clock at that corner, measured in the flat run with the sign-off helper that
+the committed SDC also uses: input delays grow by it and output delays
+shrink by it. Both runs read this one file, so their port constraints are
+the same. The figures are counted from the mean arrival, but they are not
+sign-off's port slacks, because sign-off times the budgets from the
+reference register's own early and late arrivals.
+
+The mean arrivals were 168.0 ps (``core_clk``) and 88.6 ps (``cfg_clk``) at
+SS, and 104.0 ps and 54.2 ps at FF.
+
+The driving cells are left out of both runs, because the models were written
+without them and would count the one on ``core_clk`` into every arc. The
+design's 5% derates apply to both runs. The macro's own 10% derate names the
+macro's library cell and applies to the flat run only. It does not reach the
+port groups, because every port path is a buffer and a wire to a register at
+the boundary (Specification, Timing budgets).
+
+Tolerance
+---------
+
+A model's error is the same in all 64 copies, so it never averages out. On a
+hop of either ring between abutting engines the top level times the
+clock-to-output arc of one model and the check of the next, so two errors
+add, which is 4 ps at the tolerance. That is half of the 8 ps hold
+uncertainty, and the smallest port hold slacks below are 2.0 ps and 6.3 ps,
+so a larger error could turn a hold result at the top level. The top level
+also balances its clock tree against the latencies that the models carry,
+and an error there acts like skew at every port of every copy. For setup,
+4 ps is under 0.5% of the period. The models agreed within 0.4 ps, so the
+tolerance is five times the error of the table interpolation, while a model
+of the wrong corner was off by 5.0 ps to 487 ps.
+
+Runs
+----
+
+The first run (``make check-views``) read the views of the layout with the
+195.318 um by 91.260 um die. It failed on all 49 register-ring pairs, as
+expected, since the west pins were two pin steps above the east ones::
+
+    FAIL pin pair           cfg_in_data[0] at {layer y width} {M4 43.392 0.024}, cfg_out_data[0] at {M4 43.008 0.024}
+    FAIL pin pair           cfg_in_valid at {layer y width} {M4 43.200 0.024}, cfg_out_valid at {M4 42.816 0.024}
+
+Every other item passed there, and the timing groups agreed within 0.3 ps.
+
+The pins were then moved and the layout rebuilt with a die of 198.396 um by
+90.180 um. Its views and final DEF were copied to
+build/views_check/snapshot, so that every run below saw one consistent set
+while the layout was rebuilt again. On these views the check passes::
+
+    make check-views VIEWS_CHECK_VIEWS=build/views_check/snapshot/views \
+        VIEWS_CHECK_DEF=build/views_check/snapshot/6_final.def VIEWS_CHECK_DIR=build/views_check/good
+
+    ok   lef size           198.396 x 90.180 um, the final die
+    ok   pin pairs          reduction ring: 288 pairs at equal y, layer and width
+    ok   pin pairs          register ring: 49 pairs at equal y, layer and width
+    ok   ports lib SS       952 ports of the netlist, same directions
+    ok   setup SS           weights and scales: flat 124.0 ps, model 123.6 ps, difference -0.4 ps
+    views check: PASS
+
+.. list-table:: Worst port slack (ps), flat and through the model
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - SS flat
+     - SS model
+     - FF flat
+     - FF model
+   * - weights and scales
+     - setup
+     - 124.0
+     - 123.6
+     - 262.7
+     - 262.4
+   * - weights and scales
+     - hold
+     - 26.6
+     - 26.6
+     - 10.2
+     - 10.2
+   * - activations
+     - setup
+     - 189.2
+     - 189.0
+     - 350.1
+     - 349.9
+   * - activations
+     - hold
+     - 36.3
+     - 36.3
+     - 14.8
+     - 14.8
+   * - partial sums
+     - setup
+     - 207.0
+     - 207.0
+     - 382.7
+     - 382.7
+   * - partial sums
+     - hold
+     - 78.6
+     - 78.6
+     - 33.0
+     - 33.0
+   * - reduction ring
+     - setup
+     - 141.9
+     - 141.7
+     - 332.5
+     - 332.3
+   * - reduction ring
+     - hold
+     - 6.3
+     - 6.3
+     - 2.0
+     - 2.0
+   * - register ring
+     - setup
+     - 1712.2
+     - 1712.0
+     - 2234.2
+     - 2234.0
+   * - register ring
+     - hold
+     - 42.2
+     - 42.2
+     - 15.7
+     - 15.7
+
+Bad inputs
+----------
+
+Each bad input was a folder of links to the snapshot's views with one file
+replaced, checked against the snapshot's DEF.
+
+A copy of the abstract in which ``ring_out[20]`` and ``ring_out[21]`` were
+exchanged (``sed`` on their PIN and END lines) failed on both pairs::
+
+    FAIL pin pair           ring_in[20] at {layer y width} {M4 5.088 0.024}, ring_out[20] at {M6 5.056 0.032}
+    FAIL pin pair           ring_in[21] at {layer y width} {M6 5.056 0.032}, ring_out[21] at {M4 5.088 0.024}
+    views check: FAIL (2 failed)
+
+The FF model given as ``gemv_engine_SS.lib`` failed on its library name and
+on every group at SS. Every setup slack came out too large and four of the
+five hold slacks too small, as a faster model gives::
+
+    FAIL model SS           library gemv_engine_FF, not gemv_engine_SS
+    FAIL setup SS           reduction ring: flat 141.9 ps, model 337.0 ps, difference +195.1 ps, over 2.0 ps
+    FAIL hold SS            partial sums: flat 78.6 ps, model -6.1 ps, difference -84.7 ps, over 2.0 ps
+    FAIL setup SS           register ring: flat 1712.2 ps, model 2199.6 ps, difference +487.4 ps, over 2.0 ps
+    views check: FAIL (11 failed)
+
+A missing ``gemv_engine_FF.spef`` gave ``FAIL file spef_FF``. An abstract
+with a POLYGON line added to ``ring_in[7]`` stopped with "unparsed line
+3604". ``PNR_TOOL=false`` gave ``FAIL timing flat SS`` and ``FAIL timing
+flat FF``. The script exited 1 on every bad input, and make with 2.
+
+Derates and driving cells
+-------------------------
+
+The first version of the comparison applied the derates to the flat run
+only. The output groups then came out optimistic through the model, because
+the model's clock-to-output arcs are underated while its setup and hold
+checks already hold the derated clock tree. On the views of the earlier
+layout, the flat arrival at ``ring_out[246]`` was 5% above the model's at
+every port load from 0 fF to 64 fF (423.6 ps against 403.6 ps at 0 fF, at
+SS). With the design's derates on both runs, every port of the five groups
+agreed within 0.8 ps in setup and hold. The top level must therefore derate
+the model as it derates any cell.
+
+.. list-table:: Model minus flat, worst setup slack (ps), snapshot views
+   :header-rows: 1
+
+   * - Group
+     - SS, derates on the flat run only
+     - SS, on both
+     - FF, on the flat run only
+     - FF, on both
+   * - weights and scales
+     - +2.2
+     - -0.4
+     - +6.7
+     - -0.2
+   * - activations
+     - +17.5
+     - -0.3
+     - +11.4
+     - -0.2
+   * - partial sums
+     - +8.8
+     - 0.0
+     - 0.0
+     - 0.0
+   * - reduction ring
+     - +24.4
+     - -0.2
+     - +12.3
+     - -0.2
+   * - register ring
+     - -0.2
+     - -0.2
+     - -0.2
+     - -0.2
+
+The worst hold of each group agreed within 0.1 ps in both versions,
+because it lies at an input in every group. Single output ports differed in
+hold by up to 20.2 ps (``ring_out[246]``, earlier layout) while the derates
+were on the flat run only. The figures in the table come from
+scripts/views_timing.tcl run by hand on copies of the check's constraint
+files in build/views_check/exp_derate, with the derate lines moved into the
+flat run's file.
+
+With the driving cells kept in both runs (build/views_check/exp_driver, the
+model run also reading the kit's cells), the groups differed by up to
+3.7 ps in hold (weights and scales at SS, 43.5 ps flat against 47.2 ps) and
+3.0 ps (reduction ring at SS), over the tolerance.
+
+Open points
+-----------
+
+The difference with driving cells shows that the models are less exact at
+the input slews that real drivers give than at the ideal ones that the check
+uses. How large that error is at the top level's own drivers is not
+checked. The shift-mode constraints are not compared, and the check does
+not compare the views' netlist with the final netlist, so views that are
+older than the layout are found only where the die size differs.

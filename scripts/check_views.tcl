@@ -1,0 +1,468 @@
+lassign $argv design views final_def folder
+if {$folder eq ""} {
+    puts stderr "usage: tclsh check_views.tcl DESIGN VIEWS_DIR FINAL_DEF OUT_DIR"
+    exit 2
+}
+set here [file dirname [file normalize [info script]]]
+
+set failures 0
+proc report {status item detail} {
+    puts [format "%-4s %-18s %s" $status $item $detail]
+    if {$status ne "ok"} {
+        incr ::failures
+    }
+}
+
+proc finish {} {
+    if {$::failures} {
+        puts "views check: FAIL ($::failures failed)"
+        exit 1
+    }
+    puts "views check: PASS"
+    exit 0
+}
+
+# view files
+set files [dict create \
+    lef $views/$design.lef \
+    netlist $views/$design.v \
+    constraints $views/${design}_func.sdc \
+    final_def $final_def]
+foreach corner {SS FF} {
+    dict set files lib_$corner $views/${design}_$corner.lib
+    dict set files spef_$corner $views/${design}_$corner.spef
+}
+dict for {name path} $files {
+    if {![file readable $path]} {
+        report FAIL "file $name" "$path is missing"
+    }
+}
+if {$failures} {
+    finish
+}
+file mkdir $folder
+
+# pin sides of the floorplan settings, which read the flow's environment
+foreach name {DESIGN BUILD PLATFORM_DIR} {
+    if {![info exists ::env($name)]} {
+        set ::env($name) {}
+    }
+}
+set settings [interp create]
+$settings eval [list source [file join $here .. flow settings.tcl]]
+set pin_sides [$settings eval {set pin_sides}]
+interp delete $settings
+
+# abstract
+proc to_dbu {value} {
+    expr {round($value * $::lef_dbu)}
+}
+
+proc read_abstract {path} {
+    set ::lef_dbu 1000
+    set macros {}
+    set state top
+    set number 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        incr number
+        set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+        if {![llength $words]} {
+            continue
+        }
+        set head [lindex $words 0]
+        set known 1
+        switch -- $state,$head {
+            top,VERSION - top,BUSBITCHARS - top,DIVIDERCHAR {}
+            top,UNITS { set state units }
+            units,DATABASE { set ::lef_dbu [lindex $words 2] }
+            units,END { set state top }
+            top,MACRO {
+                set macro [lindex $words 1]
+                lappend macros $macro
+                set pins {}
+                set state macro
+            }
+            top,END { if {[lindex $words 1] ne "LIBRARY"} { set known 0 } }
+            macro,FOREIGN - macro,CLASS - macro,SYMMETRY - macro,SITE {}
+            macro,ORIGIN { if {[to_dbu [lindex $words 1]] || [to_dbu [lindex $words 2]]} { set known 0 } }
+            macro,SIZE { set size [list [to_dbu [lindex $words 1]] [to_dbu [lindex $words 3]]] }
+            macro,PIN {
+                set pin [lindex $words 1]
+                dict set pins $pin {direction {} use SIGNAL shapes {}}
+                set state pin
+            }
+            macro,OBS { set state obs }
+            macro,END { set state top }
+            pin,DIRECTION { dict set pins $pin direction [string tolower [lindex $words 1]] }
+            pin,USE { dict set pins $pin use [lindex $words 1] }
+            pin,SHAPE {}
+            pin,PORT { set state port }
+            pin,END { set state macro }
+            port,LAYER { set layer [lindex $words 1] }
+            port,RECT {
+                set box [lmap value [lrange $words 1 4] { to_dbu $value }]
+                dict with pins $pin { lappend shapes [list $layer {*}$box] }
+            }
+            port,END { set state pin }
+            obs,LAYER - obs,RECT {}
+            obs,END { set state macro }
+            default {
+                set known [string match ANTENNA* $head]
+            }
+        }
+        if {!$known} {
+            close $channel
+            error "unparsed line $number of $path: $line"
+        }
+    }
+    close $channel
+    if {[llength $macros] != 1 || $state ne "top"} {
+        error "$path holds [llength $macros] macros or ends inside one"
+    }
+    list $macro $size $pins
+}
+
+lassign [read_abstract [dict get $files lef]] macro size lef_pins
+lassign $size width height
+if {$macro ne $design} {
+    report FAIL "lef macro" "$macro, not $design"
+}
+
+# die of the final layout
+set channel [open $final_def]
+set die {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_dbu]} {
+        continue
+    }
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x1 y1 x2 y2]} {
+        set die [list [expr {round(($x2 - $x1) * $::lef_dbu / double($def_dbu))}] \
+            [expr {round(($y2 - $y1) * $::lef_dbu / double($def_dbu))}]]
+        break
+    }
+    if {[string match COMPONENTS* $line]} {
+        break
+    }
+}
+close $channel
+if {![llength $die]} {
+    error "no rectangular DIEAREA in $final_def"
+}
+proc microns {dbu} {
+    format %.3f [expr {$dbu / double($::lef_dbu)}]
+}
+set size_text "[microns $width] x [microns $height] um"
+set die_text "[microns [lindex $die 0]] x [microns [lindex $die 1]] um"
+if {$size eq $die} {
+    report ok "lef size" "$size_text, the final die"
+} else {
+    report FAIL "lef size" "$size_text, the final die is $die_text"
+}
+
+# pins on their edges
+set signal_pins [dict filter $lef_pins script {name pin} { expr {[dict get $pin use] ni {POWER GROUND}} }]
+set off_edge 0
+dict for {name pin} $signal_pins {
+    set side {}
+    foreach {pattern edge} $pin_sides {
+        if {[string match $pattern $name]} {
+            set side $edge
+            break
+        }
+    }
+    if {$side eq ""} {
+        report FAIL "pin side" "$name has no side in the floorplan settings"
+        incr off_edge
+        continue
+    }
+    set shapes [dict get $pin shapes]
+    if {![llength $shapes]} {
+        report FAIL "pin side" "$name has no shape"
+        incr off_edge
+        continue
+    }
+    foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        set on [switch $side {
+            west { expr {$x1 == 0} }
+            east { expr {$x2 == $width} }
+            south { expr {$y1 == 0} }
+            north { expr {$y2 == $height} }
+        }]
+        if {!$on} {
+            report FAIL "pin side" "$name is off the $side edge: $layer [lmap value [lrange $shape 1 4] { microns $value }]"
+            incr off_edge
+            break
+        }
+    }
+}
+if {!$off_edge} {
+    report ok "pin sides" "[dict size $signal_pins] pins, each on its edge"
+}
+
+# each ring's west pin against its east pin: same y, layer and width
+proc crossing {pin} {
+    lsort [lmap shape [dict get $pin shapes] {
+        lassign $shape layer x1 y1 x2 y2
+        list $layer [microns $y1] [microns [expr {$y2 - $y1}]]
+    }]
+}
+
+foreach {label pattern} {{reduction ring} ring_in* {register ring} cfg_in_*} {
+    set pairs 0
+    set bad 0
+    foreach name [lsort -dictionary [dict keys $signal_pins $pattern]] {
+        set partner [regsub {_in} $name _out]
+        incr pairs
+        if {![dict exists $signal_pins $partner]} {
+            report FAIL "pin pair" "$name has no $partner"
+            incr bad
+            continue
+        }
+        set west [crossing [dict get $signal_pins $name]]
+        set east [crossing [dict get $signal_pins $partner]]
+        if {$west ne $east} {
+            report FAIL "pin pair" "$name at {layer y width} $west, $partner at $east"
+            incr bad
+        }
+    }
+    if {!$pairs} {
+        report FAIL "pin pairs" "no $pattern pins in the abstract"
+    } elseif {!$bad} {
+        report ok "pin pairs" "$label: $pairs pairs at equal y, layer and width"
+    }
+}
+
+# ports of the netlist
+proc read_ports {path design} {
+    set channel [open $path]
+    set names {}
+    set ports {}
+    set state start
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {$line eq ""} {
+            continue
+        }
+        if {$state eq "start"} {
+            if {[regexp "^module $design \\((.*)" $line -> rest]} {
+                set state list
+                set line $rest
+            } else {
+                continue
+            }
+        }
+        if {$state eq "list"} {
+            lappend names {*}[regexp -all -inline {[^\s,();]+} $line]
+            if {[string match {*);} $line]} {
+                set state declarations
+            }
+            continue
+        }
+        if {[regexp {^(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);$} $line -> direction msb lsb name]} {
+            if {$msb eq ""} {
+                dict set ports $name [list $direction {}]
+            } else {
+                dict set ports $name [list $direction [list $msb $lsb]]
+            }
+            continue
+        }
+        break
+    }
+    close $channel
+    if {$state ne "declarations" || [lsort $names] ne [lsort [dict keys $ports]]} {
+        error "the port list of $design in $path does not match its declarations"
+    }
+    return $ports
+}
+
+set buses [read_ports [dict get $files netlist] $design]
+set net_ports {}
+dict for {name entry} $buses {
+    lassign $entry direction range
+    if {![llength $range]} {
+        dict set net_ports $name $direction
+        continue
+    }
+    lassign $range msb lsb
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+        dict set net_ports "$name\[$bit\]" $direction
+    }
+}
+
+proc compare_ports {view ports} {
+    set bad 0
+    dict for {name direction} $::net_ports {
+        if {![dict exists $ports $name]} {
+            report FAIL "ports $view" "$name is missing"
+            incr bad
+        } elseif {[dict get $ports $name] ne $direction} {
+            report FAIL "ports $view" "$name is [dict get $ports $name], the netlist's $direction"
+            incr bad
+        }
+    }
+    foreach name [dict keys $ports] {
+        if {![dict exists $::net_ports $name]} {
+            report FAIL "ports $view" "$name is not a port of the netlist"
+            incr bad
+        }
+    }
+    if {!$bad} {
+        report ok "ports $view" "[dict size $::net_ports] ports of the netlist, same directions"
+    }
+}
+
+compare_ports lef [dict map {name pin} $signal_pins { dict get $pin direction }]
+
+# one-instance wrapper of the model's cell
+set wrapper [open $folder/wrapper.v w]
+puts $wrapper "module ${design}_wrapper ([join [dict keys $buses] {, }]);"
+dict for {name entry} $buses {
+    lassign $entry direction range
+    if {[llength $range]} {
+        puts $wrapper "  $direction \[[join $range :]\] $name;"
+    } else {
+        puts $wrapper "  $direction $name;"
+    }
+}
+puts $wrapper "  $design u_$design ([join [lmap name [dict keys $buses] { string cat .$name ( $name ) }] {, }]);"
+puts $wrapper "endmodule"
+close $wrapper
+
+# The resolved constraints put port budgets at a register near the mean clock
+# arrival (-reference_pin), which the model lacks. Both runs therefore count
+# each budget from the clock edge at the port, shifted by the mean arrival of
+# the flat run at that corner, so they see exactly the same port constraints.
+# Driving cells are dropped, because the model was written without them and
+# would count the one on the clock port into every arc. The design's derates
+# apply to both runs, since the model's clock-to-output arcs are underated as
+# any cell's are. A derate on a library cell stays in the flat run, because
+# the model has no such cell.
+set channel [open [dict get $files constraints]]
+set text [regsub -all {\\\n\s*} [read $channel] { }]
+close $channel
+set common [open $folder/common.sdc w]
+set derates [open $folder/cell_derates.sdc w]
+set delays [open $folder/port_delays.sdc w]
+set delay_pattern {^(set_(?:in|out)put_delay) (\S+) -clock \[get_clocks \{([^{}]+)\}\] (.*?)(-reference_pin \[get_pins \{[^{}]+\}\] )?(\[get_ports \{[^{}]+\}\])$}
+foreach line [split $text \n] {
+    switch -glob -- $line {
+        "" - "#*" - "current_design *" {}
+        set_driving_cell* {}
+        "set_timing_derate *\\\[get_*" { puts $derates $line }
+        set_input_delay* - set_output_delay* {
+            if {![regexp $delay_pattern $line -> command value clock options reference ports]} {
+                error "unparsed port delay in [dict get $files constraints]: $line"
+            }
+            if {$reference ne ""} {
+                set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
+                set value "\[expr {$value $sign \$::mean_arrival($clock)}\]"
+            }
+            puts $delays "$command $value -clock \[get_clocks {$clock}\] $options$ports"
+        }
+        default { puts $common $line }
+    }
+}
+close $common
+close $derates
+close $delays
+
+# flat and model timing at each corner
+set tool $::env(PNR_TOOL)
+set session_limit 300
+
+proc run_session {kind corner libs netlist top spef} {
+    set log $::folder/${kind}_$corner.log
+    file delete $::folder/${kind}_$corner.txt
+    set failed [catch {
+        exec env VIEW_TIMING=$kind VIEW_CORNER=$corner VIEW_CHECK_DIR=$::folder VIEW_LIBS=$libs \
+            VIEW_NETLIST=$netlist VIEW_TOP=$top VIEW_SPEF=$spef VIEW_DESIGN=$::design \
+            timeout $::session_limit $::tool -no_init -no_splash -exit $::here/views_timing.tcl >& $log
+    }]
+    if {$failed} {
+        report FAIL "timing $kind $corner" "session failed, log $log:"
+        exec tail -5 $log >@ stdout
+        return {}
+    }
+    set channel [open $::folder/${kind}_$corner.txt]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    return $lines
+}
+
+set results {}
+foreach corner {SS FF} {
+    set cell_libs [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)]
+    set flat [run_session flat $corner $cell_libs [dict get $files netlist] $design [dict get $files spef_$corner]]
+    if {![llength $flat]} {
+        continue
+    }
+    set model [run_session model $corner [list [dict get $files lib_$corner]] $folder/wrapper.v ${design}_wrapper {}]
+    if {![llength $model]} {
+        continue
+    }
+
+    set lib_ports {}
+    foreach line $model {
+        switch [lindex $line 0] {
+            library {
+                set library [lindex $line 1]
+                if {$library eq "${design}_$corner"} {
+                    report ok "model $corner" "library $library"
+                } else {
+                    report FAIL "model $corner" "library $library, not ${design}_$corner"
+                }
+            }
+            pin { dict set lib_ports [lindex $line 1] [lindex $line 2] }
+            slack { dict set results $corner model [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+            default { error "unparsed line in $folder/model_$corner.txt: $line" }
+        }
+    }
+    compare_ports "lib $corner" $lib_ports
+
+    foreach line $flat {
+        if {[lindex $line 0] ne "slack" || [llength $line] != 5} {
+            error "unparsed line in $folder/flat_$corner.txt: $line"
+        }
+        dict set results $corner flat [lindex $line 1] [lindex $line 2] [lindex $line 3]
+    }
+}
+
+# Worst slack of each port group, flat against model. The top level repeats
+# a model's error in all 64 copies and adds two of them on a hop between
+# abutting engines, so 2 ps keeps that hop within half the hold uncertainty.
+set tolerance 2.0
+
+dict for {corner runs} $results {
+    if {![dict exists $runs flat] || ![dict exists $runs model]} {
+        continue
+    }
+    dict for {group checks} [dict get $runs flat] {
+        dict for {check flat_slack} $checks {
+            set item "$check $corner"
+            if {![dict exists $runs model $group $check]} {
+                report FAIL $item "$group: no result from the model run"
+                continue
+            }
+            set model_slack [dict get $runs model $group $check]
+            if {$flat_slack eq "none"} {
+                report FAIL $item "$group: no timed path in the flat run"
+                continue
+            }
+            if {$model_slack eq "none"} {
+                report FAIL $item "$group: flat [format %.1f $flat_slack] ps, no timed path through the model"
+                continue
+            }
+            set difference [expr {$model_slack - $flat_slack}]
+            set text [format "%s: flat %.1f ps, model %.1f ps, difference %+.1f ps" $group $flat_slack $model_slack $difference]
+            if {abs($difference) <= $tolerance} {
+                report ok $item $text
+            } else {
+                report FAIL $item "$text, over $tolerance ps"
+            }
+        }
+    }
+}
+
+finish
