@@ -280,6 +280,20 @@ doc/images/placed.png: $(BUILD)/3_place.png
 doc/images/routed.png: $(BUILD)/6_final.png
 	convert $< -resize 720x -colors 64 -strip $@
 
+# the units in their own colours, for the README
+UNITS_BUILD = build/units
+
+doc/images/units.png: $(BUILD)/6_final.def scripts/unit_picture.py
+	@mkdir -p $(UNITS_BUILD)
+	$(PYTHON_EXE) scripts/unit_picture.py $< $(UNITS_BUILD)/units.png $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    > $(UNITS_BUILD)/picture.log 2>&1 || { cat $(UNITS_BUILD)/picture.log; exit 1; }
+	cp $(UNITS_BUILD)/units.png $@
+
+# pin table of the abstract, which the slow corner's view session writes; the
+# output is committed and included by the integration notes
+doc/pins.rst: $(VIEWS)/$(DESIGN)_SS.lib scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl $(VIEWS)/$(DESIGN).lef $@
+
 # sign-off feed points of the grid, from the final layout; the output is committed
 power-sources: $(BUILD)/6_final.def
 	tclsh scripts/power_sources.tcl $< signoff/$(DESIGN).power.toml

@@ -2,108 +2,247 @@ Integration notes
 =================
 
 ``gemv_engine`` is delivered as a hard macro for the accelerator's top level,
-which places 64 copies, 16 for each HBM stack. This chapter gives what the
-top level needs to place, connect, power and time the block. The ports and
-their behaviour are in the interface chapter.
+which places 64 copies, 16 for each HBM stack. The block is flat, with ten
+fakeram7_256x32 macros inside, and closes at 941 ps on ``core_clk`` at the
+slow corner. What the ports do is specified in the interface chapter. The
+measured figures that the top level needs are collected in the last table,
+each with the run that produced it.
 
 Views
 -----
 
-``make gds views`` builds every hand-off view from the committed files.
-None of them is committed. Paths are under ``build/gemv_engine``.
+``make gds views`` builds every hand-off view from the committed files and
+the final layout. None of them is committed. Paths are under
+``build/gemv_engine``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 34 50
 
    * - View
      - File
+     - How it is built
    * - Layout
-     - ``6_final.gds``, with the kit's cells merged in; the fakeram7_256x32
-       instances are empty cells, because the platform has no layout of the
-       macro, and the top level merges the macro's own layout
+     - ``6_final.gds``
+     - ``make gds`` streams the final DEF with the kit's cell layouts as
+       instances. The fakeram7_256x32 instances are empty cells of that
+       name, because the platform has an abstract of the macro only.
    * - Abstract
      - ``views/gemv_engine.lef``
+     - Written by the slow corner's view session. It holds the signal pins,
+       the M7 supply straps as the VDD and VSS pins, and an obstruction of
+       M1 to M7 over the whole outline.
    * - Netlist
-     - ``views/gemv_engine.v``, the routed netlist with scan
+     - ``views/gemv_engine.v``
+     - The final netlist, with the scan flops and the 16 stitched chains.
    * - Timing models
-     - ``views/gemv_engine_SS.lib`` and ``views/gemv_engine_FF.lib``, each
-       written in a session with only its corner loaded, from
-       ``views/gemv_engine_model.sdc``, which leaves out the driving cells
+     - ``views/gemv_engine_SS.lib``, ``views/gemv_engine_FF.lib``
+     - Each is written in a session that loads only its own corner's
+       Liberty, because a session with both corners would give the fast
+       model the slow clock-to-output. Both read
+       ``views/gemv_engine_model.sdc``, the functional constraints without
+       the driving cells, and the corner's parasitics.
    * - Parasitics
-     - ``views/gemv_engine_SS.spef`` and ``views/gemv_engine_FF.spef``
-       (ASAP7 has one set of RC rules, so the two are nearly equal)
+     - ``views/gemv_engine_SS.spef``, ``views/gemv_engine_FF.spef``
+     - Extracted in the same sessions. ASAP7 has one set of RC rules, so
+       the two files are nearly equal.
    * - Constraints
-     - ``views/gemv_engine_func.sdc`` as the layout tool writes it after the
-       clock tree, and the committed ``constraints/gemv_engine_func.sdc``
-       and ``constraints/gemv_engine_shift.sdc``
+     - ``views/gemv_engine_func.sdc``, ``views/gemv_engine_shift.sdc``
+     - Written by the layout tool after it reads each mode's constraints on
+       the final layout with propagated clocks. The port delays are
+       resolved to a register clock pin, so the files need nothing from
+       the sign-off command.
 
-The macro's own timing view is typical only, so every figure that rests on
-it is an estimate, and the block's timing models inherit that.
+The timing models carry the clock insertion delay in their arcs. Their
+clock-to-output arcs hold no on-chip-variation derate, so the top level
+must derate each model as it derates any cell (5% late and early). Without
+it the output ports read up to 24 ps optimistic at the slow corner (runs,
+views check). In
+``func`` no path from a port reaches a macro and no path from a macro
+reaches a port, so the models' arcs do not depend on the macro's timing
+view. This was checked with the static timer on the final netlist of run
+clean-signoff-3.
 
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-   * - north
-     - ``core_clk`` and ``core_rst_n`` at the centre with ``wgt_*`` on both
-       sides, ``scl_*`` at the east end
-   * - south
-     - ``act_*`` at the centre, ``scan_in``, ``scan_out``, ``scan_en`` and
-       ``test_mode`` spread along the edge
-   * - west
-     - ``ring_in`` in the south 30 um, then ``cfg_clk``, ``cfg_rst_n`` and
-       ``cfg_in_*`` above it
-   * - east
-     - ``ring_out`` in the south 30 um, ``psum_*`` just above it, then
-       ``cfg_out_*``
+.. include:: pins.rst
 
 ``ring_in[i]`` and ``ring_out[i]`` lie at the same y, on the same layer (M4
-or M6, alternating by bit) and on the same track. Engines that abut along the
-reduction ring therefore connect with straight wires, and the pin order is
-the same on both edges. The register ring enters west and leaves east in the
-same way, so a row of engines forms a ring of nodes with one ``cfg_clk``
+or M6, alternating by bit) and on the same track, so the reduction ring
+connects engines that abut west to east with straight wires, in the same
+bit order on both edges. ``cfg_in_*`` and ``cfg_out_*`` are placed by the
+same rule, so a row of engines forms a register ring with one ``cfg_clk``
 cycle per node. A node answers the request whose hop count reaches zero at
 it, so the host addresses engine *n* of a ring with hop count *n*.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``core_clk`` enters at the north centre and ``cfg_clk`` at the west edge.
-The clock trees inside the block put the latest arrival at the port
-registers at 217 ps at SS and 129 ps at FF for ``core_clk``, with 20 ps and
-12 ps of skew, and at 118 ps and 70 ps for ``cfg_clk``, with 3 ps of skew
-(run clean-signoff-3). The timing models carry these latencies, and the top level balances its own registers
-against them. Port budgets count from the mean arrival at the registers, as
-the constraints state.
+``core_clk`` enters at the north centre and ``cfg_clk`` on the west edge.
+The two clocks are asynchronous, and every crossing between them is inside
+the block. Each clock has its own tree inside the block, and the insertion
+delay, skew and mean arrival that the top level balances against are in
+the table of measured figures.
 
-Both resets are asynchronous at the pins. Each is synchronized inside the
-block, for assertion and release, in both clock domains, and must be held low
-for at least 20 ns (four ``cfg_clk`` cycles).
+The input and output delays in the constraints count from the mean clock
+arrival at the block's registers. The constraints reference each port
+delay to the clock pin of the register whose arrival stays nearest that
+mean at every corner.
+The top level therefore meets the budgets of the specification (section
+Timing budgets) as written if the registers that drive or capture the
+block's ports receive their clock at the block's mean arrival. A top-level
+clock that arrives earlier than that gives the block's inputs as much more
+time and takes as much from its outputs, and a later one does the reverse.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the pins. Each is
+synchronized inside the block, for assertion and release, by a two-flop
+synchronizer in each of the two clock domains, and the registers then reset
+synchronously. Both clocks must therefore run while either reset is low.
+
+Each reset must be held low for at least four cycles of each clock, 20 ns
+with the functional clocks. At power-up both clocks are started, both
+resets are held low for at least that time, and they are then released in
+either order, since each reset alone has a defined effect (interface
+chapter, section Resets). The tables are not reset, so the host sends a
+table record before the first tile after power-up.
+
+Modes and test ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 941 ps, ``cfg_clk`` 5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+
+The top level ties ``scan_en`` and ``test_mode`` low in functional mode and never
+uses ``scan_out`` functionally. ``scan_in[i]`` feeds chain *i* and
+``scan_out[i]`` ends it. The two chains with an odd number of flops invert,
+because the kit's scan flop has only an inverting output. A chain that
+crosses from one clock to the other passes a lockup latch. In ``test_mode``
+the reset pins act on the registers directly, bypassing the synchronizers.
+The test ports are constrained at 40% of the period in both modes (376 ps in
+``func``, 4 ns in ``shift``).
 
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS in pairs at a pitch
-of 10.8 um, running north to south over the whole core. M8 and M9 belong to
-the top level, whose M8 straps cross the block's M7 straps and connect to
-them with vias at every crossing of the same net. The block uses no M8 or M9
-shape, so the top level's grid may run over it freely.
+The block's supply pins are its M7 straps, which run north to south over the
+core (table above). M8 and M9 belong to the top level. Its M8 straps run
+east to west across the block and connect to every M7 strap of the same net
+with vias at each crossing. The block has no shape on M8 or M9, so the top
+level's grid may run over it freely.
 
-Sign-off feeds the block's grid at the crossings with a top-level M8 grid of
-VDD and VSS straps, each net at a pitch of 21.6 um and the two offset by
-10.8 um. The static IR drop inside the block must stay within its share of
-the limit: the limit is 3% per rail, and the top level's own drop from its
-bumps to M8 comes on top of the block's.
+Sign-off feeds the block's grid where an M8 grid of the top level crosses
+the M7 straps. That grid has each net at a pitch of 21.6 um, VDD from
+y = 5.4 um and VSS from y = 16.2 um, so the two nets alternate every
+10.8 um. ``make power-sources`` (scripts/power_sources.tcl) writes these
+feed points from the final DEF into signoff/gemv_engine.power.toml, which
+the IR run reads. The top level's M8 straps must cross the block at least as
+densely, or the block's drop is no longer the measured one.
 
-Scan
-----
+The ten macros are powered by the block's own grid. Their M4 supply pins
+are strapped on M5 and joined to the core's M6 and M7 straps, so the top
+level connects nothing to them. The IR run takes each macro's power from
+its Liberty, which charges every clock edge. The IR limit of 3% per rail
+covers the drop from the top level's bumps to the block's cells, so the
+top level's own drop down to its M8 straps must fit in what the block
+leaves of it.
 
-``scan_in[i]`` and ``scan_out[i]`` end chain *i*. The chains have 484 or 485
-flops. Two chains have an odd number of flops and therefore invert, because
-the kit's scan flop has only an inverting output. A chain that crosses from
-one clock to the other passes a lockup latch. In shift mode ``scan_en`` and
-``test_mode`` are high and both clocks run at 10 ns.
+Layers and keep-outs
+--------------------
+
+Signal routing inside the block uses M2 to M7, and the clock trees M4 to
+M7. M1 and M2 carry the cell rails, and M5, M6 and M7 the grid's straps.
+The abstract obstructs M1 to M7 over the whole outline, so the top level
+routes over the block on M8 and M9 only, and reaches the pins from outside
+the edges. The abstract carries no halo or blockage outside the outline.
+
+Inside the block the macros stand upright (R0 or MY), with a 1.08 um halo in
+which no standard cell is placed. They block M1 to M4. The reduction ring's
+wires run west to east on M4 and M6 through the 30 um of core below the
+macro row.
+
+Macro layout
+------------
+
+The platform gives the fakeram7_256x32 as an abstract, Liberty and
+simulation model, with no layout. The block's GDS therefore holds ten
+instances of an empty cell named fakeram7_256x32, and the top level must
+merge the memory's own layout into that cell before it streams out. The
+block's DRC and LVS treated the macro as a black box, so the merged layout
+is checked only at the top level.
+
+Estimates
+---------
+
+The fakeram7_256x32 Liberty is a typical view (0.7 V, 25 C), and it is used
+unchanged at the slow and the fast corner, with a 10% derate instead of the
+5% of the cells. Every figure that rests on it is an estimate: the setup
+and hold slack of paths that start or end at a macro, the macros' power,
+and therefore the block's power and its IR drop. The timing models'
+port arcs do not depend on it (see Views).
+
+Measured figures
+----------------
+
+The figures come from run clean-signoff-3 (commit addc20c), which rebuilt
+the block from a clean checkout and signed it off. Each line names the
+check or command that produced the figure. The table is refreshed after
+the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Figure
+     - Value
+     - Source
+   * - ``core_clk``, latest arrival at the 964 port registers, SS and FF
+     - 217.2 ps, 129.2 ps
+     - ``make clock-report``
+   * - ``core_clk``, skew at the port registers, SS and FF
+     - 19.6 ps, 12.3 ps
+     - ``make clock-report``
+   * - ``cfg_clk``, latest arrival at the 86 port registers, SS and FF
+     - 118.1 ps, 70.1 ps
+     - ``make clock-report``
+   * - ``cfg_clk``, skew at the port registers, SS and FF
+     - 2.6 ps, 2.5 ps
+     - ``make clock-report``
+   * - ``core_clk``, mean arrival at the registers, SS and FF
+     - 192 ps, 116 ps
+     - ``signoff run``, clocks check
+   * - ``cfg_clk``, mean arrival at the registers, SS and FF
+     - 111 ps, 66 ps
+     - ``signoff run``, clocks check
+   * - Static IR drop at the typical corner, VDD and VSS (estimate)
+     - 1.14%, 0.79%
+     - ``signoff run``, ir check
+   * - Power of each table macro in the IR run (estimate)
+     - 2.95 mW
+     - ``make macro-power``
+   * - Power of the two bank macros in the IR run (estimate)
+     - 1.81 mW, 1.33 mW
+     - ``make macro-power``
+   * - Block power in the sustained workload at the typical corner, and
+       the macros' share (estimate)
+     - 46.5 mW, 26.8 mW
+     - ``signoff run``, power check
+   * - Flops per scan chain
+     - 484 or 485
+     - ``make scan-shift``
