@@ -14,10 +14,24 @@ proc read_libraries {} {
     set_dont_use $::dont_use_cells
 }
 
+# A repair that merges a port's buffer into the logic leaves the port
+# driving logic directly, so every net from a port to its buffer is kept.
+proc keep_port_buffers {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 proc load_stage {def} {
     read_physical
     read_libraries
     read_def $def
+    keep_port_buffers
     source $::platform/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

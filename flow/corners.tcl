@@ -16,6 +16,7 @@ proc load_corners {def} {
     read_physical
     read_corner_libraries
     read_def $def
+    keep_port_buffers
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
     set_routing_layers -signal $::signal_layers -clock $::clock_layers

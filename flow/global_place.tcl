@@ -8,6 +8,7 @@ read_constraints $::env(FUNC_SDC)
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 buffer_ports
+keep_port_buffers
 set_case_analysis 0 $test_ports
 connect_supplies
 
@@ -17,6 +18,7 @@ source [file join [file dirname [info script]] regions.tcl]
 global_placement -timing_driven -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+keep_port_buffers
 check_constraints
 
 # scan_en has a case value in function, so repair would leave it one net;
