@@ -114,9 +114,9 @@ runs recorded in runs/.
      - The sign-off configuration sets no extra macro power. The project's
        own check reads each macro's power in the IR run against its stated
        figure.
-     - Run clean-signoff-3: the project's macro power check reads about
+     - Run clean-signoff-4: the project's macro power check reads about
        2.95 mW for each table macro and 1.3 to 1.8 mW for each bank from the
-       sign-off power table, and the IR drop is 1.14%.
+       sign-off power table, and the IR drop is 1.08%.
    * - S1
      - Column 255 of a releasing tile is on the bank's ``rd_out`` while the
        next cycle is frozen. The bank counted as released once all reads

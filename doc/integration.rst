@@ -61,7 +61,7 @@ views check). In
 ``func`` no path from a port reaches a macro and no path from a macro
 reaches a port, so the models' arcs do not depend on the macro's timing
 view. This was checked with the static timer on the final netlist of run
-clean-signoff-3.
+clean-signoff-4.
 
 Pins
 ----
@@ -200,10 +200,9 @@ port arcs do not depend on it (see Views).
 Measured figures
 ----------------
 
-The figures come from run clean-signoff-3 (commit addc20c), which rebuilt
+The figures come from run clean-signoff-4 (commit 6bf2a0c), which rebuilt
 the block from a clean checkout and signed it off. Each line names the
-check or command that produced the figure. The table is refreshed after
-the release run.
+check or command that produced the figure.
 
 .. list-table::
    :header-rows: 1
@@ -213,25 +212,25 @@ the release run.
      - Value
      - Source
    * - ``core_clk``, latest arrival at the 964 port registers, SS and FF
-     - 217.2 ps, 129.2 ps
+     - 216.1 ps, 130.7 ps
      - ``make clock-report``
    * - ``core_clk``, skew at the port registers, SS and FF
-     - 19.6 ps, 12.3 ps
+     - 22.4 ps, 15.5 ps
      - ``make clock-report``
    * - ``cfg_clk``, latest arrival at the 86 port registers, SS and FF
-     - 118.1 ps, 70.1 ps
+     - 122.1 ps, 73.2 ps
      - ``make clock-report``
    * - ``cfg_clk``, skew at the port registers, SS and FF
-     - 2.6 ps, 2.5 ps
+     - 5.4 ps, 5.8 ps
      - ``make clock-report``
    * - ``core_clk``, mean arrival at the registers, SS and FF
-     - 192 ps, 116 ps
+     - 190 ps, 116 ps
      - ``signoff run``, clocks check
    * - ``cfg_clk``, mean arrival at the registers, SS and FF
      - 111 ps, 66 ps
      - ``signoff run``, clocks check
    * - Static IR drop at the typical corner, VDD and VSS (estimate)
-     - 1.14%, 0.79%
+     - 1.08%, 0.78%
      - ``signoff run``, ir check
    * - Power of each table macro in the IR run (estimate)
      - 2.95 mW
@@ -241,7 +240,7 @@ the release run.
      - ``make macro-power``
    * - Block power in the sustained workload at the typical corner, and
        the macros' share (estimate)
-     - 46.5 mW, 26.8 mW
+     - 47.1 mW, 26.8 mW
      - ``signoff run``, power check
    * - Flops per scan chain
      - 484 or 485

@@ -71,15 +71,20 @@ Units
 Sizing
 ------
 
-The first synthesis of the full RTL at ``LANES`` = 8 (run trial-synth in
-runs/) gave 29,383 cells, 7,754 of them registers, and 4,471.6 um2 of
-standard cells. The requirements ask for about 50,000 placed cells and let
-``LANES`` range from 6 to 8. Eight lanes come nearest, and the design stays at
-8: it places at about 34,000 cells, the estimate is not met, and no logic is
-added to reach it.
+The block's planned size at ``LANES`` = 8 is the frozen RTL's synthesis,
+29,373 standard cells (7,754 of them registers) and the ten macros, 29,383
+instances in all, and 37,809 placed cells in the signed-off layout, taps,
+buffers, clock tree and scan included (run clean-signoff-4). The
+requirements ask for about 50,000 placed cells and let ``LANES`` range from
+6 to 8. Eight lanes come nearest, the estimate is not met, and no logic is
+added to reach it. An earlier figure of 29,383 synthesized cells counted the
+macros, and one of about 34,000 placed cells came from the trial placement
+before scan stitching and the clock tree (run trial-place).
 
-The outline is derived from the synthesized area with every flop counted at
-the size of its scan flop (SDFHx1, 0.36 um2):
+The outline was derived once, at the RTL freeze, from the synthesized area
+with every flop counted at the size of its scan flop (SDFHx1, 0.36 um2).
+It is the die that the top level reserves, so the floorplan settings hold
+it as numbers and the floorplan check holds the die to them:
 
 .. list-table::
    :header-rows: 1
@@ -94,25 +99,30 @@ the size of its scan flop (SDFHx1, 0.36 um2):
      - 3,511.2 um2
    * - Core for 52% utilization
      - 16,605.4 um2
-   * - Core, 2.2:1
-     - 191.00 um x 86.94 um
-   * - Die, with a 2.16 um margin
-     - 195.32 um x 91.26 um, 17,824.7 um2
+   * - Die, 2.2:1 with a 2.16 um margin round the core
+     - 198.396 um x 90.180 um, 17,891.4 um2, aspect 2.2000
+   * - Core, 318 rows of 3,594 sites
+     - 194.076 um x 85.860 um, 16,663.4 um2 (51.8%)
    * - Macro row
      - y = 32.4 um to 74.4 um
    * - Ring band below it
      - 30 um
    * - Ingress band above it
-     - about 14.7 um
+     - about 13.6 um
    * - Lane pair pitch, table to table
-     - about 38.7 um, with a 21 um logic strip for two lanes
+     - about 39.4 um, with a 21.6 um logic strip for two lanes
    * - Bank pair at the centre
-     - logic strip of about 20.4 um between the banks
+     - logic strip of about 21.0 um between the banks
    * - Pin pitch, all edges
      - 0.192 um (four M4 or M5 tracks)
 
+The height of 318 rows and the width of 3,594 sites are the pair nearest
+2.2:1 whose core is not below 16,605.4 um2: the die is 2.2:1 to four
+digits, the core is 0.35% larger than the 52% figure, and the die stays
+below the 17,900 um2 that the outline goal allows.
+
 Each lane's logic needs about 130 um2 of cells beside its macro, and half of a
-21 um by 42 um strip gives it 440 um2, so the lane strips hold their logic
+21.6 um by 42 um strip gives it 450 um2, so the lane strips hold their logic
 below 30% density and leave room for the merge and shift near the macro's
 pins. The ring band's 288 pin pairs at 0.192 um fill about 28 um of each
 edge on two layers alternating by bit.
@@ -314,8 +324,8 @@ of the mean.
 Floorplan
 ---------
 
-The block is a rectangle of 2.2:1 with its long edges north and south, sized
-for 52% utilization from the synthesized area with flops counted. Data flows
+The block is a rectangle of 2.2:1 with its long edges north and south, the
+outline given under Sizing. Data flows
 from north to south: weights enter at the north edge, pass the window and
 the lanes, and leave as results at the east end. Activations enter from the
 south, and the reduction ring crosses the south part from west to east.
@@ -328,9 +338,10 @@ south, and the reduction ring crosses the south part from west to east.
      - Height
      - Contents
    * - ingress
-     - about 14.7 um
+     - about 13.6 um
      - ``wgt_`` registers under the north pins at the centre, the stream
-       window and the record parser; the scale FIFO at the east end under
+       window with its grant and level registers at the centre, and the
+       record parser; the scale FIFO at the east end under
        the ``scl_`` pins
    * - lane row
      - 42 um of macros
@@ -350,7 +361,10 @@ The lanes and the ring segment are held there by placement regions that
 the flow derives from the placed macros: each lane's decode registers in the
 half of the logic strip at its macro's pin edge, its MAC registers below, and
 the ring's two stages in clusters, so that each of the ring's three hops is
-about 65 um. The logic that feeds only one region's registers joins that
+about 65 um. The stream window's grant and level registers, which take a
+request from every lane, are held in a 30 um wide region at the centre of
+the ingress band, so that the farthest lane is half the width away (run
+closure-2p2). The logic that feeds only one region's registers joins that
 region. The drain and the output buffer, about 2,500 registers, do not fit
 beside the ``psum_`` pins once lanes 6 and 7 hold the east end, so they are
 left to the placer, which puts them beside the bank column. The last hop of
@@ -383,7 +397,7 @@ RTL freeze
 The RTL is frozen at commit d792a4e, after the first full pass through
 routing and sign-off called for no change. A later change to the RTL needs a
 reason from a report, a review or a failing test. The outline at the freeze
-is the one given under Sizing: a core of 191.00 um by 86.94 um and a die of
-195.32 um by 91.26 um for 52% utilization of the synthesized area. The
-placed design measures 53.6% and the final design 56.8% (runs trial-place
-and clean-signoff-3).
+was first applied to the core, which gave a die of 195.32 um by 91.26 um
+(2.140:1). The die that the top level reserves is the 2.2:1 one given under
+Sizing, 198.396 um by 90.180 um, and the layout was redone on it (run
+closure-2p2).

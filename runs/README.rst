@@ -100,3 +100,43 @@ does not give the figure.
      - 0
      - 5,848
      - clean_signoff_3.rst
+   * - closure-2p2
+     - b218da2
+     - detailed placement
+     - -72.3, then +17.9
+     - -456.1, then 0
+     - not timed
+     - \-
+     - \-
+     - \-
+     - closure_2p2.rst
+   * - clean-signoff-4a
+     - b218da2
+     - sign-off, FAIL (crossings, port buffer)
+     - +58.7
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 5,854
+     - closure_2p2.rst
+   * - clean-signoff-4
+     - 6bf2a0c
+     - sign-off, PASS
+     - +71.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 5,922
+     - closure_2p2.rst
+   * - views-check
+     - 408558c
+     - hand-off views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - views_check.rst
