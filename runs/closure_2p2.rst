@@ -233,6 +233,10 @@ and of the project's own checks on the same layout::
     macro power passed
     views check: PASS
 
+Two more draws of the DRC check on the same layout (``signoff run --only
+drc --seed 2``, and 3, on the GDS streamed in the working folder from the
+identical final DEF) passed as well, each on 40 windows.
+
 Unchecked or estimated: as in runs/clean_signoff_3.rst, timing and power
 through the SRAM rest on its typical view, the DRC deck ran on 40 of 200
 windows, the macro is a black box in the GDS and in LVS, and the crossings of
