@@ -182,7 +182,13 @@ $(VIEWS)/$(DESIGN)_shift.sdc: export VIEW_MODE = shift
 $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/view_sdc $(VIEWS)/$(DESIGN)_SS.lib
 	$(call run_pnr,flow/view_sdc.tcl,$(BUILD)/view_sdc_shift.log)
 
-views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+# the layout joins the views as a copy of the final GDS
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+    $(VIEWS)/$(DESIGN).gds
 
 # insertion delay and skew at the port registers, on the final layout
 $(STAMPS)/clock_report: $(BUILD)/6_final.def FORCE

@@ -11,9 +11,9 @@ each with the run that produced it.
 Views
 -----
 
-``make gds views`` builds every hand-off view from the committed files and
-the final layout. None of them is committed. Paths are under
-``build/gemv_engine``.
+``make views`` (and ``make signoff``) builds every hand-off view from the
+committed files and the final layout into ``build/gemv_engine/views``. None
+of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +23,9 @@ the final layout. None of them is committed. Paths are under
      - File
      - How it is built
    * - Layout
-     - ``6_final.gds``
-     - ``make gds`` streams the final DEF with the kit's cell layouts as
-       instances. The fakeram7_256x32 instances are empty cells of that
+     - ``views/gemv_engine.gds``
+     - A copy of the final GDS, which the flow streams from the final DEF
+       with the kit's cell layouts as instances. The fakeram7_256x32 instances are empty cells of that
        name, because the platform has an abstract of the macro only.
    * - Abstract
      - ``views/gemv_engine.lef``
