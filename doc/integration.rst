@@ -201,7 +201,9 @@ Measured figures
 ----------------
 
 The figures come from run clean-signoff-4 (commit 6bf2a0c), which rebuilt
-the block from a clean checkout and signed it off. Each line names the
+the block from a clean checkout and signed it off. Release 1.0 (run
+release-1.0, commit dbb9cf0) rebuilt the same final layout byte for byte
+and passed the release bars. Each line names the
 check or command that produced the figure.
 
 .. list-table::

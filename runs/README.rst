@@ -140,3 +140,13 @@ does not give the figure.
      - \-
      - \-
      - views_check.rst
+   * - release-1.0
+     - dbb9cf0
+     - sign-off and release bars, PASS
+     - +71.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 5,922
+     - release_1_0.rst
