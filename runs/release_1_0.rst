@@ -44,6 +44,10 @@ Excerpt of ``signoff run signoff/gemv_engine.toml --release``::
         setup_slack_ns=0.071278 hold_slack_ns=0.016187 excepted_endpoints=2006
     SIGNOFF PASS gemv_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Four more draws of the DRC check on the release build (``signoff run
+--only drc --seed 4``, and 5, 6, 7) passed, each on 40 windows, as had the
+draws with seeds 2 and 3 in runs/closure_2p2.rst.
+
 The record check compared the main figures with runs/signoff.csv of run
 clean-signoff-4 and found all 19 within its bounds.
 
