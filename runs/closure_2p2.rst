@@ -128,8 +128,11 @@ global-route estimates and lost about 15 ps once extracted. A new ECO stage
 (flow/eco.tcl) reads the routed block, extracts it, repairs setup to 60 ps
 and hold to 12 ps on the extracted parasitics, legalizes only new and resized
 cells, and reroutes the nets of every cell that changed. On the final
-layout it added or resized 776 cells (463 of them hold buffers) and
-rerouted 623 nets, and the router ended with no violation.
+layout it found 7 setup endpoints under 60 ps and 4 hold endpoints under
+12 ps, added or resized 776 cells (463 of them hold buffers) and rerouted
+623 nets, and the router ended with no violation. Why the hold repair
+spends so many buffers on four endpoints was not looked into; they add
+0.5% of cell area.
 
 A partial sign-off of the next layout then found ``cfg_rst_n`` driving logic
 with no port buffer: placement repair had replaced its port buffer with a
