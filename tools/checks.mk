@@ -69,7 +69,7 @@ macro-power:
 	@timeout $(CHECK_TIMEOUT) tclsh scripts/macro_power.tcl $(POWER_TABLE) $(LANES)
 
 # hand-off views against the final layout, and each timing model against the
-# flat timing of the routed netlist that it was written from
+# flat timing of the routed netlist that it was written from, in both modes
 VIEWS_CHECK_VIEWS ?= $(BUILD)/views
 VIEWS_CHECK_DEF ?= $(BUILD)/6_final.def
 VIEWS_CHECK_DIR ?= build/views_check/run
@@ -78,7 +78,7 @@ check-views:
 	@rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
 	@echo "views check: $(VIEWS_CHECK_VIEWS), logs in $(VIEWS_CHECK_DIR)"
 	@PNR_TOOL=$(PNR_TOOL) SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
-	    timeout $(CHECK_TIMEOUT) tclsh scripts/check_views.tcl $(DESIGN) $(VIEWS_CHECK_VIEWS) $(VIEWS_CHECK_DEF) \
+	    FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) timeout $(CHECK_TIMEOUT) tclsh scripts/check_views.tcl $(DESIGN) $(VIEWS_CHECK_VIEWS) $(VIEWS_CHECK_DEF) \
 	    $(VIEWS_CHECK_DIR) > $(VIEWS_CHECK_DIR)/check.log 2>&1; status=$$?; \
 	    cat $(VIEWS_CHECK_DIR)/check.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^views check: PASS' $(VIEWS_CHECK_DIR)/check.log; then \

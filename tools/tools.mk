@@ -8,11 +8,11 @@ PICTURE_TOOL ?= openroad
 SYNTH_EFFORT ?= medium
 
 # synthesis
-# $(1): the output folder
+# $(1): the output folder, $(2): the RTL files if not $(RTL_FILES)
 define run_synth
 	@echo "synthesis: $(1)/synth.log"
 	@DESIGN=$(DESIGN) LANES=$(LANES) THREADS=$(THREADS) SYNTH_DIR=$(1) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(FUNC_SDC) \
+	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" RTL_FILES="$(abspath $(or $(2),$(RTL_FILES)))" SDC_FILE=$(FUNC_SDC) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 endef
 
@@ -27,12 +27,13 @@ endef
 # links, so it runs in the real folder with its inputs one folder below.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 
-# $(1) the folder, the reference goes to $(1)/in/ref.v
+# $(1) the folder, the reference goes to $(1)/in/ref.v; $(2) the RTL files
+# if not $(RTL_FILES)
 define eq_reference
 	@echo "equivalence: $(1)"
 	@mkdir -p $(1)/in
 	@$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	    --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(abspath $(RTL_FILES)) \
+	    --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(abspath $(or $(2),$(RTL_FILES))) \
 	    > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 endef
 
