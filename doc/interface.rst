@@ -192,7 +192,21 @@ the same 256 words. A table word holds two decode tables, tensor 0 in bits
      - next-state base *b*
 
 An entry with a bit count above 8 is outside the format and its result is not
-specified. A table record is taken only between tiles: its first table word is
+specified, but the engine reports it. Each tensor has a table flag, written
+with the tables. A table record sets tensor 0's flag if any of the 256 words
+that it writes has a bit count above 8 in bits 7:4, and tensor 1's flag if any
+has one in bits 23:20, and clears the flag otherwise. The flags follow the
+words that the engine writes, so after a ``wgt_last`` error the beats taken as
+table beats count, whatever the host meant them to be. Like the tables, the
+flags have no reset and are kept through a core reset. They are unspecified
+before the first table record and after a table record that a reset cut
+short, and so is the ``table_count`` bit of a tile that starts then. A tile starts in the cycle in which the lanes load its initial states
+and tensor, which is the cycle before its step 0 at the earliest. When a tile
+starts with its tensor's flag set, the ``table_count`` error bit is set. The
+tables are still written as received, and the results of such a tile are not
+specified.
+
+A table record is taken only between tiles: its first table word is
 written after the last state update of every tile whose record came before
 it, and the first tile after it starts only after its last word is written.
 The weight stream accepts table beats at one beat every four cycles.
@@ -458,7 +472,7 @@ Registers
      - RO
      - 0
      - Snapshot of the sticky error bits: bit 0 ``record_type``, bit 1
-       ``wgt_last``, bit 2 ``act_last``
+       ``wgt_last``, bit 2 ``act_last``, bit 3 ``table_count``
 
 The counters are 32 bits wide, count in ``core_clk`` cycles and wrap. A cycle
 is busy while a tile is between its step 0 and its step 256, or its group sums
@@ -475,7 +489,10 @@ nothing. In the one ``core_clk`` cycle in which the
 command is applied, SNAPSHOT copies every counter and the error bits into
 the snapshot registers, and CLEAR sets the counters and the error bits to 0.
 With both bits the snapshot takes the values from before the clear. The
-counter events of that cycle are lost in both cases. The acknowledgement
+counter events of that cycle are lost in both cases, and with CLEAR its error
+events are lost too. An error bit is sticky: once set, it stays set until a
+CLEAR is applied or the core is reset. The ``table_count`` event of a tile
+falls in the cycle in which the tile starts. The acknowledgement
 crosses back, BUSY falls, and with SNAPSHOT the bit SNAPPED is set. A
 ``COMMAND`` write while BUSY is high is ignored. The snapshot registers hold
 their values until the next SNAPSHOT is applied, so they can be read at any
@@ -511,7 +528,7 @@ output falls just after a clock edge, never between edges.
    * - Banks
      - both free, and the next load goes to bank 0; contents unspecified
      - no effect
-   * - Tables
+   * - Tables and table flags
      - contents kept, unspecified if a table record was in progress
      - no effect
    * - Counters and error bits
@@ -569,6 +586,22 @@ Where requests meet
    * - Register write and the core's counter update
      - In the cycle in which a CLEAR is applied the counter is loaded with 0
        and that cycle's event is not counted.
+   * - Table record and the table flags
+     - The flags change only while a table record writes, which is never
+       while a tile is in progress, so a tile start reads the flags of the
+       last complete table record before it in the stream.
+   * - Tile start with its tensor's flag set, and CLEAR applied in the same
+       cycle
+     - The error bits are cleared and ``table_count`` stays 0 until the next
+       tile start with a flagged tensor.
+   * - Tile start with its tensor's flag set, and SNAPSHOT applied in the
+       same cycle
+     - The snapshot holds the error bits from before the tile start, and
+       ``table_count`` is set after it.
+   * - Tile start with its tensor's flag set, and core reset
+     - The error bits are cleared while the reset is applied, and the flags
+       are kept, so the first flagged tile start after the reset sets
+       ``table_count`` again.
    * - SNAPSHOT and counter update
      - The snapshot holds the counts up to the cycle before the command is
        applied.
