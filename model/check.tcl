@@ -109,6 +109,126 @@ foreach {operation left right expected} $worked {
 }
 puts "arithmetic: $matched of $total worked values match"
 
+# table flag rule on single words of an otherwise clean record, whose
+# entries take every bit count from 0 to 8 with all other bits set
+set clean_words {}
+for {set index 0} {$index < 256} {incr index} {
+    set low [expr {0xFF0F | (($index % 9) << 4)}]
+    set high [expr {0xFF0F | ((($index + 4) % 9) << 4)}]
+    lappend clean_words [expr {$low | ($high << 16)}]
+}
+set matched 0
+set total 1
+if {[engine::table_flags $clean_words] == 0} {
+    incr matched
+} else {
+    fail "table flags [engine::table_flags $clean_words] on a clean record"
+}
+foreach position {0 128 255} {
+    foreach tensor {0 1} {
+        for {set count 8} {$count < 16} {incr count} {
+            set shift [expr {16 * $tensor + 4}]
+            set word [expr {([lindex $clean_words $position] & ~(15 << $shift)) | ($count << $shift)}]
+            set flags [engine::table_flags [lreplace $clean_words $position $position $word]]
+            set expected [expr {$count > 8 ? 1 << $tensor : 0}]
+            incr total
+            if {$flags == $expected} {
+                incr matched
+            } else {
+                fail "table flags $flags with count $count in tensor $tensor of word $position, expected $expected"
+            }
+        }
+    }
+}
+puts "table flags: $matched of $total records match"
+
+# table_count and results of one tile per tensor after table records with
+# flagged entries, which the model must accept
+proc stream_beats {records} {
+    set beats {}
+    foreach record $records {
+        set last [expr {[llength $record] - 1}]
+        set index 0
+        foreach beat $record {
+            lappend beats [expr {(($index == $last) << 128) | $beat}]
+            incr index
+        }
+    }
+    return $beats
+}
+
+proc set_count {record word tensor count} {
+    set beat [expr {1 + $word / 4}]
+    set shift [expr {32 * ($word % 4) + 16 * $tensor + 4}]
+    lset record $beat [expr {([lindex $record $beat] & ~(15 << $shift)) | ($count << $shift)}]
+    return $record
+}
+
+set flag_lanes 6
+set flag_tables [list [tans::build_table [tans::geometric_counts 8 25] 163] \
+    [tans::build_table [tans::geometric_counts 1 3 2 7] 91]]
+set clean_record [tans::table_record {*}$flag_tables]
+set flag_tiles {}
+foreach tensor {0 1} {
+    set rows {}
+    for {set lane 0} {$lane < $flag_lanes} {incr lane} {
+        set row {}
+        for {set column 0} {$column < 256} {incr column} {
+            lappend row [tans::symbol_value [expr {(5 * $lane + 3 * $column + $tensor) % 16}]]
+        }
+        lappend rows $row
+    }
+    lappend flag_tiles [tans::tile_record [lindex $flag_tables $tensor] $rows $tensor 0 $tensor]
+}
+set flag_activations {}
+for {set column 0} {$column < 256} {incr column} {
+    lappend flag_activations [expr {(($column == 255) << 32) | ((0x9E3779B9 * ($column + 1)) & 0xFFFFFFFF)}]
+}
+set flag_scales [lrepeat [expr {8 * $flag_lanes}] 0x3F803F80]
+
+set tensor_0_flagged [set_count $clean_record 255 0 15]
+set tensor_1_flagged [set_count $clean_record 0 1 9]
+set both_flagged [set_count $tensor_0_flagged 128 1 12]
+set matched 0
+set total 0
+set clean_results {}
+foreach {label tables expected specified} [list \
+    clean [list $clean_record] 0 {1 1} \
+    "tensor 1 flagged" [list $tensor_1_flagged] 8 {1 0} \
+    "tensor 0 flagged" [list $tensor_0_flagged] 8 {0 1} \
+    "both flagged" [list $both_flagged] 8 {0 0} \
+    "both flagged, then a clean record" [list $both_flagged $clean_record] 0 {1 1}] {
+    incr total
+    if {[catch {
+        set beats [stream_beats [concat $tables $flag_tiles]]
+        lassign [engine::run $beats $flag_activations $flag_scales $flag_lanes] results counts got
+        if {$got != $expected} {
+            error "ERRORS $got, expected $expected"
+        }
+        set per_tile [expr {4 * $flag_lanes}]
+        foreach tile {0 1} tile_specified $specified {
+            set tile_results [lrange $results [expr {$tile * $per_tile}] [expr {$tile * $per_tile + $per_tile - 1}]]
+            if {$label eq "clean"} {
+                if {{} in $tile_results} {
+                    error "tile $tile with clean tables has unspecified results"
+                }
+                lappend clean_results $tile_results
+            }
+            if {$tile_specified && $tile_results ne [lindex $clean_results $tile]} {
+                error "tile $tile results differ from those with clean tables"
+            }
+            if {!$tile_specified && $tile_results ne [lrepeat $per_tile {}]} {
+                error "tile $tile on a flagged tensor has results"
+            }
+        }
+    } message]} {
+        fail "table_count with $label: $message"
+    } else {
+        incr matched
+    }
+}
+puts "table_count: $matched of $total streams match"
+
 proc read_hex {file} {
     set channel [open $file]
     set lines [split [read $channel] \n]
@@ -142,13 +262,13 @@ if {$selected eq {}} {
 foreach name $selected {
     set directory [file join $cases_dir $name]
     if {[catch {
-        foreach stream {wgt act scl psum counts} {
+        foreach stream {wgt act scl psum counts errors} {
             set $stream [read_hex [file join $directory $stream.hex]]
         }
 
         # flip one bit as the file is read, to see the check fail
         foreach flip $flips {
-            if {![regexp {^([^/]+)/(wgt|act|scl|psum|counts)\.hex:(\d+):(\d+)$} $flip -> flip_case stream word bit]} {
+            if {![regexp {^([^/]+)/(wgt|act|scl|psum|counts|errors)\.hex:(\d+):(\d+)$} $flip -> flip_case stream word bit]} {
                 error "bad -flip $flip"
             }
             if {$flip_case eq $name} {
@@ -168,7 +288,7 @@ foreach name $selected {
             error "counts.hex gives no lane count between 6 and 8"
         }
 
-        lassign [engine::run $wgt $act $scl $lanes] results expected_counts
+        lassign [engine::run $wgt $act $scl $lanes] results expected_counts expected_errors
         set mismatches 0
         if {[llength $results] != [llength $psum]} {
             fail "$name: psum.hex holds [llength $psum] results, the streams give [llength $results]"
@@ -191,6 +311,13 @@ foreach name $selected {
                 fail "$name: $label is $got, counts.hex has $want"
                 incr mismatches
             }
+        }
+        if {[llength $errors] != 1} {
+            error "errors.hex holds [llength $errors] words"
+        }
+        if {$expected_errors != [lindex $errors 0]} {
+            fail [format "%s: ERRORS is 0x%X, errors.hex has 0x%X" $name $expected_errors [lindex $errors 0]]
+            incr mismatches
         }
         set bits [expr {128.0 * [lindex $counts 5] / ([lindex $counts 4] * $lanes * 256)}]
         set state [expr {$mismatches == 0 ? "ok" : "$mismatches mismatches"}]

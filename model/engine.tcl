@@ -73,7 +73,28 @@ proc engine::scale_values {beats} {
     return $scales
 }
 
-# expected result words and counts from the three input streams
+# table flags of one record, bit 0 for tensor 0 and bit 1 for tensor 1
+proc engine::table_flags {words} {
+    set flags 0
+    foreach word $words {
+        if {(($word >> 4) & 15) > 8} {
+            set flags [expr {$flags | 1}]
+        }
+        if {(($word >> 20) & 15) > 8} {
+            set flags [expr {$flags | 2}]
+        }
+    }
+    return $flags
+}
+
+# error bits of a tile start, table_count (bit 3) on a flagged tensor
+proc engine::tile_start_errors {flags tensor} {
+    expr {(($flags >> $tensor) & 1) << 3}
+}
+
+# expected result words, counts and error bits from the three input streams.
+# A tile whose tensor is flagged has unspecified results, given as empty
+# elements of the result list.
 proc engine::run {weight_beats activation_beats scale_beats lanes} {
     set loads [expr {[llength $activation_beats] / 256}]
     if {$loads * 256 != [llength $activation_beats]} {
@@ -87,6 +108,8 @@ proc engine::run {weight_beats activation_beats scale_beats lanes} {
     }
 
     set table_words {}
+    set table_flags 0
+    set errors 0
     set table_records 0
     set tiles 0
     set tile_beats 0
@@ -123,13 +146,15 @@ proc engine::run {weight_beats activation_beats scale_beats lanes} {
                 error "beat $position: table header bits above the type set"
             }
             set table_words [tans::table_words [lrange $record 1 end]]
+            set table_flags [table_flags $table_words]
             incr table_records
         } else {
             if {$table_words eq {}} {
                 error "beat $position: tile record before any table record"
             }
             set fields [tans::tile_header $header]
-            set rows [tans::decode_tile $record $table_words $lanes]
+            set tile_errors [tile_start_errors $table_flags [dict get $fields tensor]]
+            set errors [expr {$errors | $tile_errors}]
 
             # a tile reads the load that follows its bank's earlier releases
             set bank [dict get $fields bank]
@@ -152,7 +177,12 @@ proc engine::run {weight_beats activation_beats scale_beats lanes} {
             }
             set scales [scale_values [lrange $scale_beats $first $last]]
 
-            lappend results {*}[tile_results [group_sums $rows $words] $scales]
+            if {$tile_errors} {
+                lappend results {*}[lrepeat [expr {4 * $lanes}] {}]
+            } else {
+                set rows [tans::decode_tile $record $table_words $lanes]
+                lappend results {*}[tile_results [group_sums $rows $words] $scales]
+            }
             incr tiles
             incr tile_beats $length
         }
@@ -164,5 +194,5 @@ proc engine::run {weight_beats activation_beats scale_beats lanes} {
 
     set counts [list $beat_count [llength $activation_beats] [llength $scale_beats] \
         [llength $results] $tiles $tile_beats $table_records $loads]
-    list $results $counts
+    list $results $counts $errors
 }

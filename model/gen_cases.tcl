@@ -131,6 +131,8 @@ namespace eval case {
     variable results {}
     variable tables {}
     variable table_words {}
+    variable table_flags 0
+    variable errors 0
     variable tiles 0
     variable tile_beats 0
     variable table_records 0
@@ -147,6 +149,8 @@ proc case::begin {case_name seed} {
     variable results {}
     variable tables {}
     variable table_words {}
+    variable table_flags 0
+    variable errors 0
     variable tiles 0
     variable tile_beats 0
     variable table_records 0
@@ -170,9 +174,11 @@ proc case::add_record {beats} {
 proc case::table {table_pair} {
     variable tables $table_pair
     variable table_words
+    variable table_flags
     variable table_records
     set beats [tans::table_record {*}$table_pair]
     set table_words [tans::table_words [lrange $beats 1 end]]
+    set table_flags [engine::table_flags $table_words]
     add_record $beats
     incr table_records
 }
@@ -201,6 +207,8 @@ proc case::load {bank words} {
 proc case::tile {rows tensor bank release scales} {
     variable tables
     variable table_words
+    variable table_flags
+    variable errors
     variable banks
     variable bank_free
     variable scale_beats
@@ -217,6 +225,7 @@ proc case::tile {rows tensor bank release scales} {
         error "tile $tiles does not decode back to its weights"
     }
     add_record $beats
+    set errors [expr {$errors | [engine::tile_start_errors $table_flags $tensor]}]
     lappend scale_beats {*}[engine::scale_beats $scales]
     lappend results {*}[engine::tile_results [engine::group_sums $rows [lindex $banks $bank]] $scales]
     if {$release} {
@@ -247,6 +256,7 @@ proc case::finish {} {
     variable tile_beats
     variable table_records
     variable loads
+    variable errors
     global out_dir lanes
 
     set directory [file join $out_dir $name]
@@ -258,6 +268,7 @@ proc case::finish {} {
     write_hex [file join $directory scl.hex] 8 $scale_beats
     write_hex [file join $directory psum.hex] 10 $results
     write_hex [file join $directory counts.hex] 8 $counts
+    write_hex [file join $directory errors.hex] 8 [list $errors]
 
     set bits [expr {128.0 * $tile_beats / ($tiles * $lanes * 256)}]
     puts [format "%-10s %3d tiles %5d tile beats %6.3f bits per weight  (wgt %d, act %d, scl %d, psum %d)" \
