@@ -26,61 +26,99 @@ fails when one of the following holds:
        direction there, or the view has a port that the netlist lacks
    * - ``model SS``, ``model FF``
      - the model's library is not named for its corner
-   * - ``setup``, ``hold``
+   * - ``clocks func``, ``clocks shift``
+     - a clock of the mode's constraints file has another period or source
+       port in the view's constraints of that mode, or only one of the two
+       files defines it
+   * - ``case func``, ``case shift``
+     - a port has another case value in the view's constraints than in the
+       mode's constraints file
+   * - ``setup``, ``hold``, by mode and corner
      - the worst slack of a port group through the model differs from the
-       flat timing of the routed netlist by more than 2 ps
+       flat timing of the routed netlist by more than 2 ps, a single port of
+       the group differs by more than that, or a port is timed in one run
+       only
 
-A missing view, a line of the abstract, netlist header or constraints that
-the script does not understand, and a timing session that fails or runs
-past 300 s also fail the check. It prints one line for each item and a
-verdict line, and runs in 11 s to 15 s. ``make signoff`` runs it after the
-views are built.
+A missing view or constraints file, a line of the abstract, netlist header
+or constraints that the script does not understand, and a timing session
+that fails or runs past 300 s also fail the check. It prints one line for
+each item and a verdict line. With both modes it ran in 25 s to 27 s on the
+release 1.0 views (functional mode alone took 11 s to 15 s). ``make
+signoff`` runs it after the views are built.
 
 Timing comparison
 -----------------
 
-At each corner the routed netlist is timed flat with its own parasitics, the
-kit's cell Liberty of that corner and the macro's Liberty. The model is
-timed as the only cell of a wrapper netlist with the same ports. Each run
-gives the worst setup and hold slack over the ports of each group:
+In each mode and at each corner the routed netlist is timed flat with its
+own parasitics, the kit's cell Liberty of that corner and the macro's
+Liberty. The model is timed as the only cell of a wrapper netlist with the
+same ports. Each run gives the setup and hold slack of every port in the
+groups of its mode:
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
+   * - Mode
+     - Group
      - Ports
-   * - weights and scales
+   * - ``func``
+     - weights and scales
      - ``wgt_*``, ``scl_*``
-   * - activations
+   * - ``func``
+     - activations
      - ``act_*``
-   * - partial sums
+   * - ``func``
+     - partial sums
      - ``psum_*``
-   * - reduction ring
+   * - ``func``
+     - reduction ring
      - ``ring_in``, ``ring_out``
-   * - register ring
+   * - ``func``
+     - register ring
      - ``cfg_in_*``, ``cfg_out_*``
+   * - ``shift``
+     - scan chains
+     - ``scan_in``, ``scan_out``
+   * - ``shift``
+     - test controls
+     - ``scan_en``, ``test_mode``
 
-Both runs read constraints derived from the views' resolved SDC
-(``gemv_engine_func.sdc``, as the layout tool writes it). That file
-sets every port budget with ``-reference_pin`` on a register near the mean
-clock arrival, and the model has no such register. The check therefore
-removes the reference pin and moves each budget by the mean arrival of the
-clock at that corner, measured in the flat run with the sign-off helper that
-the committed SDC also uses: input delays grow by it and output delays
-shrink by it. Both runs read this one file, so their port constraints are
-the same. The figures are counted from the mean arrival, but they are not
-sign-off's port slacks, because sign-off times the budgets from the
-reference register's own early and late arrivals.
+Every port is compared on its own, and the line of a group gives the worst
+slack of each run and the largest difference at a single port. A port that
+the mode holds at a case value passes only if neither run times a path
+through it. ``scan_en`` and ``test_mode`` are such ports in both modes.
 
-The mean arrivals were 168.0 ps (``core_clk``) and 88.6 ps (``cfg_clk``) at
-SS, and 104.0 ps and 54.2 ps at FF.
+Both runs read constraints derived from the views' resolved SDC of the mode
+(``gemv_engine_func.sdc`` or ``gemv_engine_shift.sdc``, as the layout tool
+writes them). That file sets every port budget with ``-reference_pin`` on a
+register near the mean clock arrival, and the model has no such register.
+The check therefore removes the reference pin and moves each budget by the
+mean arrival of the clock at that corner, measured in the flat run with the
+sign-off helper that the committed SDC also uses: input delays grow by it
+and output delays shrink by it. Both runs read this one file, so their port
+constraints are the same. The figures are counted from the mean arrival, but
+they are not sign-off's port slacks, because sign-off times the budgets from
+the reference register's own early and late arrivals.
+
+On the snapshot views below, the mean arrivals were 168.0 ps (``core_clk``)
+and 88.6 ps (``cfg_clk``) at SS, and 104.0 ps and 54.2 ps at FF.
+
+Because both runs read the same file, they agree on a wrong clock period or
+a lost case value. The check therefore also reads the clocks and case values
+of each view's constraints and of the mode's own constraints file in
+constraints/, and compares them. Both files are read as Tcl with every
+command other than ``create_clock``, ``set_case_analysis`` and
+``get_ports`` ignored, so the mode's file needs neither the timer nor the
+sign-off helper.
 
 The driving cells are left out of both runs, because the models were written
 without them and would count the one on ``core_clk`` into every arc. The
 design's 5% derates apply to both runs. The macro's own 10% derate names the
 macro's library cell and applies to the flat run only. It does not reach the
 port groups, because every port path is a buffer and a wire to a register at
-the boundary (Specification, Timing budgets).
+the boundary (Specification, Timing budgets). The shift mode's exceptions
+from the reset pins name the synchronizers' first flops, which the model
+lacks, so they also apply to the flat run only.
 
 Tolerance
 ---------
@@ -282,12 +320,193 @@ model run also reading the kit's cells), the groups differed by up to
 3.7 ps in hold (weights and scales at SS, 43.5 ps flat against 47.2 ps) and
 3.0 ps (reduction ring at SS), over the tolerance.
 
+Shift mode
+----------
+
+The two models are written from the functional constraints only
+(Integration notes, Views). The layout tool's timing model writer models the
+constraints that its session has read, and it has options for the scene,
+corner, library name and cell name, but none for a mode. The shift ports of
+the models therefore carry what the functional constraints leave of them:
+
+.. list-table:: Arcs of the shift ports in both models
+   :header-rows: 1
+
+   * - Ports
+     - Arcs
+   * - ``scan_in[0]`` to ``scan_in[15]``
+     - setup and hold to ``core_clk``
+   * - ``scan_out[0]`` to ``scan_out[15]``
+     - clock to output from ``core_clk``
+   * - ``scan_en``, ``test_mode``
+     - none, only the pin capacitance
+
+The ``scan_in`` arcs survive the functional case value ``scan_en`` = 0,
+because the kit's scan flop (SDFHx1) has an unconditional setup and hold
+check on SI beside the two that depend on SE. The ``scan_out`` arcs are
+the last flop of each chain and a buffer, the same in both modes.
+``scan_en`` and ``test_mode`` are held by case analysis in both modes (at 0
+in ``func`` and at 1 in ``shift``), so no mode times a path through them and
+the models need no arc for them. The top level must set the same case
+values when it times the block in either mode. A mode in which ``scan_en``
+switches (capture) is not constrained for the block, and a model for it
+would need its own constraints.
+
+The check was run on the release 1.0 views::
+
+    make check-views VIEWS_CHECK_DIR=build/views_shift/run
+
+    ok   clocks shift       core_clk 10000 ps, cfg_clk 10000 ps
+    ok   case shift         scan_en 1, test_mode 1
+    ok   setup shift SS     scan chains: flat 5684.4 ps, model 5684.1 ps, difference -0.4 ps, 32 ports within 0.5 ps
+    ok   hold shift SS      scan chains: flat 74.3 ps, model 74.3 ps, difference +0.0 ps, 32 ports within 0.3 ps
+    ok   setup shift SS     test controls: scan_en 1, test_mode 1 by case analysis, no timed path in either run
+    views check: PASS
+
+.. list-table:: Worst shift-mode slack of the scan chains (ps), release views
+   :header-rows: 1
+
+   * - Check
+     - SS flat
+     - SS model
+     - FF flat
+     - FF model
+   * - setup
+     - 5684.4
+     - 5684.1
+     - 5835.6
+     - 5835.5
+   * - hold
+     - 74.3
+     - 74.3
+     - 31.1
+     - 31.1
+
+Every single port agreed within 0.5 ps at SS and 0.2 ps at FF. The mean
+arrivals were the same in both modes, 171.0 ps (``core_clk``) and 87.0 ps
+(``cfg_clk``) at SS, and 107.0 ps and 56.0 ps at FF. The functional groups
+of the same run passed, each port within 1.1 ps.
+
+Each bad input below was a folder of links to the release views with one
+file replaced (build/views_shift/NAME_views), and each run exited 1 in the
+script and 2 in make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - ``core_clk`` at 941 ps in the shift SDC (``period``)
+     - ``FAIL clocks shift`` only. Both timing runs read the wrong period
+       and agreed (setup -3374.6 ps flat, -3374.9 ps model, at SS).
+   * - ``scan_in[3]`` and ``scan_out[3]`` exchanged throughout the shift
+       SDC (``swapped_sdc``)
+     - ``FAIL setup`` and ``FAIL hold`` at both corners, as the timer drops
+       an input delay on an output and the reverse
+   * - ``scan_out[0]`` and ``scan_out[2]`` exchanged in the SS model
+       (``swapped_lib``)
+     - ``FAIL setup shift SS`` and ``FAIL hold shift SS``. The port and
+       direction lists still matched.
+   * - the shift SDC without ``set_case_analysis 1`` on ``scan_en``
+       (``scan_en``)
+     - ``FAIL case shift``, and ``FAIL setup`` and ``FAIL hold`` of the
+       test controls at both corners
+   * - no shift SDC (``missing``)
+     - ``FAIL file sdc_shift``
+
+::
+
+    FAIL clocks shift       core_clk: 941 ps at core_clk in the view, 10000 ps at core_clk in the mode
+    FAIL setup shift SS     scan chains: scan_in[3] has no timed path in the flat run, 2 of 32 ports
+    FAIL setup shift SS     scan chains: scan_out[0] flat 5745.9 ps, model 5684.1 ps, difference -61.9 ps, over 2.0 ps, 2 of 32 ports
+    FAIL hold shift SS      scan chains: scan_out[2] flat 208.7 ps, model 156.4 ps, difference -52.3 ps, over 2.0 ps, 2 of 32 ports
+    FAIL case shift         scan_en: none in the view, 1 in the mode
+    FAIL setup shift SS     test controls: scan_en flat 4419.4 ps, no timed path through the model, 1 of 2 ports
+
+A comparison of the group's worst slack alone would have passed the
+exchanged model pins, since the worst setup slack of the group (5684.1 ps)
+only moved to another port. The check therefore compares every port.
+``PNR_TOOL=false`` failed all four flat sessions
+(``FAIL timing flat shift SS`` and the others).
+
+Reset pins in shift mode
+------------------------
+
+In ``shift``, ``test_mode`` passes the reset pins around their
+synchronizers to the registers' reset logic. This adds two kinds of path
+that the functional constraints do not have: a combinational path from
+``core_rst_n`` through the reset logic to ``wgt_tready``, ``scl_ready`` and
+``act_tready``, and hold checks from both reset pins at the registers. The
+models, written from the functional constraints, have neither. These ports
+are outside the check's shift groups. They were compared by hand with the
+check's constraint files of the release run (build/views_shift/allports),
+against the release models and against a model written from the shift
+constraints without the driving cells, with the timing model writer on the
+final DEF and the views' parasitics (build/views_shift/shift_model, not part
+of the flow).
+
+.. list-table:: Shift-mode slack at SS (ps), setup / hold
+   :header-rows: 1
+
+   * - Port
+     - Flat
+     - Release model
+     - Model from the shift constraints
+   * - ``core_rst_n``
+     - 1515.9 / 145.3
+     - 5814.8 / none
+     - 1516.0 / 9.2
+   * - ``cfg_rst_n``
+     - 4962.7 / 199.3
+     - 5862.3 / none
+     - 4962.7 / 32.3
+   * - ``wgt_tready``
+     - 1536.9 / 124.8
+     - 5648.9 / 124.6
+     - 1536.5 / 124.6
+   * - ``scl_ready``
+     - 1561.6 / 150.0
+     - 5674.4 / 149.8
+     - 1561.4 / 149.8
+   * - ``act_tready``
+     - 1515.9 / 151.2
+     - 5628.4 / 151.1
+     - 1516.0 / 151.1
+
+At FF the release models read the ready outputs 4047 ps to 4048 ps
+optimistic in setup, and the model from the shift constraints gave
+``core_rst_n`` a hold slack of -3.2 ps against 69.7 ps flat. The release
+models therefore cannot time shift mode at these five ports.
+
+A model from the shift constraints has the combinational arcs from
+``core_rst_n`` and hold arcs on both reset pins. It agreed within 1.1 ps at
+SS and 0.7 ps at FF at every other port that is not a clock, and in setup at
+the reset pins. The reset holds through it were 136 ps to 167 ps
+pessimistic at SS and 73 ps to 78 ps at FF. The shift constraints exempt
+the synchronizers' first flops from hold with ``-to``, and the writer leaves
+out exceptions with ``-to`` (it warns that the model may be too tight). The
+functional constraints name only the reset pins in their exceptions, so the
+functional models keep them.
+
+Shift-mode models for the top level would therefore need a second model at
+each corner, written in the same session steps as the functional one but
+from the shift constraints without the driving cells (the views flow reads
+only the functional constraints for its models). Such a model has one hold
+arc for each reset pin and clock, so it cannot exempt the synchronizers and
+still check the bypass paths. The top level would either accept the
+pessimism above or exempt the reset pins from hold and leave the bypass
+paths to the block's own sign-off. The views' shift SDC needs no change for
+the scan ports.
+
 Open points
 -----------
 
 The difference with driving cells shows that the models are less exact at
 the input slews that real drivers give than at the ideal ones that the check
 uses. How large that error is at the top level's own drivers is not
-checked. The shift-mode constraints are not compared, and the check does
-not compare the views' netlist with the final netlist, so views that are
-older than the layout are found only where the die size differs.
+checked. In shift mode only the scan and test ports are compared, because
+the models lack the reset paths of that mode (section Reset pins in shift
+mode), and the scan and reset ports are not compared in ``func``. The check
+does not compare the views' netlist with the final netlist, so views that
+are older than the layout are found only where the die size differs.

@@ -22,15 +22,24 @@ proc finish {} {
     exit 0
 }
 
-# view files
+# view files, and the constraints of each mode that the views resolve
+set modes {func shift}
 set files [dict create \
     lef $views/$design.lef \
     netlist $views/$design.v \
-    constraints $views/${design}_func.sdc \
     final_def $final_def]
 foreach corner {SS FF} {
     dict set files lib_$corner $views/${design}_$corner.lib
     dict set files spef_$corner $views/${design}_$corner.spef
+}
+foreach mode $modes {
+    dict set files sdc_$mode $views/${design}_$mode.sdc
+    set variable [string toupper $mode]_SDC
+    if {[info exists ::env($variable)]} {
+        dict set files source_$mode $::env($variable)
+    } else {
+        report FAIL "file source_$mode" "$variable is not set"
+    }
 }
 dict for {name path} $files {
     if {![file readable $path]} {
@@ -330,6 +339,110 @@ puts $wrapper "  $design u_$design ([join [lmap name [dict keys $buses] { string
 puts $wrapper "endmodule"
 close $wrapper
 
+# Clocks and case values of a constraints file. Every other command is
+# ignored, so the mode's own file reads without the timer or its helper.
+proc mode_settings {path} {
+    set reader [interp create -safe]
+    $reader eval {
+        set settings {clocks {} cases {}}
+        proc unknown {args} {}
+        proc get_ports {args} {
+            concat {*}[lsearch -all -inline -not -glob $args -*]
+        }
+        proc create_clock {args} {
+            set sources {}
+            set words $args
+            while {[llength $words]} {
+                set words [lassign $words word]
+                switch -- $word {
+                    -name - -period - -waveform { set words [lassign $words option($word)] }
+                    -add {}
+                    default { lappend sources {*}$word }
+                }
+            }
+            if {![info exists option(-name)]} {
+                set option(-name) [lindex $sources 0]
+            }
+            if {![info exists option(-period)] || ![string is double -strict $option(-period)]} {
+                error "no period in create_clock $args"
+            }
+            dict set ::settings clocks $option(-name) [list [expr {double($option(-period))}] [lsort $sources]]
+        }
+        proc set_case_analysis {value objects} {
+            foreach port $objects {
+                dict set ::settings cases $port $value
+            }
+        }
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set failed [catch {$reader eval $text} message]
+    set settings [$reader eval {set settings}]
+    interp delete $reader
+    if {$failed} {
+        error "$path: $message"
+    }
+    return $settings
+}
+
+# each mode's clocks and case values in the view against the mode's own constraints
+proc compare_settings {mode} {
+    if {[catch {
+        set view [mode_settings [dict get $::files sdc_$mode]]
+        set source [mode_settings [dict get $::files source_$mode]]
+    } message]} {
+        report FAIL "clocks $mode" $message
+        return
+    }
+
+    set bad 0
+    set source_clocks [dict get $source clocks]
+    set view_clocks [dict get $view clocks]
+    if {![dict size $source_clocks]} {
+        report FAIL "clocks $mode" "no clock in [dict get $::files source_$mode]"
+        incr bad
+    }
+    foreach name [lsort -unique [concat [dict keys $source_clocks] [dict keys $view_clocks]]] {
+        if {![dict exists $view_clocks $name]} {
+            report FAIL "clocks $mode" "$name is missing from the view"
+            incr bad
+            continue
+        }
+        if {![dict exists $source_clocks $name]} {
+            report FAIL "clocks $mode" "$name is not a clock of the mode"
+            incr bad
+            continue
+        }
+        lassign [dict get $view_clocks $name] period ports
+        lassign [dict get $source_clocks $name] mode_period mode_ports
+        if {abs($period - $mode_period) > 0.001 || $ports ne $mode_ports} {
+            report FAIL "clocks $mode" [format "%s: %g ps at %s in the view, %g ps at %s in the mode" \
+                $name $period $ports $mode_period $mode_ports]
+            incr bad
+        }
+    }
+    if {!$bad} {
+        report ok "clocks $mode" [join [lmap {name clock} $view_clocks { format "%s %g ps" $name [lindex $clock 0] }] {, }]
+    }
+
+    set bad 0
+    set source_cases [dict get $source cases]
+    set view_cases [dict get $view cases]
+    foreach port [lsort -unique [concat [dict keys $source_cases] [dict keys $view_cases]]] {
+        set value [expr {[dict exists $view_cases $port] ? [dict get $view_cases $port] : "none"}]
+        set mode_value [expr {[dict exists $source_cases $port] ? [dict get $source_cases $port] : "none"}]
+        if {$value ne $mode_value} {
+            report FAIL "case $mode" "$port: $value in the view, $mode_value in the mode"
+            incr bad
+        }
+    }
+    if {!$bad} {
+        set text [join [lmap {port value} $view_cases { string cat "$port $value" }] {, }]
+        report ok "case $mode" [expr {$text eq "" ? "no case values" : $text}]
+    }
+}
+
 # The resolved constraints put port budgets at a register near the mean clock
 # arrival (-reference_pin), which the model lacks. Both runs therefore count
 # each budget from the clock edge at the port, shifted by the mean arrival of
@@ -337,129 +450,209 @@ close $wrapper
 # Driving cells are dropped, because the model was written without them and
 # would count the one on the clock port into every arc. The design's derates
 # apply to both runs, since the model's clock-to-output arcs are underated as
-# any cell's are. A derate on a library cell stays in the flat run, because
-# the model has no such cell.
-set channel [open [dict get $files constraints]]
-set text [regsub -all {\\\n\s*} [read $channel] { }]
-close $channel
-set common [open $folder/common.sdc w]
-set derates [open $folder/cell_derates.sdc w]
-set delays [open $folder/port_delays.sdc w]
-set delay_pattern {^(set_(?:in|out)put_delay) (\S+) -clock \[get_clocks \{([^{}]+)\}\] (.*?)(-reference_pin \[get_pins \{[^{}]+\}\] )?(\[get_ports \{[^{}]+\}\])$}
-foreach line [split $text \n] {
-    switch -glob -- $line {
-        "" - "#*" - "current_design *" {}
-        set_driving_cell* {}
-        "set_timing_derate *\\\[get_*" { puts $derates $line }
-        set_input_delay* - set_output_delay* {
-            if {![regexp $delay_pattern $line -> command value clock options reference ports]} {
-                error "unparsed port delay in [dict get $files constraints]: $line"
+# any cell's are. A derate on a library cell, or an exception to a pin inside
+# the block, stays in the flat run, because the model has no such cell or pin.
+proc split_constraints {path folder} {
+    set channel [open $path]
+    set text [regsub -all {\\\n\s*} [read $channel] { }]
+    close $channel
+    set common [open $folder/common.sdc w]
+    set flat_only [open $folder/flat_only.sdc w]
+    set delays [open $folder/port_delays.sdc w]
+    set delay_pattern {^(set_(?:in|out)put_delay) (\S+) -clock \[get_clocks \{([^{}]+)\}\] (.*?)(-reference_pin \[get_pins \{[^{}]+\}\] )?(\[get_ports \{[^{}]+\}\])$}
+    foreach line [split $text \n] {
+        switch -glob -- $line {
+            "" - "#*" - "current_design *" {}
+            set_driving_cell* {}
+            set_input_delay* - set_output_delay* {
+                if {![regexp $delay_pattern $line -> command value clock options reference ports]} {
+                    error "unparsed port delay in $path: $line"
+                }
+                if {$reference ne ""} {
+                    set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
+                    set value "\[expr {$value $sign \$::mean_arrival($clock)}\]"
+                }
+                puts $delays "$command $value -clock \[get_clocks {$clock}\] $options$ports"
             }
-            if {$reference ne ""} {
-                set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
-                set value "\[expr {$value $sign \$::mean_arrival($clock)}\]"
-            }
-            puts $delays "$command $value -clock \[get_clocks {$clock}\] $options$ports"
+            "set_timing_derate *\\\[get_*" - "*\\\[get_pins *" - "*\\\[get_cells *" { puts $flat_only $line }
+            default { puts $common $line }
         }
-        default { puts $common $line }
     }
+    close $common
+    close $flat_only
+    close $delays
 }
-close $common
-close $derates
-close $delays
 
-# flat and model timing at each corner
+# flat and model timing of each mode at each corner
 set tool $::env(PNR_TOOL)
 set session_limit 300
 
-proc run_session {kind corner libs netlist top spef} {
-    set log $::folder/${kind}_$corner.log
-    file delete $::folder/${kind}_$corner.txt
+proc run_session {kind mode corner libs netlist top spef} {
+    set folder $::folder/$mode
+    set log $folder/${kind}_$corner.log
+    file delete $folder/${kind}_$corner.txt
     set failed [catch {
-        exec env VIEW_TIMING=$kind VIEW_CORNER=$corner VIEW_CHECK_DIR=$::folder VIEW_LIBS=$libs \
+        exec env VIEW_TIMING=$kind VIEW_MODE=$mode VIEW_CORNER=$corner VIEW_CHECK_DIR=$folder VIEW_LIBS=$libs \
             VIEW_NETLIST=$netlist VIEW_TOP=$top VIEW_SPEF=$spef VIEW_DESIGN=$::design \
             timeout $::session_limit $::tool -no_init -no_splash -exit $::here/views_timing.tcl >& $log
     }]
     if {$failed} {
-        report FAIL "timing $kind $corner" "session failed, log $log:"
+        report FAIL "timing $kind $mode $corner" "session failed, log $log:"
         exec tail -5 $log >@ stdout
         return {}
     }
-    set channel [open $::folder/${kind}_$corner.txt]
+    set channel [open $folder/${kind}_$corner.txt]
     set lines [split [string trim [read $channel]] \n]
     close $channel
     return $lines
 }
 
-set results {}
-foreach corner {SS FF} {
-    set cell_libs [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)]
-    set flat [run_session flat $corner $cell_libs [dict get $files netlist] $design [dict get $files spef_$corner]]
-    if {![llength $flat]} {
-        continue
-    }
-    set model [run_session model $corner [list [dict get $files lib_$corner]] $folder/wrapper.v ${design}_wrapper {}]
-    if {![llength $model]} {
-        continue
-    }
-
-    set lib_ports {}
-    foreach line $model {
+# ports of each group with their logic value and slacks, by group
+proc port_results {lines path} {
+    set groups {}
+    foreach line $lines {
         switch [lindex $line 0] {
-            library {
-                set library [lindex $line 1]
-                if {$library eq "${design}_$corner"} {
-                    report ok "model $corner" "library $library"
-                } else {
-                    report FAIL "model $corner" "library $library, not ${design}_$corner"
+            library - pin {}
+            group { dict set groups [lindex $line 1] {} }
+            port {
+                lassign [lrange $line 1 end] group name value setup hold
+                if {[llength $line] != 6 || ![dict exists $groups $group]} {
+                    error "unparsed line in $path: $line"
+                }
+                dict set groups $group $name [dict create value $value setup $setup hold $hold]
+            }
+            default { error "unparsed line in $path: $line" }
+        }
+    }
+    return $groups
+}
+
+set results {}
+foreach mode $modes {
+    file mkdir $folder/$mode
+    compare_settings $mode
+    split_constraints [dict get $files sdc_$mode] $folder/$mode
+
+    foreach corner {SS FF} {
+        set cell_libs [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)]
+        set flat [run_session flat $mode $corner $cell_libs [dict get $files netlist] $design [dict get $files spef_$corner]]
+        if {![llength $flat]} {
+            continue
+        }
+        set model [run_session model $mode $corner [list [dict get $files lib_$corner]] $folder/wrapper.v ${design}_wrapper {}]
+        if {![llength $model]} {
+            continue
+        }
+
+        # the model's library and ports do not depend on the mode
+        if {$mode eq [lindex $modes 0]} {
+            set lib_ports {}
+            foreach line $model {
+                switch [lindex $line 0] {
+                    library {
+                        set library [lindex $line 1]
+                        if {$library eq "${design}_$corner"} {
+                            report ok "model $corner" "library $library"
+                        } else {
+                            report FAIL "model $corner" "library $library, not ${design}_$corner"
+                        }
+                    }
+                    pin { dict set lib_ports [lindex $line 1] [lindex $line 2] }
                 }
             }
-            pin { dict set lib_ports [lindex $line 1] [lindex $line 2] }
-            slack { dict set results $corner model [lindex $line 1] [lindex $line 2] [lindex $line 3] }
-            default { error "unparsed line in $folder/model_$corner.txt: $line" }
+            compare_ports "lib $corner" $lib_ports
         }
-    }
-    compare_ports "lib $corner" $lib_ports
 
-    foreach line $flat {
-        if {[lindex $line 0] ne "slack" || [llength $line] != 5} {
-            error "unparsed line in $folder/flat_$corner.txt: $line"
-        }
-        dict set results $corner flat [lindex $line 1] [lindex $line 2] [lindex $line 3]
+        dict set results $mode $corner flat [port_results $flat $folder/$mode/flat_$corner.txt]
+        dict set results $mode $corner model [port_results $model $folder/$mode/model_$corner.txt]
     }
 }
 
-# Worst slack of each port group, flat against model. The top level repeats
-# a model's error in all 64 copies and adds two of them on a hop between
-# abutting engines, so 2 ps keeps that hop within half the hold uncertainty.
+# Worst slack of each port group, flat against model, and every port of the
+# group within the tolerance. The top level repeats a model's error in all 64
+# copies and adds two of them on a hop between abutting engines, so 2 ps keeps
+# that hop within half the hold uncertainty.
 set tolerance 2.0
 
-dict for {corner runs} $results {
-    if {![dict exists $runs flat] || ![dict exists $runs model]} {
-        continue
+proc slack_text {slack} {
+    expr {$slack eq "none" ? "none" : [format "%.1f ps" $slack]}
+}
+
+proc compare_group {item group flat model check} {
+    if {![dict size $flat]} {
+        report FAIL $item "$group: no port in the flat run"
+        return
     }
-    dict for {group checks} [dict get $runs flat] {
-        dict for {check flat_slack} $checks {
-            set item "$check $corner"
-            if {![dict exists $runs model $group $check]} {
-                report FAIL $item "$group: no result from the model run"
-                continue
-            }
-            set model_slack [dict get $runs model $group $check]
-            if {$flat_slack eq "none"} {
-                report FAIL $item "$group: no timed path in the flat run"
-                continue
-            }
-            if {$model_slack eq "none"} {
-                report FAIL $item "$group: flat [format %.1f $flat_slack] ps, no timed path through the model"
-                continue
-            }
-            set difference [expr {$model_slack - $flat_slack}]
-            set text [format "%s: flat %.1f ps, model %.1f ps, difference %+.1f ps" $group $flat_slack $model_slack $difference]
-            if {abs($difference) <= $tolerance} {
-                report ok $item $text
+    set faults {}
+    set over {}
+    set constants {}
+    set flat_worst none
+    set model_worst none
+    set largest 0.0
+    dict for {name port} $flat {
+        set value [dict get $port value]
+        set flat_slack [dict get $port $check]
+        set model_slack [expr {[dict exists $model $name] ? [dict get $model $name $check] : "none"}]
+        if {$value ne "X"} {
+            if {$flat_slack ne "none" || $model_slack ne "none"} {
+                lappend faults "$name is held at $value but timed, flat [slack_text $flat_slack], model [slack_text $model_slack]"
             } else {
-                report FAIL $item "$text, over $tolerance ps"
+                lappend constants "$name $value"
+            }
+        } elseif {$flat_slack eq "none"} {
+            lappend faults "$name has no timed path in the flat run"
+        } elseif {$model_slack eq "none"} {
+            lappend faults "$name flat [slack_text $flat_slack], no timed path through the model"
+        } else {
+            set difference [expr {$model_slack - $flat_slack}]
+            if {abs($difference) > $::tolerance} {
+                lappend over $name
+            }
+            if {abs($difference) >= $largest} {
+                set largest [expr {abs($difference)}]
+                set widest [format "%s flat %.1f ps, model %.1f ps, difference %+.1f ps" $name $flat_slack $model_slack $difference]
+            }
+            if {$flat_worst eq "none" || $flat_slack < $flat_worst} {
+                set flat_worst $flat_slack
+            }
+            if {$model_worst eq "none" || $model_slack < $model_worst} {
+                set model_worst $model_slack
+            }
+        }
+    }
+    set ports [dict size $flat]
+
+    if {[llength $faults]} {
+        report FAIL $item "$group: [lindex $faults 0], [llength $faults] of $ports ports"
+    }
+    if {[llength $over]} {
+        report FAIL $item "$group: $widest, over $::tolerance ps, [llength $over] of $ports ports"
+    }
+    if {[llength $faults] || [llength $over]} {
+        return
+    }
+
+    if {$flat_worst eq "none"} {
+        report ok $item "$group: [join $constants {, }] by case analysis, no timed path in either run"
+        return
+    }
+    set text [format "%s: flat %.1f ps, model %.1f ps, difference %+.1f ps" \
+        $group $flat_worst $model_worst [expr {$model_worst - $flat_worst}]]
+    if {$ports > 1} {
+        append text [format ", %d ports within %.1f ps" $ports $largest]
+    }
+    report ok $item $text
+}
+
+dict for {mode corners} $results {
+    dict for {corner runs} $corners {
+        dict for {group flat} [dict get $runs flat] {
+            set model {}
+            if {[dict exists $runs model $group]} {
+                set model [dict get $runs model $group]
+            }
+            foreach check {setup hold} {
+                compare_group "$check $mode $corner" $group $flat $model $check
             }
         }
     }

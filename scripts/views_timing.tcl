@@ -1,14 +1,21 @@
 set kind $::env(VIEW_TIMING)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set folder $::env(VIEW_CHECK_DIR)
 
-set port_groups {
-    {weights and scales} {wgt_* scl_*}
-    activations {act_*}
-    {partial sums} {psum_*}
-    {reduction ring} {ring_in* ring_out*}
-    {register ring} {cfg_in_* cfg_out_*}
-}
+set port_groups [dict get {
+    func {
+        {weights and scales} {wgt_* scl_*}
+        activations {act_*}
+        {partial sums} {psum_*}
+        {reduction ring} {ring_in* ring_out*}
+        {register ring} {cfg_in_* cfg_out_*}
+    }
+    shift {
+        {scan chains} {scan_in* scan_out*}
+        {test controls} {scan_en test_mode}
+    }
+} $mode]
 
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
@@ -17,9 +24,9 @@ read_verilog $::env(VIEW_NETLIST)
 link_design $::env(VIEW_TOP)
 read_sdc $folder/common.sdc
 
-# flat run: the macro's derate, parasitics and the mean clock arrivals
+# flat run: constraints inside the block, parasitics and the mean clock arrivals
 if {$kind eq "flat"} {
-    read_sdc $folder/cell_derates.sdc
+    read_sdc $folder/flat_only.sdc
     read_spef $::env(VIEW_SPEF)
 
     set ::clock_tree_built 1
@@ -47,18 +54,25 @@ if {$kind eq "model"} {
     }
 }
 
-# worst slack of each port group
+# each port's setup and hold slack, and its logic value where the mode holds it
 foreach {group patterns} $port_groups {
     set ports [get_ports $patterns]
-    foreach {check property} {setup slack_max hold slack_min} {
-        set worst none
-        foreach port $ports {
-            set slack [get_property $port $property]
-            if {$slack ne "" && abs($slack) < 1e6 && ($worst eq "none" || $slack < $worst)} {
-                set worst $slack
-            }
+    puts $result [list group $group [llength $ports]]
+    foreach port $ports {
+        set name [get_name $port]
+        with_output_to_variable constant { report_constant $port }
+        if {![regexp {^\S+ ([01X])} [string trim $constant] -> value]} {
+            error "unparsed report_constant of $name: $constant"
         }
-        puts $result [list slack $group $check $worst [llength $ports]]
+        set slacks {}
+        foreach property {slack_max slack_min} {
+            set slack [get_property $port $property]
+            if {$slack eq "" || abs($slack) >= 1e6} {
+                set slack none
+            }
+            lappend slacks $slack
+        }
+        puts $result [list port $group $name $value {*}$slacks]
     }
 }
 close $result
