@@ -134,8 +134,12 @@ eco: $(BUILD)/5_3_eco.def
 $(STAMPS)/final: $(BUILD)/5_3_eco.def FORCE
 	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl flow/final.tcl $(FUNC_SDC),$(DESIGN))
 
+# The release 1.1 ECO writes its own final layout, so the make that builds
+# its views has no rule for it.
+ifndef ECO_FINAL
 $(BUILD)/6_final.def: $(STAMPS)/final
 	$(call run_pnr,flow/final.tcl,$(BUILD)/6_final.log)
+endif
 
 final: $(BUILD)/6_final.def
 
@@ -249,31 +253,32 @@ model-check:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-bench:
+bench: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-ci-bench:
+ci-bench: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff_ci
 
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-# every sign-off check on the final layout, then the project's own checks on
-# it; each runs even when an earlier one fails, and any failure fails the target
+# every sign-off check on release 1.1's final layout, then the project's own
+# checks on it; each runs even when an earlier one fails, and any failure
+# fails the target
 .PHONY: signoff ci-bench
-signoff: $(BUILD)/6_final.gds views
+signoff: eco-synth eco-views eco-lef
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory cell-report CELL_DEF=$(BUILD)/6_final.def || status=1; \
-	$(MAKE) --no-print-directory macro-power POWER_TABLE=build/signoff_full/power/instances.tsv || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	$(ECO_MAKE) clock-report || status=1; \
+	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/6_final.v || status=1; \
+	$(ECO_MAKE) xcheck XCHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
+	$(ECO_MAKE) cell-report CELL_DEF=$(ECO_BUILD)/6_final.def || status=1; \
+	$(ECO_MAKE) macro-power POWER_TABLE=build/signoff_full/power/instances.tsv || status=1; \
+	$(ECO_MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
-ci: check-tools model-check ci-bench place equiv early
+ci: check-tools model-check ci-bench place equiv early eco-equiv-synth
 
 # a picture of the final layout
 $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
@@ -286,10 +291,11 @@ doc/images/placed.png: $(BUILD)/3_place.png
 doc/images/routed.png: $(BUILD)/6_final.png
 	convert $< -resize 720x -colors 64 -strip $@
 
-# the units in their own colours, for the README
+# the units of release 1.1 in their own colours, with its spare groups and
+# the table count logic, for the README
 UNITS_BUILD = build/units
 
-doc/images/units.png: $(BUILD)/6_final.def scripts/unit_picture.py
+doc/images/units.png: $(ECO_BUILD)/6_final.def scripts/unit_picture.py
 	@mkdir -p $(UNITS_BUILD)
 	$(PYTHON_EXE) scripts/unit_picture.py $< $(UNITS_BUILD)/units.png $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    > $(UNITS_BUILD)/picture.log 2>&1 || { cat $(UNITS_BUILD)/picture.log; exit 1; }
@@ -303,3 +309,112 @@ doc/pins.rst: $(VIEWS)/$(DESIGN)_SS.lib scripts/pin_table.tcl
 # sign-off feed points of the grid, from the final layout; the output is committed
 power-sources: $(BUILD)/6_final.def
 	tclsh scripts/power_sources.tcl $< signoff/$(DESIGN).power.toml
+
+# release 1.1: the table count bit and spare cells, as an ECO on release
+# 1.0's routed layout. The flow above still builds release 1.0 unchanged;
+# the RTL and testbench changes are patches applied to a copy.
+ECO_BUILD = build/$(DESIGN)_1_1
+ECO_STAMPS = $(ECO_BUILD)/stamps
+ECO_SRC = build/eco/src
+ECO_PATCHES = eco/rtl.patch eco/bench.patch
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SCRIPTS = $(wildcard flow/release_1_1/*.tcl)
+START_HASHES = eco/release_1_0.sha256
+export ECO_BUILD
+export START_DEF = $(BUILD)/6_final.def
+
+.PHONY: eco-src start eco-synth eco-place eco-route eco-final eco-views eco-lef
+
+# The make that builds release 1.1's views and checks runs with BUILD set to
+# the ECO's folder and takes only the rules above.
+ifndef ECO_FINAL
+
+$(ECO_STAMPS)/src: FORCE
+	$(call stamp,$(RTL_FILES) tb/gemv_engine_tb.sv tb/fakeram7_256x32.v $(ECO_PATCHES),)
+
+$(ECO_SRC)/patched: $(ECO_STAMPS)/src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+# release 1.0's final layout and abstract, rebuilt, must be the released ones
+$(ECO_BUILD)/start.pass: $(BUILD)/6_final.def $(VIEWS)/$(DESIGN)_SS.lib $(START_HASHES)
+	@mkdir -p $(@D)
+	@sha256sum -c $(START_HASHES) || { echo "the rebuilt start is not release 1.0: the ECO stops here"; exit 1; }
+	touch $@
+
+start: $(ECO_BUILD)/start.pass
+
+# synthesis of the changed RTL, the reference of the equivalence checks
+$(ECO_STAMPS)/synth: $(ECO_SRC)/patched FORCE
+	$(call stamp,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SS_LIBS) $(MACRO_LIBS),$(DESIGN) $(LANES) $(SYNTH_EFFORT))
+
+$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_BUILD)/synth && rm -rf $(ECO_BUILD)/synth/stages
+	$(call run_synth,$(ECO_BUILD)/synth,$(ECO_RTL_FILES))
+	cp $(ECO_BUILD)/synth/synth.v $@
+
+eco-synth: $(ECO_BUILD)/synth.v
+
+# new logic and spare cells in free sites, then routing of their nets
+$(ECO_STAMPS)/place: $(ECO_BUILD)/start.pass FORCE
+	$(call stamp,$(BUILD)/6_final.def $(FLOW_SETTINGS) flow/corners.tcl $(ECO_SCRIPTS) $(FUNC_SDC),$(DESIGN))
+
+$(ECO_BUILD)/eco_place.def: $(ECO_STAMPS)/place
+	$(call run_pnr,flow/release_1_1/place.tcl,$(ECO_BUILD)/eco_place.log)
+
+eco-place: $(ECO_BUILD)/eco_place.def
+
+$(ECO_STAMPS)/route: $(ECO_BUILD)/eco_place.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl $(ECO_SCRIPTS) $(FUNC_SDC),$(DESIGN))
+
+$(ECO_BUILD)/eco_route.def: $(ECO_STAMPS)/route
+	$(call run_pnr,flow/release_1_1/route.tcl,$(ECO_BUILD)/eco_route.log)
+
+eco-route: $(ECO_BUILD)/eco_route.def
+
+$(ECO_STAMPS)/final: $(ECO_BUILD)/eco_route.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl $(ECO_SCRIPTS) $(FUNC_SDC),$(DESIGN))
+
+$(ECO_BUILD)/6_final.def: $(ECO_STAMPS)/final
+	$(call run_pnr,flow/release_1_1/final.tcl,$(ECO_BUILD)/6_final.log)
+
+eco-final: $(ECO_BUILD)/6_final.def
+
+# GDS and views of release 1.1 by the rules above, and its abstract held to
+# release 1.0's
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_FINAL=1
+
+eco-views: $(ECO_BUILD)/6_final.def
+	$(ECO_MAKE) gds views
+
+eco-lef: eco-views
+	@released=$$(awk '$$2 ~ /\.lef$$/ { print $$1 }' $(START_HASHES)); \
+	built=$$(sha256sum $(ECO_BUILD)/views/$(DESIGN).lef | cut -d ' ' -f 1); \
+	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
+	    echo "the release 1.1 abstract differs from release 1.0's"; exit 1; fi; \
+	echo "release 1.1 abstract: equal to release 1.0's ($$built)"
+
+# equivalence of the changed RTL's synthesis to the changed RTL; the ECO's
+# final netlist is held to both by sign-off's equiv and rtl checks
+ECO_EQ_DIR = $(realpath build)/$(DESIGN)_1_1/eqcheck
+
+$(ECO_BUILD)/equiv/synth.pass: $(ECO_BUILD)/synth.v
+	@mkdir -p $(@D)
+	rm -rf $(ECO_EQ_DIR)/synth && mkdir -p $(ECO_EQ_DIR)/synth
+	$(call eq_reference,$(ECO_EQ_DIR)/synth,$(ECO_RTL_FILES))
+	$(call eq_job,$(ECO_EQ_DIR)/synth,$(ECO_BUILD)/synth.v,$(ECO_BUILD)/synth/stages)
+	touch $@
+
+.PHONY: eco-equiv-synth
+eco-equiv-synth: $(ECO_BUILD)/equiv/synth.pass
+
+# the spare table of the integration notes, from the ECO's placement; the
+# output is committed
+doc/spares.rst: $(ECO_BUILD)/eco_place.def scripts/spare_table.tcl
+	tclsh scripts/spare_table.tcl $(ECO_BUILD)/spares.tsv $@
+
+endif

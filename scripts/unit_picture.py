@@ -18,7 +18,12 @@ UNITS = [
     ("ring", "#8e5cb8", "reduction ring segment"),
     ("config", "#3aa8a0", "register ring node"),
     ("other", "#c9c9c9", "window, scales, control, output buffer"),
+    ("spare", "#202020", "spare cell groups"),
+    ("eco", "#e0209a", "table count logic (ECO)"),
 ]
+# the ECO's cells are few and small, so they are drawn enlarged
+ECO = re.compile(r"^(eco_|u_window\.table_flags_q|u_config\.errors(_snapshot)?\[3\])")
+ENLARGED = {"spare": 0.4, "eco": 1.2}
 PREFIXES = {
     "u_banks.": "banks",
     "u_drain.": "drain",
@@ -40,6 +45,10 @@ def lane_unit(lane, part):
 
 
 def unit_of_name(name):
+    if name.startswith("spare_"):
+        return "spare"
+    if ECO.match(name):
+        return "eco"
     lane = re.match(r"u_lane\[(\d+)\]\.(u_decode|u_mac)\.", name)
     if lane:
         return lane_unit(*lane.groups())
@@ -180,7 +189,7 @@ while changed:
         units = {owner.get(sink) for sink in sinks}
         if None in units:
             continue
-        units.discard("shared")
+        units -= {"shared", *ENLARGED}
         owner[name] = units.pop() if len(units) == 1 else "shared"
         changed = True
 
@@ -212,7 +221,8 @@ for name, (master, x, y, orient) in components.items():
         width, height = height, width
     box = db.Box(x, y, x + width, y + height)
     if master not in blocks:
-        regions[unit].insert(box)
+        grow = round(ENLARGED.get(unit, 0.0) * dbu)
+        regions[unit].insert(box.enlarged(grow, grow))
         continue
     top.shapes(macro_layers[unit]).insert(box)
     lane = re.match(r"u_lane\[(\d+)\]", name)
@@ -235,13 +245,13 @@ swatch = round(3.5 * dbu)
 pitch = round(5.5 * dbu)
 legend_top = y0 - round(3.0 * dbu)
 for index, (unit, _, title) in enumerate(UNITS):
-    left = x0 + (index // 4) * (x1 - x0) // 2
-    bottom = legend_top - (index % 4 + 1) * pitch
+    left = x0 + (index // 5) * (x1 - x0) // 2
+    bottom = legend_top - (index % 5 + 1) * pitch
     top.shapes(cell_layers[unit]).insert(db.Box(left, bottom, left + swatch, bottom + swatch))
     label = db.Text(title, db.Trans(db.Point(left + swatch + round(2.0 * dbu), bottom + swatch // 2)), text_size, 0)
     label.valign = db.VAlign.VAlignCenter
     top.shapes(text_layer).insert(label)
-legend_bottom = legend_top - 4 * pitch - round(1.0 * dbu)
+legend_bottom = legend_top - 5 * pitch - round(1.0 * dbu)
 
 # drawing, without antialiasing so that the file keeps few colours
 view = lay.LayoutView()
@@ -269,7 +279,8 @@ def add_style(layer, fill, frame, width):
     view.insert_layer(view.end_layers(), properties)
 
 
-for unit, colour, _ in UNITS:
+# the ECO's units are listed last, so that they are drawn over the others
+for unit, colour, _ in sorted(UNITS, key=lambda entry: entry[0] in ENLARGED):
     add_style(cell_layers[unit], colour, colour, 1)
     add_style(macro_layers[unit], colour, "#303030", 1)
 add_style(outline_layer, None, "#303030", 2)

@@ -1,11 +1,18 @@
 include = ["signoff/gemv_engine.limits.toml", "signoff/gemv_engine.power.toml"]
-design = "design.json"
+design = "eco/design.json"
 patience = 2
 
+# release 1.1: the changed RTL's synthesis is the reference, and the layout
+# is the ECO on release 1.0's final layout
 [files]
-synth = "build/gemv_engine/synth.v"
-def = "build/gemv_engine/6_final.def"
-gds = "build/gemv_engine/6_final.gds"
+synth = "build/gemv_engine_1_1/synth.v"
+def = "build/gemv_engine_1_1/6_final.def"
+gds = "build/gemv_engine_1_1/6_final.gds"
+
+[frozen]
+start = "build/gemv_engine/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the top level has integrated release 1.0's abstract, so release 1.1 keeps its pins, their order, the outline and every placed cell; fillers are replaced and are not counted"
 
 [[mode]]
 name = "func"
