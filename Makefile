@@ -268,6 +268,7 @@ early: $(BUILD)/3_place.def
 .PHONY: signoff ci-bench
 signoff: eco-synth eco-views eco-lef
 	@status=0; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO_MAKE) clock-report || status=1; \
 	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/6_final.v || status=1; \
@@ -397,6 +398,16 @@ eco-lef: eco-views
 	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
 	    echo "the release 1.1 abstract differs from release 1.0's"; exit 1; fi; \
 	echo "release 1.1 abstract: equal to release 1.0's ($$built)"
+
+# floorplan and scan targets on release 1.1's routed layout before the
+# fillers, spare flops included
+$(ECO_BUILD)/check_floorplan.pass: export CHECK_DEF = $(ECO_BUILD)/eco_route.def
+$(ECO_BUILD)/check_floorplan.pass: $(ECO_BUILD)/eco_route.def scripts/check_floorplan.tcl $(FLOW_SETTINGS)
+	$(call run_pnr,scripts/check_floorplan.tcl,$(ECO_BUILD)/check_floorplan.log)
+	touch $@
+
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(ECO_BUILD)/check_floorplan.pass
 
 # equivalence of the changed RTL's synthesis to the changed RTL; the ECO's
 # final netlist is held to both by sign-off's equiv and rtl checks

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second review of the
-plan added S1 and S2. Each finding below has its failing case, the fix that
+plan added S1 and S2, and the review of the release 1.1 plan R11 to R15. Each finding below has its failing case, the fix that
 the design carries, and the test or run that covers it. A run name such as
 ``test=reload`` is a run of the testbench; the others are layout and sign-off
 runs recorded in runs/.
@@ -140,3 +140,60 @@ runs recorded in runs/.
        change only just after their own clock edge, and phase
        ``crossing_snapshot``, which reads STATUS and the snapshot registers
        at every ``cfg_clk`` edge while a reset falls and rises.
+   * - R11
+     - About 380 spare cells with tied clocks and no chain: the floorplan
+       check fails on flops off every chain, sign-off sees unclocked
+       registers, the interface's rule that every flop is on a chain turns
+       false, and a spare flop used later has neither a clock branch nor
+       scan.
+     - high
+     - Spare flops are scan flops on the clock leaf of a region flop, with D
+       tied, stitched into that flop's chain just ahead of it. The other
+       spare inputs are tied low and the outputs open. AO22 stands in for
+       the multiplexer that the library lacks.
+     - ``make scan-shift`` on release 1.1's final netlist: 16 chains of 484
+       to 492 flops, the 48 spare flops included, shift clean. Sign-off's
+       structure, crossings and frozen checks of release 1.1 pass with no
+       entry for the spares.
+   * - R12
+     - A table record with a count of 12 sets the bit, then a 20 ns core
+       reset clears it while the tables are kept. Every later tile is
+       wrong and ERRORS reads 0. A CLEAR does the same.
+     - high
+     - A flag per tensor, written with the tables and kept through a core
+       reset like them. ERRORS bit 3 is set at every tile start whose
+       tensor's flag is set, so it returns after a CLEAR or a reset.
+     - ``test=reset_core`` and ``test=reset_both``, phases ``table_flag``
+       and ``table_flag_kept``; ``test=ring``, phases ``clear_repeat`` and
+       ``clean_record``.
+   * - R13
+     - A type-1 header with ``wgt_tlast`` high early, then a tile record.
+       The engine takes the tile's beats as table beats, so a state A of
+       0x90 or more sets the bit, which a rule framed on what the host sends
+       says tile beats never do. A testbench written from that rule fails
+       against correct RTL.
+     - medium
+     - The flags follow the words that the engine writes, whatever the host
+       meant.
+     - ``test=ring``, phase ``short_record``: ``wgt_last`` and
+       ``table_count`` set together (ERRORS 0xA).
+   * - R14
+     - A newer synthesis, router, platform or sign-off helper rebuilds a
+       different start, the frozen check compares release 1.1 with it and
+       passes, and release 1.1 no longer matches what the top level
+       integrated.
+     - high
+     - The SHA-256 of release 1.0's final DEF and abstract are committed.
+       ``make start`` stops before the ECO when the rebuilt start differs,
+       and ``make eco-lef`` fails when release 1.1's abstract differs.
+     - Both checks, each seen failing once on a changed input
+       (runs/release_1_1.rst), and passing in run release-1.1.
+   * - R15
+     - The plan allowed +50 ps setup and +5 ps hold at FF, while hold inside
+       a block reads 4 to 6 ps worse in the top level's flat timing, and
+       +4.9 ps at FF was what the flow's ECO stage had been written to fix.
+     - medium
+     - At least +60 ps setup at SS and +12 ps hold at FF in both modes,
+       the ECO stage's own margins.
+     - Run release-1.1 and its before-and-after table against release 1.0
+       (runs/release_1_1.rst).
