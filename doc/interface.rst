@@ -618,7 +618,9 @@ Where requests meet
 Scan
 ----
 
-Every flop except the reset synchronizers' is on one of 16 chains.
-``scan_in[i]`` feeds chain *i* and ``scan_out[i]`` ends it. In functional mode
+Every flop except the reset synchronizers' is on one of 16 chains, and so
+are the 48 spare flops, whose D input is tied low. ``scan_in[i]`` feeds
+chain *i* and ``scan_out[i]`` ends it. The integration notes give each
+chain's length. In functional mode
 ``scan_out`` is 0 in the RTL and carries the chain's last flop in the
 netlist, so it must not be used functionally.

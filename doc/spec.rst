@@ -401,3 +401,95 @@ was first applied to the core, which gave a die of 195.32 um by 91.26 um
 (2.140:1). The die that the top level reserves is the 2.2:1 one given under
 Sizing, 198.396 um by 90.180 um, and the layout was redone on it (run
 closure-2p2).
+
+Release 1.1 changes the frozen RTL once. A review of the table record in
+the interface found that an entry with a bit count above 8 decodes to
+unspecified results while nothing at the ports or registers tells the host,
+although every other format error of the streams sets a sticky error bit.
+A corrupt table record therefore gave wrong partial sums for every tile
+until the next table record, unseen. ERRORS bit 3 (``table_count``) and the
+two table flags close that gap. The change is the patch eco/rtl.patch on
+the frozen RTL, with the testbench's new phases in eco/bench.patch, so that
+rtl/ and tb/ still build release 1.0. Release 1.1 is laid out as an ECO on
+release 1.0's routed layout (Release 1.1 below).
+
+Release 1.1
+-----------
+
+Release 1.1 adds ERRORS bit 3 and spare cells to release 1.0 as an ECO on
+its routed layout. The top level integrates release 1.0's views, so release
+1.1 keeps its die and core, every pin's shape, layer and edge order, and
+every placed cell in its place. Only the new logic and the spare cells are
+placed, in free sites, and only the nets of new cells are routed again.
+
+No netlist or database is committed, so make rebuilds release 1.0's final
+layout from rtl/ and the flow as before. eco/release_1_0.sha256 holds the
+SHA-256 of release 1.0's final DEF and abstract. ``make start`` compares
+the rebuilt files with it, and the ECO does not start when either differs.
+After release 1.1's views are written, ``make eco-lef`` holds its abstract
+to the same hash.
+
+The changed RTL's logic is added to the start's netlist by
+flow/release_1_1/logic.tcl, gate for gate, as 32 cells and four scan flops.
+The two table flags and their update sit at the centre of the stream
+window's table write registers. ERRORS bit 3 and its snapshot sit beside
+bits 0 to 2 in the register ring node, and take their reset-or-CLEAR net and
+their SNAPSHOT selects from the cells that update bit 0, whose type the
+script checks first. The read of 0x17 is ORed into the input of bit 3 of the
+ring's output register, which read 0 at that address before. The
+synthesis of the changed RTL is the reference of the equivalence checks,
+and the final netlist is also compared with the changed RTL.
+
+Spare cells are placed for later metal-only changes, in 12 groups: each
+lane strip with its MAC row, the drain, the ingress band, the register ring
+node and the ring band. A group holds 31 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Connection
+   * - SDFHx1 scan flop
+     - 4
+     - D tied low, clock and scan enable of the region's flop that the group
+       joins, stitched into that flop's chain just ahead of it
+   * - NAND2x1, NOR2x1
+     - 8 each
+     - inputs tied low, output open
+   * - INVx2
+     - 6
+     - input tied low, output open
+   * - AO22x1 (the library has no multiplexer), BUFx2
+     - 2 each
+     - inputs tied low, output open
+   * - TIELOx1
+     - 1
+     - drives the group's tied inputs
+
+The 372 spare cells are 1.0% of release 1.0's 37,809 placed cells. A group
+joins the chain at one of its region's scan flops within 20 um of the
+region's centre whose chain neighbour is on the same clock, the one with the
+most free sites in an 8 um window around it. Because the spare flops share
+that flop's clock leaf, the chain's hold paths keep their clock skew, and
+no hold repair is needed for them. Spare gates and their tie nets are
+marked do-not-touch. The integration notes list the groups.
+
+The ECO removes the fillers, places each new cell at its group's centre
+(a cell inside a placement region joins the region's group) and legalizes
+the new cells with every start cell locked; the stage stops if a start cell
+moved. The wires of every net of a new cell are removed, and incremental
+global routing and detailed routing route them again. The router may
+reroute neighbouring nets to clear its violations. Fillers are placed last.
+
+The new flops take their chain neighbour's clock leaf, so the ECO runs no
+timing repair. The final stage times every register input on a net of a
+new cell and stops below the ECO margins of 60 ps setup and 12 ps hold.
+Every target of release 1.0 stands. Setup at SS keeps at least +60 ps and
+hold at FF at least +12 ps in both modes (release 1.0 had +71.3 ps and
++16.2 ps), so that the 4 to 6 ps that hold loses in the top level's flat
+timing stays inside the block. Sign-off's frozen check holds pins, pin
+order, outline and placement to release 1.0's final layout. It does not
+count fillers: a copy of release 1.0's final DEF with three fillers removed
+passed it with no cell removed, and the same copy with one buffer moved by
+one site failed it.
