@@ -2,6 +2,7 @@ DESIGN ?= gemv_engine
 LANES ?= 8
 THREADS ?= 8
 BUILD ?= build/$(DESIGN)
+ECO_BUILD = build/$(DESIGN)_1_1
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -314,7 +315,6 @@ power-sources: $(BUILD)/6_final.def
 # release 1.1: the table count bit and spare cells, as an ECO on release
 # 1.0's routed layout. The flow above still builds release 1.0 unchanged;
 # the RTL and testbench changes are patches applied to a copy.
-ECO_BUILD = build/$(DESIGN)_1_1
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_SRC = build/eco/src
 ECO_PATCHES = eco/rtl.patch eco/bench.patch
