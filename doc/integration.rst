@@ -11,9 +11,12 @@ each with the run that produced it.
 Views
 -----
 
-``make views`` (and ``make signoff``) builds every hand-off view from the
-committed files and the final layout into ``build/gemv_engine/views``. None
-of them is committed.
+``make signoff`` builds every hand-off view of release 1.1 from the
+committed files and its final layout into ``build/gemv_engine_1_1/views``
+(``make eco-views`` builds them alone). Release 1.0's views are still built
+by ``make views`` into ``build/gemv_engine/views``, because release 1.1 is
+an ECO on release 1.0's layout and make rebuilds that layout first. None of
+the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -197,14 +200,71 @@ and hold slack of paths that start or end at a macro, the macros' power,
 and therefore the block's power and its IR drop. The timing models'
 port arcs do not depend on it (see Views).
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ERRORS bit 3 (``table_count``, see the
+interface's Registers section) and 372 spare cells, laid out as an ECO on
+release 1.0's routed layout. For the top level:
+
+* The abstract is byte-identical to release 1.0's: ``make eco-lef`` compares
+  its SHA-256 with the one committed for release 1.0 (fcd4c44a...).
+  Die, pins, pin order, layers and supply straps are unchanged.
+* The netlist has four more functional flops (the two table flags, ERRORS
+  bit 3 and its snapshot), 32 more logic cells and the spare groups below.
+  The scan chains hold 484 to 492 flops; chains 7 and 15 invert.
+* Every port group's slack through the timing models moved by less than
+  1 ps, except the register ring's setup at SS, whose inputs now also feed
+  the read of bit 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port group, worst slack through the model
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - Weights and scales, setup SS / hold FF
+     - 106.4 / 28.3 ps
+     - 105.9 / 28.3 ps
+     - -0.5 / 0.0 ps
+   * - Activations, setup SS / hold FF
+     - 177.5 / 23.0 ps
+     - 177.3 / 23.0 ps
+     - -0.2 / 0.0 ps
+   * - Partial sums, setup SS / hold FF
+     - 205.0 / 40.5 ps
+     - 205.1 / 40.6 ps
+     - +0.1 / +0.1 ps
+   * - Reduction ring, setup SS / hold FF
+     - 155.5 / 18.9 ps
+     - 155.6 / 19.0 ps
+     - +0.1 / +0.1 ps
+   * - Register ring, setup SS / hold FF
+     - 1,650.0 / 15.9 ps
+     - 1,599.4 / 16.1 ps
+     - -50.6 / +0.2 ps
+   * - Scan chains in shift mode, setup SS / hold FF
+     - 5,684.1 / 31.1 ps
+     - 5,683.9 / 31.0 ps
+     - -0.2 / -0.1 ps
+
+The figures are the views check's model slacks, on release 1.0's views in
+run views-compare and on release 1.1's in run release-1.1. The spare groups are placed for metal-only changes.
+Each group's flops are on the clock leaf and scan chain of the region's
+flop named in the table, and all other spare inputs are tied low:
+
+.. include:: spares.rst
+
 Measured figures
 ----------------
 
-The figures come from run clean-signoff-4 (commit 6bf2a0c), which rebuilt
-the block from a clean checkout and signed it off. Release 1.0 (run
-release-1.0, commit dbb9cf0) rebuilt the same final layout byte for byte
-and passed the release bars. Each line names the
-check or command that produced the figure.
+The figures are release 1.1's and come from run release-1.1, which rebuilt
+the block from a clean checkout, release 1.0 and then the ECO, and signed
+it off (runs/release_1_1.rst). Release 1.0's figures are in
+runs/release_1_0.rst. Each line names the check or command that produced
+the figure.
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +280,16 @@ check or command that produced the figure.
      - 22.4 ps, 15.5 ps
      - ``make clock-report``
    * - ``cfg_clk``, latest arrival at the 86 port registers, SS and FF
-     - 122.1 ps, 73.2 ps
+     - 122.0 ps, 73.1 ps
      - ``make clock-report``
    * - ``cfg_clk``, skew at the port registers, SS and FF
-     - 5.4 ps, 5.8 ps
+     - 4.0 ps, 5.0 ps
      - ``make clock-report``
    * - ``core_clk``, mean arrival at the registers, SS and FF
      - 190 ps, 116 ps
      - ``signoff run``, clocks check
    * - ``cfg_clk``, mean arrival at the registers, SS and FF
-     - 111 ps, 66 ps
+     - 112 ps, 66 ps
      - ``signoff run``, clocks check
    * - Static IR drop at the typical corner, VDD and VSS (estimate)
      - 1.08%, 0.78%
@@ -242,8 +302,8 @@ check or command that produced the figure.
      - ``make macro-power``
    * - Block power in the sustained workload at the typical corner, and
        the macros' share (estimate)
-     - 47.1 mW, 26.8 mW
+     - 47.2 mW, 26.8 mW
      - ``signoff run``, power check
-   * - Flops per scan chain
-     - 484 or 485
+   * - Flops per scan chain, spare flops included
+     - 484 to 492
      - ``make scan-shift``

@@ -150,3 +150,43 @@ does not give the figure.
      - 0
      - 5,922
      - release_1_0.rst
+   * - hold-study
+     - 816680e
+     - release 1.0's ECO stage, copies
+     - +59.7
+     - 0
+     - +12.7 (FF)
+     - \-
+     - 0
+     - \-
+     - eco_hold_buffers.rst
+   * - eco-leaf
+     - before b6cc5cf
+     - release 1.1 ECO, final (spare flops on the nearest leaf)
+     - +59.6
+     - 0
+     - -27.2 (FF)
+     - \-
+     - 0
+     - \-
+     - release_1_1.rst
+   * - views-compare
+     - 123c00c
+     - views check on release 1.0's and 1.1's views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_1.rst
+   * - release-1.1
+     - 7ee0491
+     - sign-off and release bars, PASS
+     - +71.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 5,970.5
+     - release_1_1.rst

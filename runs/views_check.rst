@@ -3,8 +3,9 @@ Check of the hand-off views
 
 The top level places 64 copies of ``gemv_engine`` from its abstract, its
 netlist and its two timing models, so these views must agree with the final
-layout. ``make check-views`` reads the views in build/gemv_engine/views and
-fails when one of the following holds:
+layout. ``make check-views`` reads the views in build/gemv_engine/views
+(``make signoff`` points it at release 1.1's, in build/gemv_engine_1_1/views)
+and fails when one of the following holds:
 
 .. list-table::
    :header-rows: 1
