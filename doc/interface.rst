@@ -563,6 +563,13 @@ reset together. A host must send a table record after a core reset that cut
 a table record short. The first transfer after a reset is accepted in the
 first cycle in which ready is high again.
 
+After a core reset alone, the ``cfg_clk`` end of the command crossing leaves
+reset two or three ``cfg_clk`` cycles after ``core_rst_n`` rises, through its
+synchronizer. A ``COMMAND`` write that the node takes before then is
+answered like any write but starts no command, as one while BUSY is high.
+One taken at the fourth ``cfg_clk`` edge after the rise or later starts its
+command.
+
 In scan test (``test_mode`` = 1) the reset pins act on the registers
 directly, bypassing the synchronizers.
 
