@@ -88,7 +88,17 @@ is avoided)::
 
     ECO endpoints: 498 register inputs, 79 timed, worst setup 326.2 ps, worst hold 17.5 ps
 
-The ECO therefore added 0 hold cells for 0 repaired endpoints. A first
+The ECO therefore added 0 hold cells for 0 repaired endpoints. The final
+stage's check was seen failing once, with its hold margin raised to 20 ps
+on the same layout::
+
+    ECO endpoints: 469 register inputs, 79 timed, worst setup 326.2 ps, worst hold 17.5 ps
+    Error: final_check.tcl, 45 ECO endpoints under the margins of 60 ps setup and 20 ps hold
+
+(469 register inputs in that trial, whose ingress spare group still sat on
+the ingress registers' gated leaf; 498 in the release.) The script that
+writes the spare table stops on a table whose header or fields it does not
+read, as it did on a two-column file. A first
 spare group in the ingress band joined a chain on the ingress registers'
 gated leaf, and sign-off's equiv check could not decide that flop's next
 state (``1 of 7781 registers' next states are undecided:
