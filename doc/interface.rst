@@ -199,11 +199,12 @@ has one in bits 23:20, and clears the flag otherwise. The flags follow the
 words that the engine writes, so after a ``wgt_last`` error the beats taken as
 table beats count, whatever the host meant them to be. Like the tables, the
 flags have no reset and are kept through a core reset. They are unspecified
-before the first table record and after a table record that a reset cut
-short, and so is the ``table_count`` bit of a tile that starts then. A tile starts in the cycle in which the lanes load its initial states
-and tensor, which is the cycle before its step 0 at the earliest. When a tile
-starts with its tensor's flag set, the ``table_count`` error bit is set. The
-tables are still written as received, and the results of such a tile are not
+before the first table record and after a table record that a reset cut short,
+and so is the ``table_count`` bit of a tile that starts then. A tile starts in
+the cycle in which the lanes load its initial states and tensor. Its step 0
+follows in the next cycle unless the stall holds it back. When a tile starts
+with its tensor's flag set, the ``table_count`` error bit is set. The tables
+are still written as received, and the results of such a tile are not
 specified.
 
 A table record is taken only between tiles: its first table word is
