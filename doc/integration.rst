@@ -207,12 +207,12 @@ Release 1.1 is release 1.0 with ERRORS bit 3 (``table_count``, see the
 interface's Registers section) and 372 spare cells, laid out as an ECO on
 release 1.0's routed layout. For the top level:
 
-* The abstract is byte-identical to release 1.0's: ``make eco-lef`` compares
-  its SHA-256 with the one committed for release 1.0 (fcd4c44a...).
-  Die, pins, pin order, layers and supply straps are unchanged.
+* The abstract is byte-identical to release 1.0's. ``make eco-lef`` compares
+  its SHA-256 with the one committed for release 1.0 (fcd4c44a...), so die,
+  pins, pin order, layers and supply straps are unchanged.
 * The netlist has four more functional flops (the two table flags, ERRORS
   bit 3 and its snapshot), 32 more logic cells and the spare groups below.
-  The scan chains hold 484 to 492 flops; chains 7 and 15 invert.
+  The scan chains hold 484 to 492 flops, and chains 7 and 15 invert.
 * Every port group's slack through the timing models moved by less than
   1 ps, except the register ring's setup at SS, whose inputs now also feed
   the read of bit 3:
