@@ -46,7 +46,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
        for (int s = 0; s < 3; s++) begin
          ready_fall_edge[s] = 0;
          ready_rise_edge[s] = 0;
-@@ -2046,6 +2056,723 @@
+@@ -2046,6 +2056,745 @@
      check_counters(tile_total, tile_total, 1'b0, 0, "short");
    endtask
  
@@ -575,13 +575,24 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
 +    return text;
 +  endfunction
 +
++  int unstalled_snapshots = 0;
++
++  // no stalled cycle since the last CLEAR
++  function automatic void check_no_stall(input logic [31:0] values [8], input string what);
++    if (values[3] != 0 || values[4] != 0 || values[5] != 0 || values[6] != 0)
++      fail($sformatf("command_window: %s: stalls window %0d bank %0d scale %0d output %0d, so step 0 can be held back",
++                     what, values[3], values[4], values[5], values[6]));
++    unstalled_snapshots++;
++  endfunction
++
 +  // SNAPSHOT and CLEAR applied in each cycle around a flagged tile's start.
 +  // The ports show step 0 (through CYCLES) but not the tile start, so the
 +  // sweep checks that each command gives one outcome before the tile start
-+  // and the other from it on, and that both commands put the tile start the
-+  // same number of cycles, at least one, before step 0. Each point lets the
-+  // tile onto the weight stream `offset` core cycles after the first
-+  // core_clk edge at or after the command frame's capture.
++  // and the other from it on, and that both commands put the tile start
++  // exactly one cycle before step 0. That distance holds only while the stall
++  // is low, so every snapshot that covers a tile must show no stalled cycle.
++  // Each point lets the tile onto the weight stream `offset` core cycles
++  // after the first core_clk edge at or after the command frame's capture.
 +  task automatic command_window_sweep();
 +    int tile;
 +    int command;
@@ -603,6 +614,11 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
 +    logic [31:0] cycles;
 +    logic [31:0] second_errors;
 +    logic [31:0] second_cycles;
++    logic [31:0] values [8];
++    wgt_gap_pct = 0;
++    act_gap_pct = 0;
++    scl_gap_pct = 0;
++    psum_ready_pct = 100;
 +    wgt_step_limit = tile_first_beat[0];
 +    start_case();
 +    wait_weights(tile_first_beat[0]);
@@ -615,10 +631,12 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
 +    wait_results(results_per_tile);
 +    #0.1;
 +    run_command(SNAPSHOT);
-+    register_read(REG_CYCLES, busy);
-+    register_read(REG_ERRORS, errors);
++    read_snapshot(values);
++    busy = values[0];
++    errors = values[7];
 +    if (errors != 32'h8)
 +      fail($sformatf("command_window: ERRORS %0x after a flagged tile", errors));
++    check_no_stall(values, "the first tile");
 +
 +    // point -1 of each sweep lands the command well after step 0
 +    tile = 1;
@@ -661,15 +679,18 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
 +      // a SNAPSHOT is read and repeated, a CLEAR is followed by one
 +      if (command == CLEAR)
 +        run_command(SNAPSHOT);
-+      register_read(REG_ERRORS, errors);
-+      register_read(REG_CYCLES, cycles);
++      read_snapshot(values);
++      errors = values[7];
++      cycles = values[0];
 +      second_errors = 32'h8;
 +      second_cycles = '0;
 +      if (command == SNAPSHOT) begin
 +        run_command(SNAPSHOT);
-+        register_read(REG_ERRORS, second_errors);
-+        register_read(REG_CYCLES, second_cycles);
++        read_snapshot(values);
++        second_errors = values[7];
++        second_cycles = values[0];
 +      end
++      check_no_stall(values, $sformatf("COMMAND %0d at offset %0d", command, offset));
 +      after_start = applied_after_start(command, cycles, second_cycles, busy);
 +      if (after_start == -2 || (point < 0 && after_start < 0))
 +        fail($sformatf("command_window: COMMAND %0d at offset %0d: CYCLES %0d and %0d do not fit a tile of %0d busy cycles applied after step 0",
@@ -703,12 +724,13 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
 +        fail($sformatf("command_window: COMMAND %0d gives ERRORS %s", command, window_pattern(outcome[sweep])));
 +      start_before_step[sweep] = offsets[sweep][command == SNAPSHOT ? change_at : change_at - 1] - calibrated[sweep];
 +    end
-+    if (start_before_step[0] < 1 || start_before_step[0] != start_before_step[1])
-+      fail($sformatf("command_window: SNAPSHOT puts the tile start %0d cycles before step 0 and CLEAR %0d",
++    if (start_before_step[0] != 1 || start_before_step[1] != 1)
++      fail($sformatf("command_window: SNAPSHOT puts the tile start %0d cycles before step 0 and CLEAR %0d, expected 1",
 +                     start_before_step[0], start_before_step[1]));
 +    wgt_step_limit = -1;
 +    wait_case_done(20000);
-+    $display("command_window: %0d cycles from the tile start to step 0", start_before_step[0]);
++    $display("command_window: %0d cycle from the tile start to step 0, no stalled cycle in %0d snapshots",
++             start_before_step[0], unstalled_snapshots);
 +  endtask
 +
 +  // The reset falls about when the second flagged tile starts.
@@ -750,7 +772,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
 +      3: return "a clean table record after a bad one leaves ERRORS 0 after a CLEAR";
 +      4: return "after each CLEAR the next tile with the bad tensor sets ERRORS bit 3 again";
 +      5: return "a state A of 0x90 or more in tile records taken as table beats sets table_count with wgt_last";
-+      6: return "SNAPSHOT in the tile start's cycle holds ERRORS 0, CLEAR in that cycle leaves 0";
++      6: return "SNAPSHOT in the tile start's cycle, one before step 0, holds ERRORS 0, CLEAR in that cycle leaves 0";
 +      7: return "ERRORS bit 3 set before the reset";
 +      default: return "the tile after the reset sets ERRORS bit 3 again with the kept tables";
 +    endcase
@@ -770,7 +792,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
    // watchdog, about twice the longest run
    real time_limit = 100000.0;
  
-@@ -2101,9 +2828,21 @@
+@@ -2101,9 +2850,21 @@
        "reset_core": test_reset(1'b1, 1'b0);
        "reset_cfg": test_reset(1'b0, 1'b1);
        "reset_both": test_reset(1'b1, 1'b1);
