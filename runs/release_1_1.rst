@@ -236,10 +236,17 @@ Not checked
 -----------
 
 DRC ran on 40 of the die's 200 windows in the default draw and in the
-draws with ``--seed`` 2, 3, 4 and 5 on the release 1.1 layout, all clean. Windows that no
+draws with ``--seed`` 2 to 7 on the release 1.1 layout, all clean. Windows that no
 draw reached are unchecked by the deck. Timing and power through the SRAM
 rest on its typical view, and the macro is an empty cell in the GDS and a
 black box in LVS. The equivalence checker did not decide the ECO netlist
 against the patched RTL within its budget, so that comparison rests on
 sign-off's equiv and rtl checks. The crossings of shift mode were not
 searched by sign-off.
+
+After the release, the interface fixed a tile's step 0 one cycle after its
+start unless the stall holds it, and the testbench's ``command_window``
+phase now requires exactly that with every stall counter at 0. It failed on
+an RTL whose ``table_count`` event came one cycle early, which the release's
+testbench passed, and on one whose event came one cycle late. The release's
+layout and RTL do not change with it.
