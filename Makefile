@@ -411,7 +411,7 @@ eco-check-floorplan: $(ECO_BUILD)/check_floorplan.pass
 
 # equivalence of the changed RTL's synthesis to the changed RTL; the ECO's
 # final netlist is held to both by sign-off's equiv and rtl checks
-ECO_EQ_DIR = $(realpath build)/$(DESIGN)_1_1/eqcheck
+ECO_EQ_DIR = $(realpath build)/$(DESIGN)_1_1/equivalence
 
 $(ECO_BUILD)/equiv/synth.pass: $(ECO_BUILD)/synth.v
 	@mkdir -p $(@D)
