@@ -2,17 +2,18 @@ include = ["signoff/gemv_engine.limits.toml", "signoff/gemv_engine.power.toml"]
 design = "eco/design.json"
 patience = 2
 
-# release 1.1: the changed RTL's synthesis is the reference, and the layout
-# is the ECO on release 1.0's final layout
+# release 1.2: the changed RTL's synthesis is the reference, and the layout
+# is the metal-only change on release 1.1's final layout
 [files]
-synth = "build/gemv_engine_1_1/synth.v"
-def = "build/gemv_engine_1_1/6_final.def"
-gds = "build/gemv_engine_1_1/6_final.gds"
+synth = "build/gemv_engine_1_2/synth.v"
+def = "build/gemv_engine_1_2/6_final.def"
+gds = "build/gemv_engine_1_2/6_final.gds"
 
 [frozen]
-start = "build/gemv_engine/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the top level has integrated release 1.0's abstract, so release 1.1 keeps its pins, their order, the outline and every placed cell; fillers are replaced and are not counted"
+start = "build/gemv_engine_1_1/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M4", "M5", "M6", "M7", "V3", "V4", "V5", "V6"]
+reason = "release 1.2 is new metal over release 1.1's base: every cell, filler and tap stays in its place, the pins, their order and the outline stay, and the change is wired on M1 to M3, so M4 to M7 and the vias from V3 up are unchanged"
 
 [[mode]]
 name = "func"
