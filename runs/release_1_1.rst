@@ -104,7 +104,7 @@ gated leaf, and sign-off's equiv check could not decide that flop's next
 state (``1 of 7781 registers' next states are undecided:
 spare_ingress_flop3``). That group now joins the window's registers on an
 ungated leaf. The first sign-off of the ECO also failed parasitics, power
-and 1.08%, 0.78%, because the four new flops were named with bare brackets, which
+and IR, because the four new flops were named with bare brackets, which
 read as a bus index in the parasitics (``net u_config.errors\[3\]$_DFF_P_
 not found``). They now carry the escaped names that the database gives
 synthesized registers.
@@ -148,10 +148,10 @@ Excerpt of ``make signoff``::
     scan shift passed: 16 chains, 1508 shift cycles
     four_state.log: 768 core cycles, 32 of 32 results, 0 wrong, 0 unknown samples
     utilization: 57.3% (cells, taps and macros over the core)
-    4.1% cells: 1570 of 38213 (4.1%)
+    SLVT cells: 1570 of 38213 (4.1%)
     macro power passed
     views check: PASS
-    make signoff exit 0
+    exit 0
 
 Excerpt of ``signoff run signoff/gemv_engine.toml --release``::
 
@@ -201,13 +201,13 @@ Before and after
    * - Placed cells, final utilization
      - 37,809, 57.0%
      - 38,213, 57.3%
-   * - 4.1% share
+   * - SLVT share
      - 4.2%
      - 4.1%
    * - Power in the workload, TT (estimate)
      - 47.1 mW
      - 47.2 mW
-   * - Static 1.08%, 0.78% drop, VDD and VSS (estimate)
+   * - Static IR drop, VDD and VSS (estimate)
      - 1.08%, 0.78%
      - 1.08%, 0.78%
    * - ``core_clk`` insertion and skew at port registers, SS
