@@ -254,33 +254,33 @@ model-check:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-bench: eco-src
+bench: metal-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-ci-bench: eco-src
+ci-bench: metal-src
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff_ci
 
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-# every sign-off check on release 1.1's final layout, then the project's own
+# every sign-off check on release 1.2's final layout, then the project's own
 # checks on it; each runs even when an earlier one fails, and any failure
 # fails the target
 .PHONY: signoff ci-bench
-signoff: eco-synth eco-views eco-lef
+signoff: metal-synth metal-views metal-lef
 	@status=0; \
-	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory metal-check-floorplan || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
-	$(ECO_MAKE) clock-report || status=1; \
-	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/6_final.v || status=1; \
-	$(ECO_MAKE) xcheck XCHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
-	$(ECO_MAKE) cell-report CELL_DEF=$(ECO_BUILD)/6_final.def || status=1; \
-	$(ECO_MAKE) macro-power POWER_TABLE=build/signoff_full/power/instances.tsv || status=1; \
-	$(ECO_MAKE) check-views || status=1; \
+	$(METAL_MAKE) clock-report || status=1; \
+	$(METAL_MAKE) scan-shift SCAN_NETLIST=$(METAL_BUILD)/6_final.v || status=1; \
+	$(METAL_MAKE) xcheck XCHECK_RTL="$(METAL_RTL_FILES)" || status=1; \
+	$(METAL_MAKE) cell-report CELL_DEF=$(METAL_BUILD)/6_final.def || status=1; \
+	$(METAL_MAKE) macro-power POWER_TABLE=build/signoff_full/power/instances.tsv || status=1; \
+	$(METAL_MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
-ci: check-tools model-check ci-bench place equiv early eco-equiv-synth
+ci: check-tools model-check ci-bench place equiv early metal-equiv-synth
 
 # a picture of the final layout
 $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
@@ -423,9 +423,130 @@ $(ECO_BUILD)/equiv/synth.pass: $(ECO_BUILD)/synth.v
 .PHONY: eco-equiv-synth
 eco-equiv-synth: $(ECO_BUILD)/equiv/synth.pass
 
-# the spare table of the integration notes, from the ECO's placement; the
-# output is committed
-doc/spares.rst: $(ECO_BUILD)/eco_place.def scripts/spare_table.tcl
-	tclsh scripts/spare_table.tcl $(ECO_BUILD)/spares.tsv $@
+
+endif
+
+# release 1.2: PARAM's revision field as a metal-only change on release
+# 1.1's spare cells. Release 1.1's final layout, rebuilt above, is the
+# start; its RTL and testbench patches take release 1.2's on top.
+METAL_BUILD = build/$(DESIGN)_1_2
+METAL_STAMPS = $(METAL_BUILD)/stamps
+METAL_SRC = build/eco/src_1_2
+METAL_PATCHES = $(ECO_PATCHES) eco/rtl_1_2.patch eco/bench_1_2.patch
+METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+METAL_SCRIPTS = $(wildcard flow/release_1_2/*.tcl)
+METAL_HASHES = eco/release_1_1.sha256
+METAL_WIDTHS = M1=18,M2=18,M3=18,M4=24,M5=32,M6=32,M7=40
+export CHANGE_START = $(ECO_BUILD)/6_final.def
+export CHANGE_BUILD = $(METAL_BUILD)
+
+.PHONY: metal-src metal-start metal-synth metal-change metal-route metal-final metal-views metal-lef
+
+ifndef ECO_FINAL
+
+$(METAL_STAMPS)/src: FORCE
+	$(call stamp,$(RTL_FILES) tb/gemv_engine_tb.sv tb/fakeram7_256x32.v $(METAL_PATCHES),)
+
+$(METAL_SRC)/patched: $(METAL_STAMPS)/src
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r rtl tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -s -d $(METAL_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+metal-src: $(METAL_SRC)/patched
+
+# release 1.1's final layout and abstract, rebuilt, must be the released ones
+$(METAL_BUILD)/start.pass: $(ECO_BUILD)/6_final.def $(METAL_HASHES) eco-lef
+	@mkdir -p $(@D)
+	@sha256sum -c $(METAL_HASHES) || { echo "the rebuilt start is not release 1.1: the change stops here"; exit 1; }
+	touch $@
+
+metal-start: $(METAL_BUILD)/start.pass
+
+# synthesis of the changed RTL, the reference of the equivalence checks
+$(METAL_STAMPS)/synth: $(METAL_SRC)/patched FORCE
+	$(call stamp,$(METAL_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SS_LIBS) $(MACRO_LIBS),$(DESIGN) $(LANES) $(SYNTH_EFFORT))
+
+$(METAL_BUILD)/synth.v: $(METAL_STAMPS)/synth
+	@mkdir -p $(METAL_BUILD)/synth && rm -rf $(METAL_BUILD)/synth/stages
+	$(call run_synth,$(METAL_BUILD)/synth,$(METAL_RTL_FILES))
+	cp $(METAL_BUILD)/synth/synth.v $@
+
+metal-synth: $(METAL_BUILD)/synth.v
+
+# connections on the spare cells, the new wiring in a scratch database, the
+# splice, and the checks of the final layout
+$(METAL_STAMPS)/change: $(METAL_BUILD)/start.pass FORCE
+	$(call stamp,$(ECO_BUILD)/6_final.def $(FLOW_SETTINGS) $(METAL_SCRIPTS),$(DESIGN))
+
+$(METAL_BUILD)/change.def: $(METAL_STAMPS)/change
+	@mkdir -p $(METAL_BUILD)/reports
+	$(call run_pnr,flow/release_1_2/change.tcl,$(METAL_BUILD)/change.log)
+
+metal-change: $(METAL_BUILD)/change.def
+
+$(METAL_STAMPS)/route: $(METAL_BUILD)/change.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) $(METAL_SCRIPTS),$(DESIGN))
+
+$(METAL_BUILD)/change_routed.def: $(METAL_STAMPS)/route
+	$(call run_pnr,flow/release_1_2/route.tcl,$(METAL_BUILD)/route.log)
+
+metal-route: $(METAL_BUILD)/change_routed.def
+
+$(METAL_STAMPS)/splice: $(METAL_BUILD)/change_routed.def FORCE
+	$(call stamp,$< $(METAL_BUILD)/change.def flow/release_1_2/splice.py,$(METAL_WIDTHS))
+
+$(METAL_BUILD)/6_final.def: $(METAL_STAMPS)/splice
+	$(PYTHON_EXE) flow/release_1_2/splice.py $(METAL_BUILD)/change.def $(METAL_BUILD)/change_routed.def \
+	    $(METAL_BUILD)/cuts.tsv $(METAL_BUILD)/taps.tsv $(METAL_WIDTHS) $@ > $(METAL_BUILD)/splice.log
+	@tail -1 $(METAL_BUILD)/splice.log
+
+$(METAL_STAMPS)/final: $(METAL_BUILD)/6_final.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl $(METAL_SCRIPTS) $(FUNC_SDC),$(DESIGN))
+
+$(METAL_BUILD)/final.pass: $(METAL_STAMPS)/final
+	$(call run_pnr,flow/release_1_2/final.tcl,$(METAL_BUILD)/final.log)
+	@grep -E "^(wiring|rule check|changed endpoints)" $(METAL_BUILD)/final.log
+	touch $@
+
+metal-final: $(METAL_BUILD)/final.pass
+
+# GDS and views of release 1.2 by the rules of the first section, and its
+# abstract held to release 1.0's
+METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) ECO_FINAL=1
+
+metal-views: $(METAL_BUILD)/final.pass
+	$(METAL_MAKE) gds views
+
+metal-lef: metal-views
+	@released=$$(awk '$$2 ~ /\.lef$$/ { print $$1 }' $(START_HASHES)); \
+	built=$$(sha256sum $(METAL_BUILD)/views/$(DESIGN).lef | cut -d ' ' -f 1); \
+	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
+	    echo "the release 1.2 abstract differs from release 1.0's"; exit 1; fi; \
+	echo "release 1.2 abstract: equal to release 1.0's ($$built)"
+
+$(METAL_BUILD)/check_floorplan.pass: export CHECK_DEF = $(METAL_BUILD)/6_final.def
+$(METAL_BUILD)/check_floorplan.pass: $(METAL_BUILD)/6_final.def scripts/check_floorplan.tcl $(FLOW_SETTINGS)
+	$(call run_pnr,scripts/check_floorplan.tcl,$(METAL_BUILD)/check_floorplan.log)
+	touch $@
+
+.PHONY: metal-check-floorplan metal-equiv-synth
+metal-check-floorplan: $(METAL_BUILD)/check_floorplan.pass
+
+METAL_EQ_DIR = $(realpath build)/$(DESIGN)_1_2/equivalence
+
+$(METAL_BUILD)/equiv/synth.pass: $(METAL_BUILD)/synth.v
+	@mkdir -p $(@D)
+	rm -rf $(METAL_EQ_DIR)/synth && mkdir -p $(METAL_EQ_DIR)/synth
+	$(call eq_reference,$(METAL_EQ_DIR)/synth,$(METAL_RTL_FILES))
+	$(call eq_job,$(METAL_EQ_DIR)/synth,$(METAL_BUILD)/synth.v,$(METAL_BUILD)/synth/stages)
+	touch $@
+
+metal-equiv-synth: $(METAL_BUILD)/equiv/synth.pass
+
+# the spare table of the integration notes, from release 1.1's placement and
+# release 1.2's change; the output is committed
+doc/spares.rst: $(ECO_BUILD)/eco_place.def $(METAL_BUILD)/change.def scripts/spare_table.tcl
+	tclsh scripts/spare_table.tcl $(ECO_BUILD)/spares.tsv $(METAL_BUILD)/spare_cells.tsv $(METAL_BUILD)/tie_points.tsv $@
 
 endif
