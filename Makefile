@@ -293,16 +293,6 @@ doc/images/placed.png: $(BUILD)/3_place.png
 doc/images/routed.png: $(BUILD)/6_final.png
 	convert $< -resize 720x -colors 64 -strip $@
 
-# the units of release 1.1 in their own colours, with its spare groups and
-# the table count logic, for the README
-UNITS_BUILD = build/units
-
-doc/images/units.png: $(ECO_BUILD)/6_final.def scripts/unit_picture.py
-	@mkdir -p $(UNITS_BUILD)
-	$(PYTHON_EXE) scripts/unit_picture.py $< $(UNITS_BUILD)/units.png $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	    > $(UNITS_BUILD)/picture.log 2>&1 || { cat $(UNITS_BUILD)/picture.log; exit 1; }
-	cp $(UNITS_BUILD)/units.png $@
-
 # pin table of the abstract, which the slow corner's view session writes; the
 # output is committed and included by the integration notes
 doc/pins.rst: $(VIEWS)/$(DESIGN)_SS.lib scripts/pin_table.tcl
@@ -543,6 +533,27 @@ $(METAL_BUILD)/equiv/synth.pass: $(METAL_BUILD)/synth.v
 	touch $@
 
 metal-equiv-synth: $(METAL_BUILD)/equiv/synth.pass
+
+# the units of release 1.2 in their own colours, with the spare groups, the
+# table count logic and the spare cells that the revision field uses, for
+# the README
+UNITS_BUILD = build/units
+
+doc/images/units.png: $(METAL_BUILD)/6_final.def scripts/unit_picture.py
+	@mkdir -p $(UNITS_BUILD)
+	$(PYTHON_EXE) scripts/unit_picture.py $< $(UNITS_BUILD)/units.png $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    > $(UNITS_BUILD)/picture.log 2>&1 || { cat $(UNITS_BUILD)/picture.log; exit 1; }
+	cp $(UNITS_BUILD)/units.png $@
+
+# the endpoints that each exception covers, by mode, on release 1.2's layout
+.PHONY: exception-endpoints
+exception-endpoints: $(METAL_BUILD)/6_final.def
+	@mkdir -p $(METAL_BUILD)/reports
+	for mode in func shift; do \
+	    EXCEPTION_DEF=$< EXCEPTION_MODE=$$mode $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
+	        scripts/exception_endpoints.tcl > $(METAL_BUILD)/reports/exceptions_$$mode.log 2>&1 || exit 1; \
+	    grep -E "^excepted endpoints" $(METAL_BUILD)/reports/exceptions_$$mode.log; \
+	done
 
 # the spare table of the integration notes, from release 1.1's placement and
 # release 1.2's change; the output is committed

@@ -73,21 +73,31 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_edge 0 [get_ports cfg_rst_n]
 
-# Each reset pin is asynchronous and feeds only the first flops of its
-# two-flop synchronizers, which take both edges, so the path is bounded to
-# one core period and not timed to a clock edge.
+# Each reset pin is asynchronous and feeds the first flops of its two-flop
+# synchronizers, which take both edges, so the path is bounded to one core
+# period and not timed to a clock edge. The pins also reach the test_mode
+# bypass gates, among them the register node's reset release
+# (eco_tc_reset_released). With test_mode at 0 the path ends at their inputs,
+# and nothing behind them is timed from the pins.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-# the synchronizer resolves either edge, so there is no hold check
+# the synchronizer resolves either edge, and the bypass gates end the path
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # clock crossings
 # The clocks are asynchronous. Control passes two-flop synchronizers and the
 # data behind it is held by a handshake until the synchronized toggle is seen,
-# so each crossing is bounded to one core period.
+# so each crossing is bounded to one core period. The bound also covers a scan
+# chain's hop from a cfg_clk lockup latch, which is not used while scan_en is
+# 0, and the core domain's first flop of the cfg_rst_n synchronizer, which
+# the reset bound above already covers.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# the synchronizer and the held data make hold meaningless across the crossing
+# the synchronizer, the held data and the unused hop make hold meaningless
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# counters cross back as a snapshot held while its handshake completes
+# The counters and error bits cross back as snapshots held while the
+# handshake completes, and the acknowledge toggle crosses through its
+# synchronizer. The bound also covers a chain's hop from a core_clk lockup
+# latch, which is not used while scan_en is 0, and the cfg domain's first
+# flop of the core_rst_n synchronizer, which the reset bound already covers.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# as above, hold is meaningless on the held snapshot
+# as above, hold is meaningless on the held snapshots and the unused hop
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

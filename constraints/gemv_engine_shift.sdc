@@ -53,16 +53,25 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n
 # as above, the synchronizer resolves either edge
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to $reset_synchronizers
 # With test_mode high the pins also pass around the synchronizers to the
-# registers' reset logic. Those paths are timed as the other inputs.
+# registers' reset logic. Paths to registers of the pin's own clock are timed
+# as the other inputs, and those to the other clock's registers fall under
+# the crossing bounds below.
 
 # clock crossings
 # The shift clocks are asynchronous as in function. A chain crosses between
 # them only after a lockup latch on the launching clock, which holds the bit
-# for half a cycle, so each crossing is bounded to one shift period.
+# for half a cycle, so each crossing is bounded to one shift period. The bound
+# also covers the register node's functional crossings and the reset pins'
+# bypass into the other clock's registers. These end on D inputs of scan
+# flops, which take SI while scan_en is 1, or on the first flop of a reset
+# synchronizer, which the reset bound above already covers.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# the lockup latch gives the hold margin, so hold is not checked across
+# the lockup latch gives the hold margin, and the scan flops' D inputs are
+# not captured
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# the same bound for chains that cross back
+# the same bound for chains that cross back, and for the same functional
+# crossings and reset bypass into the cfg_clk registers
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# the lockup latch gives the hold margin, so hold is not checked across
+# the lockup latch gives the hold margin, and the scan flops' D inputs are
+# not captured
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
