@@ -414,8 +414,9 @@ Registers
    * - 0x01
      - ``PARAM``
      - RO
-     - ``LANES``
-     - Bits 3:0 give ``LANES``
+     - 0x28
+     - Bits 3:0 give ``LANES`` (8), bits 7:4 ``REVISION`` (2), bits
+       31:8 read 0
    * - 0x02
      - ``SCRATCH``
      - RW
@@ -483,6 +484,16 @@ exactly 256 to ``ADVANCE``. A stalled cycle counts in every stall counter
 whose condition holds in it. A tile starts only once its bank is loaded, so
 a missing bank never stalls a tile in progress, and ``STALL_BANK`` counts the
 idle cycles spent waiting for it.
+
+``REVISION`` gives the release of the engine. It reads 2 in release 1.2,
+and releases 1.0 and 1.1 read 0 in bits 7:4, so their ``PARAM`` reads 0x08.
+``ERRORS`` bit 3 (``table_count``) exists from release 1.1 on, but a block
+without it also reads 0 there. A host therefore takes a 0 in
+``table_count`` as a clean table only where ``REVISION`` is 2 or more. The
+``PARAM`` value is returned only on a read that the node answers (valid
+frame, response 0, hop count 0, read, address 0x01, out of reset). A frame at
+0x01 that passes the node keeps its data, and a write to ``PARAM`` is
+ignored.
 
 A write to ``COMMAND`` with bit 0 or bit 1 set starts a command, sets BUSY,
 clears SNAPPED and crosses to ``core_clk``. A write with neither bit set does

@@ -413,6 +413,14 @@ the frozen RTL, with the testbench's new phases in eco/bench.patch, so that
 rtl/ and tb/ still build release 1.0. Release 1.1 is laid out as an ECO on
 release 1.0's routed layout (Release 1.1 below).
 
+Release 1.2 changes it a second time. ID and PARAM read the same in
+releases 1.0 and 1.1, and ERRORS bit 3 reads 0 on both until a bad table is
+seen, so the top level's software cannot tell a clean table from a block
+that does not check. PARAM bits 7:4 now give the release (``REVISION`` = 2,
+doc/interface.rst). The change is eco/rtl_1_2.patch on top of release 1.1's
+patches, with the testbench change in eco/bench_1_2.patch, and it is laid
+out as new metal over release 1.1 (Release 1.2 below).
+
 Release 1.1
 -----------
 
@@ -493,3 +501,54 @@ order, outline and placement to release 1.0's final layout. It does not
 count fillers: a copy of release 1.0's final DEF with three fillers removed
 passed it with no cell removed, and the same copy with one buffer moved by
 one site failed it.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change on release 1.1: every cell keeps its
+master, place and orientation, fillers and taps included, and the die,
+core and pins stay, so the top level can take it as new masks over release
+1.1's base layers. The start is release 1.1's final layout, rebuilt by make
+from release 1.0 and the release 1.1 ECO. eco/release_1_1.sha256 holds the
+SHA-256 of its final DEF and abstract, taken from a build of a clean
+checkout of 7ee0491 whose placed cells, frozen figures and slacks equal run
+release-1.1's (run start-1-1). ``make metal-start`` stops before the change
+on a mismatch.
+
+The revision field uses 18 of the ring node group's 31 spare cells
+(flow/release_1_2/connect.tcl). The read of 0x01 is decoded from nets that
+release 1.1's read of 0x17 built beside the node: the OR of the write,
+response and hop count bits, the OR of address bits 39, 38, 37 and 35, the
+synchronized reset release, and the port buffers of ``cfg_in_valid`` and
+address bits 32, 33, 34 and 36. Five NOR2, three NAND2 and an inverter form
+the qualified read, as the node's own read is qualified. Each bit k of 7:4
+then takes the read ANDed with a constant and ORed into the input of
+``out_data[k]``: an AO22 for bits 4 and 7, and two NAND2 and an inverter for
+bits 5 and 6. The constant pin of a 0 bit stays on the group's tie net, and
+that of a 1 bit takes the inverter on the tie net, so a later revision moves
+one connection a bit. The spare table in the integration notes marks the
+cells used and the tie points.
+
+The existing router reroutes whole nets and moves neighbours, so the new
+wiring is routed in a scratch database (flow/release_1_2/route.tcl). Every
+existing net becomes special wiring there, which the router neither moves
+nor reroutes. A pin that leaves a net takes the shapes on it with it, and
+the wire behind it back to the next branch, on M1 to M3 only. A net that
+gains pins keeps its wire: the new pins join a net of their own whose port
+is a 60 nm piece of the tapped net's M2 or M3 wire nearest them. A net
+whose whole wire served only the pins that left it (three response inputs)
+is routed again from its driver. The router works on M2 and M3. Its
+markers between a tapped net and its tap net are counted apart, because in
+the layout the two are one wire; any other marker stops the stage.
+flow/release_1_2/splice.py then removes the cut shapes from the layout,
+checking each against the routing stage's list, and adds the wiring of
+the tap nets, the rerouted nets and the new nets.
+
+The final stage checks the wiring of every net by metal (taps overlap the
+tapped wire, and a cut net may keep a dead end on the layers that stay),
+runs the router's rule check over the changed area, and times the changed
+register inputs against 60 ps setup and 12 ps hold. Sign-off's frozen check
+holds base layers, pins, pin order, outline, and M4 to M7 with V3 to V6, a
+list fixed before the first run. Every target of release 1.1 stands, and
+the abstract stays byte-identical to release 1.0's.
+
