@@ -229,6 +229,21 @@ foreach {label tables expected specified} [list \
 }
 puts "table_count: $matched of $total streams match"
 
+# register identity for each lane count
+set matched 0
+set total 0
+foreach {lanes_value id param} {8 0x47454D56 0x28 7 0x47454D56 0x27 6 0x47454D56 0x26} {
+    incr total
+    lassign [engine::registers $lanes_value] got_id got_param
+    if {$got_id == $id && $got_param == $param} {
+        incr matched
+    } else {
+        fail [format "registers for %d lanes are ID 0x%08X PARAM 0x%08X, expected %s %s" \
+            $lanes_value $got_id $got_param $id $param]
+    }
+}
+puts "registers: $matched of $total identities match"
+
 proc read_hex {file} {
     set channel [open $file]
     set lines [split [read $channel] \n]
@@ -262,13 +277,13 @@ if {$selected eq {}} {
 foreach name $selected {
     set directory [file join $cases_dir $name]
     if {[catch {
-        foreach stream {wgt act scl psum counts errors} {
+        foreach stream {wgt act scl psum counts errors registers} {
             set $stream [read_hex [file join $directory $stream.hex]]
         }
 
         # flip one bit as the file is read, to see the check fail
         foreach flip $flips {
-            if {![regexp {^([^/]+)/(wgt|act|scl|psum|counts|errors)\.hex:(\d+):(\d+)$} $flip -> flip_case stream word bit]} {
+            if {![regexp {^([^/]+)/(wgt|act|scl|psum|counts|errors|registers)\.hex:(\d+):(\d+)$} $flip -> flip_case stream word bit]} {
                 error "bad -flip $flip"
             }
             if {$flip_case eq $name} {
@@ -317,6 +332,28 @@ foreach name $selected {
         }
         if {$expected_errors != [lindex $errors 0]} {
             fail [format "%s: ERRORS is 0x%X, errors.hex has 0x%X" $name $expected_errors [lindex $errors 0]]
+            incr mismatches
+        }
+        if {[llength $registers] != 2} {
+            error "registers.hex holds [llength $registers] words"
+        }
+        set param [lindex $registers 1]
+        lassign [engine::registers $lanes] expected_id expected_param
+        if {[lindex $registers 0] != $expected_id} {
+            fail [format "%s: ID is 0x%08X, registers.hex has 0x%08X" $name $expected_id [lindex $registers 0]]
+            incr mismatches
+        }
+        if {($param & 15) != $lanes} {
+            fail [format "%s: PARAM LANES is %d, registers.hex has %d" $name $lanes [expr {$param & 15}]]
+            incr mismatches
+        }
+        if {(($param >> 4) & 15) != (($expected_param >> 4) & 15)} {
+            fail [format "%s: PARAM REVISION is %d, registers.hex has %d" $name \
+                [expr {($expected_param >> 4) & 15}] [expr {($param >> 4) & 15}]]
+            incr mismatches
+        }
+        if {$param >> 8} {
+            fail [format "%s: PARAM bits 31:8 are 0, registers.hex has 0x%06X" $name [expr {$param >> 8}]]
             incr mismatches
         }
         set bits [expr {128.0 * [lindex $counts 5] / ([lindex $counts 4] * $lanes * 256)}]

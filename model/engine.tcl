@@ -1,4 +1,7 @@
-namespace eval engine {}
+namespace eval engine {
+    variable engine_id 0x47454D56
+    variable revision 2
+}
 
 proc engine::int8 {value} {
     expr {$value >= 128 ? $value - 256 : $value}
@@ -195,4 +198,11 @@ proc engine::run {weight_beats activation_beats scale_beats lanes} {
     set counts [list $beat_count [llength $activation_beats] [llength $scale_beats] \
         [llength $results] $tiles $tile_beats $table_records $loads]
     list $results $counts $errors
+}
+
+# ID and PARAM, with LANES in bits 3:0 and REVISION in bits 7:4
+proc engine::registers {lanes} {
+    variable engine_id
+    variable revision
+    list $engine_id [expr {($revision << 4) | $lanes}]
 }

@@ -269,6 +269,7 @@ proc case::finish {} {
     write_hex [file join $directory psum.hex] 10 $results
     write_hex [file join $directory counts.hex] 8 $counts
     write_hex [file join $directory errors.hex] 8 [list $errors]
+    write_hex [file join $directory registers.hex] 8 [engine::registers $lanes]
 
     set bits [expr {128.0 * $tile_beats / ($tiles * $lanes * 256)}]
     puts [format "%-10s %3d tiles %5d tile beats %6.3f bits per weight  (wgt %d, act %d, scl %d, psum %d)" \
