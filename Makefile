@@ -545,6 +545,20 @@ doc/images/units.png: $(METAL_BUILD)/6_final.def scripts/unit_picture.py
 	    > $(UNITS_BUILD)/picture.log 2>&1 || { cat $(UNITS_BUILD)/picture.log; exit 1; }
 	cp $(UNITS_BUILD)/units.png $@
 
+# DRC draws beside make signoff's own, with the seeds that reach every window
+# holding changed shapes; the table of windows is committed
+DRC_SEEDS = 5 6
+DRC_WINDOWS = runs/release_1_2_windows.rst
+
+.PHONY: drc-draws
+drc-draws: metal-views
+	@test -f build/signoff_full/report.json || { echo "drc-draws: run make signoff first, whose draw is the default one"; exit 1; }
+	for seed in $(DRC_SEEDS); do \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) --out build/drc_seed$$seed || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py $(ECO_BUILD)/6_final.def $(METAL_BUILD)/6_final.def $(DRC_WINDOWS) \
+	    default=build/signoff_full $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/drc_seed$(seed))
+
 # the endpoints that each exception covers, by mode, on release 1.2's layout
 .PHONY: exception-endpoints
 exception-endpoints: $(METAL_BUILD)/6_final.def

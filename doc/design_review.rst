@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second review of the
-plan added S1 and S2, and the review of the release 1.1 plan R11 to R15. Each finding below has its failing case, the fix that
-the design carries, and the test or run that covers it. A run name such as
+plan added S1 and S2, the review of the release 1.1 plan R11 to R15, and the
+review of the release 1.2 plan R16 to R20. Each finding below has its
+failing case, the fix that the design carries, and the test or run that
+covers it. A run name such as
 ``test=reload`` is a run of the testbench; the others are layout and sign-off
 runs recorded in runs/.
 
@@ -197,3 +199,68 @@ runs recorded in runs/.
        the ECO stage's own margins.
      - Run release-1.1 and its before-and-after table against release 1.0
        (runs/release_1_1.rst).
+   * - R16
+     - The release 1.1 ECO router removes the whole wire of every net on a
+       changed cell, routes on M2 to M7 and moved 76 untouched neighbours;
+       fixed wire types and do-not-touch do not stop it. The decode taps
+       nets that run about 85 um from the west ports, and a ``layers``
+       list written after the run would name whatever stayed unchanged.
+     - high
+     - The ``layers`` list (M4 to M7, V3 to V6) was committed before the
+       first run. Every existing net is held as special wiring in a
+       scratch database, only the new connections are routed, on M2 and
+       M3, and spliced into the layout. Tapped nets keep their wire and are
+       reached at a piece of it beside the node.
+     - Sign-off's frozen check: base layers, pins, pin order, outline and
+       the eight layers unchanged, 0 cells added, removed, resized or
+       moved, 32 nets rerouted (runs/release_1_2.rst).
+   * - R17
+     - Only release 1.0's hashes were committed. Hashes taken from today's
+       rebuild of release 1.1 would check the rebuild against itself, and a
+       change in the 1.1 ECO's routing or fill would pass unseen.
+     - high
+     - eco/release_1_1.sha256 holds the hashes of a build of a clean
+       checkout of 7ee0491 whose placed cells, frozen figures and slacks
+       equal run release-1.1's (run start-1-1). ``make metal-start`` stops
+       the change on a mismatch.
+     - The start check, seen failing once on a changed hash and passing in
+       the release run (runs/release_1_2.rst).
+   * - R18
+     - Every run checks after power-on that PARAM reads the lane count, and
+       the ring checker expects the same, so PARAM = 0x28 fails all twelve
+       runs on the RTL and the netlist and there is no sign-off.
+     - high
+     - The identity check and the ring checker read LANES, REVISION and
+       bits 31:8 apart, each with its own message, and compare the word
+       with the model's registers.hex. Background ring traffic includes
+       writes to PARAM, frames at 0x01 for other nodes, answered and
+       invalid frames at 0x01, and PARAM is read after each reset.
+     - All twelve runs fail on release 1.1's RTL (``REVISION (bits 7:4)
+       reads 0, expected 2``) and pass on release 1.2's; sign-off's bench
+       and gate-level checks of release 1.2 (runs/release_1_2.rst,
+       tests/README.rst).
+   * - R19
+     - Each DRC draw checks 40 of the 200 windows, and the changed shapes
+       lie in a few windows near the node, so seven draws would reach a
+       given window with a probability of about 0.79.
+     - medium
+     - scripts/drc_windows.py lists the windows that hold changed shapes
+       from the difference of the two final DEFs and the windows that each
+       draw checked, read back from its window layouts. Draws with further
+       seeds were run until every such window had been checked.
+     - The DRC draws of runs/release_1_2.rst, with each seed and the
+       changed windows it drew.
+   * - R20
+     - A term for address 0x01 ORed in after the read data register's
+       reset and frame decode drives ``cfg_out_data`` nonzero while
+       ``cfg_out_valid`` is low, in reset, or on a frame at 0x01 that only
+       passes the node.
+     - high
+     - The term is qualified as the node's own read: valid frame, response
+       0, hop count 0, read, address 0x01, and the synchronized reset
+       released, built from the nets of release 1.1's read of 0x17.
+     - The ring checker compares ``cfg_out_valid`` and ``cfg_out_data`` at
+       every ``cfg_clk`` edge, reset and idle cycles included. Mutants of
+       the term that ignore the hop count, the response bit,
+       ``cfg_in_valid`` or the reset each fail all twelve runs
+       (tests/README.rst, Register ring checks).

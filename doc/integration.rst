@@ -251,19 +251,66 @@ release 1.0's routed layout. For the top level:
      - -0.2 / -0.1 ps
 
 The figures are the views check's model slacks, on release 1.0's views in
-run views-compare and on release 1.1's in run release-1.1. The spare groups are placed for metal-only changes.
-Each group's flops are on the clock leaf and scan chain of the region's
-flop named in the table, and all other spare inputs are tied low:
+run views-compare and on release 1.1's in run release-1.1. The spare groups
+are placed for metal-only changes. Each group's flops are on the clock leaf
+and scan chain of the region's flop named in the table, and all other spare
+inputs are tied low (the table is in the Release 1.2 section).
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with PARAM's ``REVISION`` field (bits 7:4 read
+2; see the interface's Registers section), made as new metal over release
+1.1's base layers. For the top level:
+
+* The abstract is byte-identical to release 1.0's (``make metal-lef``,
+  fcd4c44a...), and so is every cell, filler and tap of release 1.1 in its
+  place: the frozen check found no cell added, removed, resized or moved.
+* The masks that change are M1, V1, M2, V2 and M3. M4 to M7 and V3 to V6
+  are release 1.1's, and 32 nets are rerouted: 18 new nets, the 13 nets
+  that gained or lost pins, and the ring node group's tie net.
+* Software reads ``REVISION`` before it trusts a 0 in ``table_count``:
+  releases 1.0 and 1.1 read PARAM as 0x08, release 1.2 as 0x28.
+* The netlist has no new cell. Of the ring node group's 31 spare cells, 18
+  now form the read of 0x01 and the four revision bits; the other groups
+  are untouched. Each revision bit's constant comes from one connection
+  (the tie points below), so a later revision number is a change of one
+  via or wire for each bit that flips.
+* Only the register ring's arcs moved, because its inputs now also feed
+  the read of 0x01. Every other port group's slack through the models is
+  release 1.1's to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port group, worst slack through the model
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - Register ring, setup SS / hold FF
+     - 1,599.4 / 16.1 ps
+     - 1,561.8 / 16.1 ps
+     - -37.6 / 0.0 ps
+   * - Register ring, setup FF / hold SS
+     - 2,186.5 / 41.1 ps
+     - 2,172.6 / 41.2 ps
+     - -13.9 / +0.1 ps
+
+The figures are the views check's model slacks, on release 1.1's views in
+run start-1-1 and on release 1.2's in run release-1.2. The spare groups,
+the cells that release 1.2 used and the tie points of the revision field:
 
 .. include:: spares.rst
 
 Measured figures
 ----------------
 
-The figures are release 1.1's and come from run release-1.1, which rebuilt
-the block from a clean checkout, release 1.0 and then the ECO, and signed
-it off (runs/release_1_1.rst). Release 1.0's figures are in
-runs/release_1_0.rst. Each line names the check or command that produced
+The figures are release 1.2's and come from run release-1.2, which rebuilt
+the block from a clean checkout, release 1.0, the release 1.1 ECO and the
+release 1.2 change, and signed it off (runs/release_1_2.rst). They equal
+release 1.1's except where runs/release_1_2.rst says otherwise. Release
+1.0's figures are in runs/release_1_0.rst. Each line names the check or command that produced
 the figure.
 
 .. list-table::

@@ -19,11 +19,16 @@ UNITS = [
     ("config", "#3aa8a0", "register ring node"),
     ("other", "#c9c9c9", "window, scales, control, output buffer"),
     ("spare", "#202020", "spare cell groups"),
-    ("eco", "#e0209a", "table count logic (ECO)"),
+    ("eco", "#e0209a", "table count logic (release 1.1)"),
+    ("revision", "#f0b000", "spares used in release 1.2"),
 ]
 # the ECO's cells are few and small, so they are drawn enlarged
 ECO = re.compile(r"^(eco_|u_window\.table_flags_q|u_config\.errors(_snapshot)?\[3\])")
-ENLARGED = {"spare": 0.4, "eco": 1.2}
+ENLARGED = {"spare": 0.4, "eco": 1.2, "revision": 1.2}
+# a spare gate whose output drives a net is in use; flops and tie cells
+# always drive theirs
+SPARE_GATE = re.compile(r"^spare_.+_(nand|nor|inv|ao|buf)\d+$")
+LEGEND_ROWS = 6
 PREFIXES = {
     "u_banks.": "banks",
     "u_drain.": "drain",
@@ -160,11 +165,14 @@ if missing:
     sys.exit(f"unit_picture: no LEF size for {', '.join(missing[:5])}")
 
 # registers and macros by name, the regions' logic by group
+driving = {inst for pairs, _ in nets for inst, pin in pairs if inst in components and pin in outputs[components[inst][0]]}
 owner = {}
 for name, (master, *_) in components.items():
     if PHYSICAL.match(master):
         continue
     unit = unit_of_name(name) or unit_of_group(groups.get(name, ""))
+    if unit == "spare" and SPARE_GATE.match(name) and name in driving:
+        unit = "revision"
     if unit:
         owner[name] = unit
 
@@ -245,13 +253,13 @@ swatch = round(3.5 * dbu)
 pitch = round(5.5 * dbu)
 legend_top = y0 - round(3.0 * dbu)
 for index, (unit, _, title) in enumerate(UNITS):
-    left = x0 + (index // 5) * (x1 - x0) // 2
-    bottom = legend_top - (index % 5 + 1) * pitch
+    left = x0 + (index // LEGEND_ROWS) * (x1 - x0) // 2
+    bottom = legend_top - (index % LEGEND_ROWS + 1) * pitch
     top.shapes(cell_layers[unit]).insert(db.Box(left, bottom, left + swatch, bottom + swatch))
     label = db.Text(title, db.Trans(db.Point(left + swatch + round(2.0 * dbu), bottom + swatch // 2)), text_size, 0)
     label.valign = db.VAlign.VAlignCenter
     top.shapes(text_layer).insert(label)
-legend_bottom = legend_top - 5 * pitch - round(1.0 * dbu)
+legend_bottom = legend_top - LEGEND_ROWS * pitch - round(1.0 * dbu)
 
 # drawing, without antialiasing so that the file keeps few colours
 view = lay.LayoutView()
