@@ -18,7 +18,41 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
  
    int record_total = 0;
    int record_first [RECORD_DEPTH];
-@@ -951,6 +954,27 @@
+@@ -245,6 +248,7 @@
+   int load_gate_count = 0;
+   int act_layer_waits = 0;
+   longint first_load_cycle = -1;
++  int act_beat_limit = -1;
+ 
+   // scale source state
+   int scl_epoch_seen = 0;
+@@ -253,6 +257,7 @@
+   int scl_held_cycles = 0;
+   int table_beats_in_hold = 0;
+   int load_beats_in_hold = 0;
++  int scl_beat_limit = -1;
+ 
+   // result sink state
+   int psum_epoch_seen = 0;
+@@ -662,6 +667,8 @@
+           end
+           if (offer && act_index > 0 && chance(RNG_ACT, act_gap_pct))
+             offer = 1'b0;
++          if (act_beat_limit >= 0 && act_index >= act_beat_limit)
++            offer = 1'b0;
+         end
+         if (offer) begin
+           act_tdata <= act_mem[act_index][31:0];
+@@ -730,6 +737,8 @@
+         offer = case_active && scl_index < scl_total && !(scl_index > 0 && chance(RNG_SCL, scl_gap_pct));
+         if (scale_held())
+           offer = 1'b0;
++        if (scl_beat_limit >= 0 && scl_index >= scl_beat_limit)
++          offer = 1'b0;
+         scl_data <= offer ? scl_mem[scl_index] : random32(RNG_SCL);
+         scl_valid <= offer;
+       end
+@@ -951,6 +960,27 @@
      return address;
    endfunction
  
@@ -46,7 +80,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
    function automatic logic [48:0] noise_frame();
      logic [31:0] pick;
      logic write;
-@@ -982,11 +1006,19 @@
+@@ -982,11 +1012,19 @@
      if (ring_queue.size() > 0) begin
        frame = {1'b1, ring_queue.pop_front()};
        tag = ring_queue_tag.pop_front();
@@ -68,7 +102,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
      end
      cfg_in_valid <= frame[48];
      cfg_in_data <= frame[47:0];
-@@ -998,10 +1030,51 @@
+@@ -998,10 +1036,51 @@
    bit pending_valid = 1'b0;
    bit pending_dropped = 1'b0;
    bit pending_dynamic = 1'b0;
@@ -120,7 +154,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
    function automatic bit register_value(input logic [7:0] address, output logic [31:0] value);
      value = '0;
      case (address)
-@@ -1009,7 +1082,7 @@
+@@ -1009,7 +1088,7 @@
        REG_PARAM: begin
          if (param_lanes == 0)
            return 1'b0;
@@ -129,7 +163,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
        end
        REG_SCRATCH: value = scratch_model;
        REG_COMMAND: value = '0;
-@@ -1026,13 +1099,33 @@
+@@ -1026,13 +1105,33 @@
      logic [47:0] seen;
      seen = cfg_out_data;
      if (ring_checks_on && pending_valid) begin
@@ -167,7 +201,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
        end else if (pending_dynamic) begin
          if (seen[47:32] != pending_expected[47:32])
            fail($sformatf("register ring read of %02x: expected control %04x, got frame %012x", pending_expected[39:32], pending_expected[47:32], seen));
-@@ -1044,13 +1137,13 @@
+@@ -1044,13 +1143,13 @@
          end
        end else begin
          if (seen !== pending_expected)
@@ -183,7 +217,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
        fail($sformatf("register ring frame out with no frame in: %012x", cfg_out_data));
      end
  
-@@ -1062,7 +1155,10 @@
+@@ -1062,7 +1161,10 @@
      pending_valid = 1'b1;
      pending_dropped = 1'b0;
      pending_dynamic = 1'b0;
@@ -194,7 +228,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
      if (pending_tag != 0)
        ring_capture_time[pending_tag] = $realtime;
      if (node_reset) begin
-@@ -1070,10 +1166,17 @@
+@@ -1070,10 +1172,17 @@
        pending_dropped = 1'b1;
        if (cfg_in_valid)
          ring_dropped++;
@@ -212,7 +246,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
        if (frame[46]) begin
          pending_expected = frame;
        end else if (frame[45:40] != 0) begin
-@@ -1084,6 +1187,12 @@
+@@ -1084,6 +1193,12 @@
            scratch_model = frame[31:0];
            scratch_writes++;
          end
@@ -225,7 +259,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
        end else begin
          pending_dynamic = !register_value(frame[39:32], value);
          pending_expected = {2'b01, 6'd0, frame[39:32], value};
-@@ -1186,13 +1295,39 @@
+@@ -1186,13 +1301,39 @@
        fail($sformatf("%s: register %02x reads %08x, expected %08x", what, address, value, expected));
    endtask
  
@@ -268,7 +302,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
    endtask
  
    // counts of tile completions seen at the result port
-@@ -1370,6 +1505,7 @@
+@@ -1370,6 +1511,7 @@
        wait (!core_recovering);
      if (cfg)
        wait (!cfg_recovering);
@@ -276,7 +310,180 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
      if (core)
        fork
          begin
-@@ -1731,6 +1867,8 @@
+@@ -1727,10 +1869,181 @@
+     end
+   endtask
+ 
++  function automatic string counter_name(input int index);
++    case (index)
++      0: return "CYCLES";
++      1: return "ADVANCE";
++      2: return "TILES";
++      3: return "STALL_WINDOW";
++      4: return "STALL_BANK";
++      5: return "STALL_SCALE";
++      6: return "STALL_OUTPUT";
++      default: return "ERRORS";
++    endcase
++  endfunction
++
++  // the snapshot registers must still read these values
++  task automatic expect_snapshot(input logic [31:0] values [8], input string what);
++    for (int r = 0; r < 8; r++)
++      expect_register(REG_CYCLES + 8'(r), values[r], $sformatf("%s held until the next SNAPSHOT, %s", counter_name(r), what));
++  endtask
++
++  // A COMMAND captured near a core_clk edge makes the first synchronizer
++  // sample a race, so the write is sent at a cfg_clk edge that puts its
++  // capture, two edges later, at least 60 ps from every core_clk edge.
++  task automatic aligned_snapshot();
++    real capture;
++    real phase;
++    do begin
++      @(posedge cfg_clk);
++      #0.1;
++      capture = cfg_edge_time + 2.0 * CFG_PERIOD;
++      phase = clock_phase(capture, core_start, period_ns);
++    end while (phase < 0.06 || phase > period_ns - 0.06);
++    run_command(SNAPSHOT);
++    if (ring_capture_time[write_tag] < capture - 0.001 || ring_capture_time[write_tag] > capture + 0.001)
++      fail("stall_counters: command frame not captured at the planned edge");
++  endtask
++
++  // Two SNAPSHOTs around a stall that holds in every cycle between them,
++  // with the first snapshot read again after the stalled count has moved
++  // on. Each command is applied a fixed number of core cycles after its
++  // capture and the event of that cycle is lost, so the stall counter and
++  // (while a tile is busy) CYCLES rise by one less than the cycles between
++  // the two captures.
++  task automatic stall_interval(input int counter, input bit busy, output logic [31:0] first [8],
++                                output logic [31:0] second [8]);
++    longint first_write;
++    longint span;
++    logic [31:0] rise;
++    logic [31:0] busy_rise;
++    aligned_snapshot();
++    first_write = command_write_cycle;
++    read_snapshot(first);
++    repeat (400) @(posedge core_clk);
++    #0.1;
++    expect_snapshot(first, $sformatf("%0d core cycles into a stall on %s", core_cycle - first_write, counter_name(counter)));
++    aligned_snapshot();
++    read_snapshot(second);
++    span = command_write_cycle - first_write;
++    rise = second[counter] - first[counter];
++    busy_rise = second[0] - first[0];
++    $display("stall_counters: %s from %0d to %0d and CYCLES from %0d to %0d in %0d core cycles, ADVANCE %0d, TILES %0d",
++             counter_name(counter), first[counter], second[counter], first[0], second[0], span, first[1], first[2]);
++    if (longint'(rise) + 1 != span)
++      fail($sformatf("stall_counters: %s rose by %0d in %0d core cycles, expected a stalled cycle in each but the applied one",
++                     counter_name(counter), rise, span));
++    if (busy ? longint'(busy_rise) + 1 != span : busy_rise != 0)
++      fail($sformatf("stall_counters: CYCLES rose by %0d in %0d core cycles of a stall on %s", busy_rise, span, counter_name(counter)));
++    if (second[1] != first[1] || second[2] != first[2])
++      fail($sformatf("stall_counters: ADVANCE %0d to %0d and TILES %0d to %0d during a stall on %s",
++                     first[1], second[1], first[2], second[2], counter_name(counter)));
++    for (int s = 3; s < 7; s++)
++      if (s != counter && second[s] != first[s])
++        fail($sformatf("stall_counters: %s from %0d to %0d during a stall on %s alone", counter_name(s), first[s], second[s],
++                       counter_name(counter)));
++  endtask
++
++  // The basic case with one cause of stall after another: no bank, no
++  // scales, no space for results, and the weight stream stopped halfway into
++  // tile 2's record. Each stall freezes the case until the bench lets the
++  // stream go, and no other stall counter may move meanwhile. The last
++  // snapshot is read again once the case is done.
++  task automatic test_stall_counters();
++    int tile_record [3];
++    int tiles;
++    int beats;
++    int words;
++    int stop_step;
++    logic [31:0] first [8];
++    logic [31:0] bank_values [8];
++    logic [31:0] scale_values [8];
++    logic [31:0] output_values [8];
++    logic [31:0] window_values [8];
++    load_case("basic");
++    tiles = 0;
++    for (int r = 0; r < record_total && tiles < 3; r++)
++      if (record_kind[r] == 2) begin
++        tile_record[tiles] = r;
++        tiles++;
++      end
++    if (tiles < 3)
++      fail("stall_counters: case basic has fewer than three tiles");
++    beats = (record_last[tile_record[2]] - record_first[tile_record[2]] - 1) / 2;
++    words = int'(wgt_mem[record_first[tile_record[2]]][19:8]);
++    replay_refill_rule(tile_record[2]);
++    stop_step = steps_with_words(8 * beats, words);
++    if (stop_step >= 256)
++      fail($sformatf("stall_counters: tile 2 decodes to the end with %0d of its refill beats", beats));
++
++    wgt_gap_pct = 0;
++    act_gap_pct = 0;
++    scl_gap_pct = 0;
++    psum_ready_pct = 0;
++    wgt_step_limit = record_first[tile_record[2]] + 2 + beats;
++    act_beat_limit = 0;
++    scl_beat_limit = 0;
++    run_command(CLEAR);
++    start_case();
++
++    // bank
++    wait_weights(record_first[tile_record[0]] + 2);
++    repeat (100) @(posedge core_clk);
++    #0.1;
++    stall_interval(4, 1'b0, first, bank_values);
++    if (first[0] != 0 || first[1] != 0 || first[2] != 0 || first[4] == 0)
++      fail($sformatf("stall_counters: CYCLES %0d ADVANCE %0d TILES %0d STALL_BANK %0d with the tile waiting for its bank",
++                     first[0], first[1], first[2], first[4]));
++
++    // scales, after the first group of tile 0 (32 steps)
++    act_beat_limit = -1;
++    while (act_index < 256)
++      @(posedge core_clk);
++    repeat (300) @(posedge core_clk);
++    #0.1;
++    stall_interval(5, 1'b1, first, scale_values);
++    if (first[1] < 32 || first[1] >= 256 || first[2] != 0)
++      fail($sformatf("stall_counters: ADVANCE %0d TILES %0d with the drain waiting for the first scales", first[1], first[2]));
++
++    // output, with tile 0's results held and tile 1 at its last group
++    scl_beat_limit = -1;
++    while (!psum_tvalid)
++      @(posedge core_clk);
++    repeat (400) @(posedge core_clk);
++    #0.1;
++    stall_interval(6, 1'b1, first, output_values);
++    if (first[1] < 512 || first[1] >= 768 || first[2] != 0)
++      fail($sformatf("stall_counters: ADVANCE %0d TILES %0d with tile 1 waiting for the output buffer", first[1], first[2]));
++
++    // window, where the refill rule stops tile 2
++    psum_ready_pct = 100;
++    wait_results(2 * results_per_tile);
++    repeat (400) @(posedge core_clk);
++    #0.1;
++    stall_interval(3, 1'b1, first, window_values);
++    if (first[1] != 32'(512 + stop_step) || first[2] != 2)
++      fail($sformatf("stall_counters: ADVANCE %0d TILES %0d with tile 2 stopped by the window, expected %0d and 2",
++                     first[1], first[2], 512 + stop_step));
++
++    // CYCLES, ADVANCE and TILES move on after the last stall
++    wgt_step_limit = -1;
++    wait_case_done(20000);
++    expect_snapshot(window_values, "after the case");
++    check_counters(tile_total, tile_total, 1'b0, 0, "stall_counters");
++    for (int c = 0; c < 7; c++)
++      if (counter_values[c] < window_values[c] || (c < 3 && counter_values[c] == window_values[c]))
++        fail($sformatf("stall_counters: %s %0d after the case, %0d at the window stall", counter_name(c), counter_values[c],
++                       window_values[c]));
++    $display("phase stall_counters: STALL_BANK %0d, STALL_SCALE %0d, STALL_OUTPUT %0d and STALL_WINDOW %0d, tile 2 stopped at step %0d",
++             bank_values[4], scale_values[5], output_values[6], window_values[3], stop_step);
++  endtask
++
+   task automatic test_ring();
      int tag;
      int tags [64];
      logic [31:0] value;
@@ -285,7 +492,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
      logic [31:0] values [8];
      logic [47:0] frame;
      int tiles_mid_low;
-@@ -1769,6 +1907,26 @@
+@@ -1769,6 +2082,26 @@
      expect_register(REG_SCRATCH, 32'hA5C3_0F96, "SCRATCH after frames that pass");
      expect_register(REG_STATUS, 32'h0, "STATUS after frames that pass");
  
@@ -312,7 +519,16 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
      // back-to-back random traffic, checked frame by frame
      ring_noise = 1'b1;
      repeat (600) @(posedge cfg_clk);
-@@ -1921,6 +2079,7 @@
+@@ -1854,6 +2187,8 @@
+       fail("case basic has fewer than two tiles");
+     if (wgt_junk_accepted - junk_at_start != 3)
+       fail("junk beats not all taken");
++
++    test_stall_counters();
+     run_command(CLEAR);
+     sweep_addresses(1'b0);
+   endtask
+@@ -1921,6 +2256,7 @@
            fail("command frame not captured at the planned edge");
          for (int r = 0; r < 4; r++)
            expect_register(REG_STATUS, 32'h0, $sformatf("STATUS after a reset %0d core cycles into COMMAND %0d", offset, command));
@@ -320,7 +536,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
          expect_register(REG_ERRORS, 32'h0, "snapshot with SNAPPED low after a reset");
          expect_register(REG_SCRATCH, cfg ? 32'h0 : scratch, "SCRATCH after a reset");
          run_command(SNAPSHOT | CLEAR);
-@@ -2558,6 +2717,20 @@
+@@ -2558,6 +2894,20 @@
      return 1'b1;
    endfunction
  
@@ -341,7 +557,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
    // Cycles from step 0 to the cycle in which the command was applied, -1
    // when it was applied before step 0, -2 when the counts fit neither. A
    // command applied while the tile is busy loses that cycle's count.
-@@ -2592,11 +2765,12 @@
+@@ -2592,11 +2942,12 @@
    endfunction
  
    // SNAPSHOT and CLEAR applied in each cycle around a flagged tile's start.
@@ -359,7 +575,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
    // Each point lets the tile onto the weight stream `offset` core cycles
    // after the first core_clk edge at or after the command frame's capture.
    task automatic command_window_sweep();
-@@ -2611,6 +2785,7 @@
+@@ -2611,6 +2962,7 @@
      int start_before_step [2];
      int changes;
      int change_at;
@@ -367,7 +583,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
      int after_start;
      real capture;
      longint capture_cycle;
-@@ -2618,8 +2793,10 @@
+@@ -2618,8 +2970,10 @@
      logic [31:0] busy;
      logic [31:0] errors;
      logic [31:0] cycles;
@@ -378,7 +594,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
      logic [31:0] values [8];
      wgt_gap_pct = 0;
      act_gap_pct = 0;
-@@ -2688,28 +2865,37 @@
+@@ -2688,28 +3042,37 @@
        read_snapshot(values);
        errors = values[7];
        cycles = values[0];
@@ -423,7 +639,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
        if ((errors != 32'h0 && errors != 32'h8) || second_errors != 32'h8)
          fail($sformatf("command_window: COMMAND %0d at offset %0d gives ERRORS %0x, then %0x", command, offset, errors, second_errors));
        if (point < WINDOW_POINTS - 1)
-@@ -2872,7 +3058,21 @@
+@@ -2872,7 +3235,21 @@
        fail("ring segment hardly checked");
      $display("ring segment: %0d cycles checked, %0d of them in core reset", segment_checks, segment_checks_in_reset);
      $display("register ring: %0d frames checked, %0d dropped in reset", ring_frames, ring_dropped);
