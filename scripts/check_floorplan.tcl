@@ -43,11 +43,14 @@ if {abs($core_x - $core_margin) > 0.0005 || abs($core_y - $core_margin) > 0.0005
 puts [format "die %.3f x %.3f um (%.1f um2), aspect %.4f; core %.3f x %.3f um (%.1f um2)" \
     $die_x $die_y [expr {$die_x * $die_y}] $ratio $core_width $core_height [expr {$core_width * $core_height}]]
 
+# fillers take no part in the utilization; a metal-only release keeps
+# release 1.1's, so its final layout holds them
 set cell_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $filler_cells} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
