@@ -330,7 +330,7 @@ the figure.
      - 122.0 ps, 73.1 ps
      - ``make clock-report``
    * - ``cfg_clk``, skew at the port registers, SS and FF
-     - 4.0 ps, 5.0 ps
+     - 4.0 ps, 4.9 ps
      - ``make clock-report``
    * - ``core_clk``, mean arrival at the registers, SS and FF
      - 190 ps, 116 ps

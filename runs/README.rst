@@ -190,3 +190,53 @@ does not give the figure.
      - 0
      - 5,970.5
      - release_1_1.rst
+   * - start-1-1
+     - 7ee0491
+     - release 1.1 rebuilt from a clean checkout, start of release 1.2
+     - +71.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 5,970.5
+     - release_1_2.rst
+   * - metal-first
+     - 15dc9fc
+     - release 1.2 change, first build: frozen check, masks changed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_2.rst
+   * - mutant-draws
+     - 574506d
+     - mutation check, seeds 2 to 9 (8 and 9 miss the bars)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant_draws.rst
+   * - mutant-draws-2
+     - 0245c6c
+     - mutation check, default draw and seeds 3 and 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant_draws.rst
+   * - release-1.2
+     - 59c58f8
+     - sign-off, release bars and DRC draws 5 and 6, PASS
+     - +71.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 5,970.5
+     - release_1_2.rst

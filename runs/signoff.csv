@@ -11,8 +11,8 @@ gemv_engine,exceptions,14
 gemv_engine,hold_slack_ns,0.0162
 gemv_engine,max_delays_ns,10.941
 gemv_engine,period_ns,0.941
-gemv_engine,power_mw,47.1782
+gemv_engine,power_mw,47.2068
 gemv_engine,setup_slack_ns,0.071262
-gemv_engine,synth_cells,29346
+gemv_engine,synth_cells,29495
 gemv_engine,timed_endpoints,32998
-gemv_engine,wire_length_um,322719
+gemv_engine,wire_length_um,322865
