@@ -33,10 +33,9 @@ The draws found weaker tests than the default draw shows:
      - 17 of 20 caught
      - fail
 
-The 33 survivors of seeds 3, 4 and 6 to 9 were each run again against a
-testbench that runs the unmutated RTL beside the mutant and compares every
-output at every edge, with directed runs added, and read against the
-interface:
+The 41 survivors of seeds 2 to 9 were each run again against a testbench
+that runs the unmutated RTL beside the mutant and compares every output at
+every edge, with directed runs added, and read against the interface:
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +47,14 @@ interface:
        counts in the applied cycle, a snapshot that follows its count, the
        output stall that no run raised
      - 3/3, 4/106, 4/28, 6/93, 7/9, 7/98, 8/14, 3/104, 4/99, 8/104, 9/91,
-       9/110
+       9/110, 2/102, 5/108
      - caught by the ``stall_counters`` phase of ``test=ring`` (0245c6c)
    * - Equivalent: no output changes under any input (a reset that the
        next cycle undoes, a dead rounding path, a re-encoded FIFO head,
        a stale weight rewritten before use, the drain's 106 and 107
        again)
-     - 3/28, 6/26, 8/7, 8/12, 8/23, 8/95, 8/108, 9/6, 9/9, 9/98
+     - 3/28, 6/26, 8/7, 8/12, 8/23, 8/95, 8/108, 9/6, 9/9, 9/98, 2/25,
+       2/31, 2/103, 5/30
      - nothing to catch
    * - Equivalent for every record the interface allows (a threshold pair
        that needs two grants in consecutive steps beyond 8 words)
@@ -69,11 +69,11 @@ interface:
      - 9/2, 9/7, 8/96
      - cannot be caught by a test written from the interface
    * - Real and not caught
-     - 4/9, 7/97, 9/22, 9/27, 8/2, 6/24, 6/17, 3/94
+     - 4/9, 7/97, 9/22, 9/27, 8/2, 6/24, 6/17, 3/94, 2/28, 5/23
      - open, below
 
 The open ones, each with the test that would catch it (seen failing on the
-mutant in the side-by-side testbench):
+mutant in the side-by-side testbench, except the last):
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +122,17 @@ mutant in the side-by-side testbench):
        reset, so a COMMAND never starts.
      - A run with ``test_mode`` high, ``scan_en`` low and a SNAPSHOT:
        STATUS must read BUSY.
+   * - 2/28, stream_window.v:443, and 5/23, stream_window.v:478
+     - After a step that grants all eight lanes with 9 to 15 words of the
+       record left and its last beat not yet in the window, the window
+       stall is dropped, and lanes take words that have not arrived. No
+       case or run reaches that state; a replay of the refill rule found
+       one such step in 20,000 random tables with bit counts up to 8.
+     - That tile, with the record's last weight beat held back past the
+       step; its results and STALL_WINDOW must be right. Not yet driven
+       into the RTL.
 
 Seeds 3 and 4 drawn again at 0245c6c (run mutant-draws-2) pass with 29 of
 30 and 19 of 20, and 29 of 30 and 20 of 20; the targeted counter mutants
-are caught. The eight open mutants stay in this list until the testbench
+are caught. The ten open mutants stay in this list until the testbench
 gains their tests; the design and the draw are not changed for them.

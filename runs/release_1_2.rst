@@ -377,5 +377,5 @@ Not checked or open
   sign-off's slack check over the whole block is the sign-off figure.
 - No draw of the mutation check placed a mutant in the new read (default
   and seeds 2 to 9); the hand-written mutants of the term are all caught.
-  The extra draws found eight real survivors that the testbench does not
+  The extra draws found ten real survivors that the testbench does not
   yet catch (runs/mutant_draws.rst).
