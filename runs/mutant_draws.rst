@@ -33,7 +33,7 @@ The draws found weaker tests than the default draw shows:
      - 17 of 20 caught
      - fail
 
-The 41 survivors of seeds 2 to 9 were each run again against a testbench
+The 45 survivors of seeds 2 to 9 were each run again against a testbench
 that runs the unmutated RTL beside the mutant and compares every output at
 every edge, with directed runs added, and read against the interface:
 
