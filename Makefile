@@ -304,10 +304,11 @@ power-sources: $(BUILD)/6_final.def
 
 # release 1.1: the table count bit and spare cells, as an ECO on release
 # 1.0's routed layout. The flow above still builds release 1.0 unchanged;
-# the RTL and testbench changes are patches applied to a copy.
+# the RTL changes are patches applied to a copy. The testbench is tb/ itself,
+# the current release's, and no patch changes it.
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_SRC = build/eco/src
-ECO_PATCHES = eco/rtl.patch eco/bench.patch
+ECO_PATCHES = eco/rtl.patch
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SCRIPTS = $(wildcard flow/release_1_1/*.tcl)
 START_HASHES = eco/release_1_0.sha256
@@ -321,11 +322,11 @@ export START_DEF = $(BUILD)/6_final.def
 ifndef ECO_FINAL
 
 $(ECO_STAMPS)/src: FORCE
-	$(call stamp,$(RTL_FILES) tb/gemv_engine_tb.sv tb/fakeram7_256x32.v $(ECO_PATCHES),)
+	$(call stamp,$(RTL_FILES) $(ECO_PATCHES),)
 
 $(ECO_SRC)/patched: $(ECO_STAMPS)/src
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r rtl $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	touch $@
 
@@ -418,11 +419,11 @@ endif
 
 # release 1.2: PARAM's revision field as a metal-only change on release
 # 1.1's spare cells. Release 1.1's final layout, rebuilt above, is the
-# start; its RTL and testbench patches take release 1.2's on top.
+# start; its RTL patch takes release 1.2's on top.
 METAL_BUILD = build/$(DESIGN)_1_2
 METAL_STAMPS = $(METAL_BUILD)/stamps
 METAL_SRC = build/eco/src_1_2
-METAL_PATCHES = $(ECO_PATCHES) eco/rtl_1_2.patch eco/bench_1_2.patch
+METAL_PATCHES = $(ECO_PATCHES) eco/rtl_1_2.patch
 METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 METAL_SCRIPTS = $(wildcard flow/release_1_2/*.tcl)
 METAL_HASHES = eco/release_1_1.sha256
@@ -435,11 +436,11 @@ export CHANGE_BUILD = $(METAL_BUILD)
 ifndef ECO_FINAL
 
 $(METAL_STAMPS)/src: FORCE
-	$(call stamp,$(RTL_FILES) tb/gemv_engine_tb.sv tb/fakeram7_256x32.v $(METAL_PATCHES),)
+	$(call stamp,$(RTL_FILES) $(METAL_PATCHES),)
 
 $(METAL_SRC)/patched: $(METAL_STAMPS)/src
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
-	cp -r rtl tb $(METAL_SRC)/
+	cp -r rtl $(METAL_SRC)/
 	for patch in $(METAL_PATCHES); do patch -s -d $(METAL_SRC) -p1 < $$patch || exit 1; done
 	touch $@
 

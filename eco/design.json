@@ -48,7 +48,7 @@
   "bench": {
     "top": "gemv_engine_tb",
     "files": [
-      "build/eco/src_1_2/tb/gemv_engine_tb.sv"
+      "tb/gemv_engine_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,94 +1,0 @@
-{
-  "top": "gemv_engine",
-  "files": [
-    "rtl/activation_banks.v",
-    "rtl/bank_ram.v",
-    "rtl/clock_gate.v",
-    "rtl/config_node.v",
-    "rtl/decode_lane.v",
-    "rtl/drain.v",
-    "rtl/fp_add32.v",
-    "rtl/fp_mul_bf16.v",
-    "rtl/gemv_engine.v",
-    "rtl/mac_lane.v",
-    "rtl/reset_sync.v",
-    "rtl/result_stream.v",
-    "rtl/ring_segment.v",
-    "rtl/scale_fifo.v",
-    "rtl/stream_window.v",
-    "rtl/synchronizer.v",
-    "rtl/table_ram.v",
-    "rtl/tile_control.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
-    },
-    {
-      "port": "cfg_clk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "gemv_engine_tb",
-    "files": [
-      "tb/gemv_engine_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=hold",
-      "+test=layer",
-      "+test=pause",
-      "+test=fpspecial",
-      "+test=ring",
-      "+test=reset_core +seed=4",
-      "+test=reset_cfg +seed=5",
-      "+test=reset_both +seed=6"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "model/engine.tcl",
-  "macros": [
-    "fakeram7_256x32"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/gemv_engine_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_lane_advance_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
