@@ -159,22 +159,40 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 
 gds: $(BUILD)/6_final.gds
 
-# hand-off views: each corner's timing model and parasitics in a session of
-# its own, the abstract, the netlist and the constraints
+# hand-off views: each corner's timing models and parasitics in sessions of
+# their own, the abstract, the netlist and the constraints
 VIEWS = $(BUILD)/views
 
 $(STAMPS)/views: $(BUILD)/6_final.def FORCE
 	$(call stamp,$< $(FLOW_SETTINGS) flow/views.tcl $(FUNC_SDC) $(SS_LIBS) $(FF_LIBS),$(DESIGN))
 
+$(VIEWS)/$(DESIGN)_SS.lib: export VIEW_MODE = func
 $(VIEWS)/$(DESIGN)_SS.lib: export VIEW_CORNER = SS
 $(VIEWS)/$(DESIGN)_SS.lib: export VIEW_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 $(VIEWS)/$(DESIGN)_SS.lib: $(STAMPS)/views
 	$(call run_pnr,flow/views.tcl,$(BUILD)/views_SS.log)
 
+$(VIEWS)/$(DESIGN)_FF.lib: export VIEW_MODE = func
 $(VIEWS)/$(DESIGN)_FF.lib: export VIEW_CORNER = FF
 $(VIEWS)/$(DESIGN)_FF.lib: export VIEW_LIBS = $(FF_LIBS) $(MACRO_LIBS)
 $(VIEWS)/$(DESIGN)_FF.lib: $(STAMPS)/views
 	$(call run_pnr,flow/views.tcl,$(BUILD)/views_FF.log)
+
+# the scan shift models read the parasitics of their corner's functional session
+$(STAMPS)/shift_views: $(BUILD)/6_final.def FORCE
+	$(call stamp,$< $(FLOW_SETTINGS) flow/views.tcl $(SHIFT_SDC) $(SS_LIBS) $(FF_LIBS),$(DESIGN))
+
+$(VIEWS)/$(DESIGN)_shift_SS.lib: export VIEW_MODE = shift
+$(VIEWS)/$(DESIGN)_shift_SS.lib: export VIEW_CORNER = SS
+$(VIEWS)/$(DESIGN)_shift_SS.lib: export VIEW_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+$(VIEWS)/$(DESIGN)_shift_SS.lib: $(STAMPS)/shift_views $(VIEWS)/$(DESIGN)_SS.lib
+	$(call run_pnr,flow/views.tcl,$(BUILD)/views_shift_SS.log)
+
+$(VIEWS)/$(DESIGN)_shift_FF.lib: export VIEW_MODE = shift
+$(VIEWS)/$(DESIGN)_shift_FF.lib: export VIEW_CORNER = FF
+$(VIEWS)/$(DESIGN)_shift_FF.lib: export VIEW_LIBS = $(FF_LIBS) $(MACRO_LIBS)
+$(VIEWS)/$(DESIGN)_shift_FF.lib: $(STAMPS)/shift_views $(VIEWS)/$(DESIGN)_FF.lib
+	$(call run_pnr,flow/views.tcl,$(BUILD)/views_shift_FF.log)
 
 $(STAMPS)/view_sdc: $(BUILD)/6_final.def FORCE
 	$(call stamp,$< $(FLOW_SETTINGS) flow/view_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SS_LIBS),$(DESIGN))
@@ -192,8 +210,8 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
-    $(VIEWS)/$(DESIGN).gds
+views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_shift_SS.lib $(VIEWS)/$(DESIGN)_shift_FF.lib \
+    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds
 
 # insertion delay and skew at the port registers, on the final layout
 $(STAMPS)/clock_report: $(BUILD)/6_final.def FORCE

@@ -45,10 +45,18 @@ the views is committed.
        model the slow clock-to-output. Both read
        ``views/gemv_engine_model.sdc``, the functional constraints without
        the driving cells, and the corner's parasitics.
+   * - Scan shift timing models
+     - ``views/gemv_engine_shift_SS.lib``, ``views/gemv_engine_shift_FF.lib``
+     - Written in the same way, one session for each corner, from
+       ``views/gemv_engine_shift_model.sdc``, the shift constraints without
+       the driving cells. They read the parasitics of their corner's
+       functional session. The cell is ``gemv_engine`` in both sets of
+       models, and the libraries are named for mode and corner
+       (``gemv_engine_shift_SS``).
    * - Parasitics
      - ``views/gemv_engine_SS.spef``, ``views/gemv_engine_FF.spef``
-     - Extracted in the same sessions. ASAP7 has one set of RC rules, so
-       the two files are nearly equal.
+     - Extracted in the functional model sessions. ASAP7 has one set of RC
+       rules, so the two files are nearly equal.
    * - Constraints
      - ``views/gemv_engine_func.sdc``, ``views/gemv_engine_shift.sdc``
      - Written by the layout tool after it reads each mode's constraints on
@@ -58,13 +66,77 @@ the views is committed.
 
 The timing models carry the clock insertion delay in their arcs. Their
 clock-to-output arcs hold no on-chip-variation derate, so the top level
-must derate each model as it derates any cell (5% late and early). Without
-it the output ports read up to 24 ps optimistic at the slow corner (runs,
-views check). In
-``func`` no path from a port reaches a macro and no path from a macro
+must derate each model as it derates any cell (5% late and early), in both
+modes. An underated model gives output arrivals up to 24 ps early at the
+slow corner, which the top level reads as setup slack that the block does
+not have (Check of the hand-off views, section Derates and driving cells).
+In ``func`` no path from a port reaches a macro and no path from a macro
 reaches a port, so the models' arcs do not depend on the macro's timing
 view. This was checked with the static timer on the final netlist of run
 clean-signoff-4.
+
+Scan shift timing
+~~~~~~~~~~~~~~~~~
+
+The top level times scan shift with the shift models, one corner at a
+time, and the functional models take no part in it. It holds ``scan_en``
+and ``test_mode`` of every copy at 1 by case analysis, runs both clocks at
+10 ns and applies the same derates as in ``func``. The shift models hold
+what the functional ones lack in that mode: the combinational arcs from
+``core_rst_n`` through the reset bypass to ``wgt_tready``, ``scl_ready``
+and ``act_tready``, and a hold arc at each reset pin. In shift the
+functional models read the setup slack of those ready outputs about
+4048 ps optimistic at FF.
+
+The model writer leaves out every exception given with ``-to`` or
+``-through``, so the shift models also time each reset pin against the
+other clock. The top level must therefore constrain ``core_clk`` and
+``cfg_clk`` against each other in shift as the block does, with a 10 ns
+bound and no hold check in each direction.
+
+At the reset pins the hold arcs of the shift models are pessimistic. The
+block exempts the first flops of the reset synchronizers from hold, and the
+model keeps one hold arc for each pin and clock, which includes those
+flops. The views check therefore only requires that the model is never
+optimistic there. On release 1.2's views, with the block's minimum input
+delay of 0 at the mean clock arrival, the hold slacks were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Flat
+     - Shift model
+     - Pessimism
+   * - ``core_rst_n``
+     - SS
+     - 144.9 ps
+     - 9.2 ps
+     - 135.6 ps
+   * - ``cfg_rst_n``
+     - SS
+     - 180.4 ps
+     - 35.1 ps
+     - 145.4 ps
+   * - ``core_rst_n``
+     - FF
+     - 69.4 ps
+     - -3.2 ps
+     - 72.6 ps
+   * - ``cfg_rst_n``
+     - FF
+     - 88.8 ps
+     - 16.4 ps
+     - 72.4 ps
+
+At FF the model asks for a ``core_rst_n`` edge at least 3.2 ps after the
+block's mean ``core_clk`` arrival, where the block itself has 69.4 ps to
+spare. A top level that meets the models' hold at the reset pins meets the
+block's, and a hold violation there that is smaller than the pessimism
+above is not a real one. Every other port of the shift models agreed with
+the flat timing within 0.7 ps (Check of the hand-off views, section Shift
+models).
 
 Pins
 ----

@@ -2,10 +2,10 @@ Check of the hand-off views
 ===========================
 
 The top level places 64 copies of ``gemv_engine`` from its abstract, its
-netlist and its two timing models, so these views must agree with the final
-layout. ``make check-views`` reads the views in build/gemv_engine/views
-(``make signoff`` points it at release 1.1's, in build/gemv_engine_1_1/views)
-and fails when one of the following holds:
+netlist and its timing models, two for each mode, so these views must agree
+with the final layout. ``make check-views`` reads the views in
+build/gemv_engine/views (``make signoff`` points it at release 1.2's, in
+build/gemv_engine_1_2/views) and fails when one of the following holds:
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +22,13 @@ and fails when one of the following holds:
      - ``ring_in[i]`` and ``ring_out[i]``, ``cfg_in_valid`` and
        ``cfg_out_valid``, or ``cfg_in_data[i]`` and ``cfg_out_data[i]``
        differ in y, layer or width
-   * - ``ports lef``, ``ports lib SS``, ``ports lib FF``
+   * - ``ports lef``, ``ports lib``, by mode and corner
      - a port of the netlist is missing from the view, has another
        direction there, or the view has a port that the netlist lacks
-   * - ``model SS``, ``model FF``
-     - the model's library is not named for its corner
+   * - ``model``, by mode and corner
+     - the model's library is not named for its mode and corner
+       (``gemv_engine_SS`` for ``func``, ``gemv_engine_shift_SS`` for
+       ``shift``)
    * - ``clocks func``, ``clocks shift``
      - a clock of the mode's constraints file has another period or source
        port in the view's constraints of that mode, or only one of the two
@@ -35,10 +37,14 @@ and fails when one of the following holds:
      - a port has another case value in the view's constraints than in the
        mode's constraints file
    * - ``setup``, ``hold``, by mode and corner
-     - the worst slack of a port group through the model differs from the
-       flat timing of the routed netlist by more than 2 ps, a single port of
-       the group differs by more than that, or a port is timed in one run
-       only
+     - the worst slack of a port group through the mode's model differs
+       from the flat timing of the routed netlist by more than 2 ps, a
+       single port of the group differs by more than that, or a port is
+       timed in one run only. The hold of ``core_rst_n`` and ``cfg_rst_n``
+       in ``shift`` fails only where the model's slack is larger than the
+       flat one (section Shift models).
+   * - ``ports shift``, by corner
+     - a port other than the mode's clock ports is in no group
 
 A missing view or constraints file, a line of the abstract, netlist header
 or constraints that the script does not understand, and a timing session
@@ -52,9 +58,9 @@ Timing comparison
 
 In each mode and at each corner the routed netlist is timed flat with its
 own parasitics, the kit's cell Liberty of that corner and the macro's
-Liberty. The model is timed as the only cell of a wrapper netlist with the
-same ports. Each run gives the setup and hold slack of every port in the
-groups of its mode:
+Liberty. The model of that mode and corner is timed as the only cell of a
+wrapper netlist with the same ports. Each run gives the setup and hold
+slack of every port in the groups of its mode:
 
 .. list-table::
    :header-rows: 1
@@ -62,19 +68,19 @@ groups of its mode:
    * - Mode
      - Group
      - Ports
-   * - ``func``
+   * - ``func``, ``shift``
      - weights and scales
      - ``wgt_*``, ``scl_*``
-   * - ``func``
+   * - ``func``, ``shift``
      - activations
      - ``act_*``
-   * - ``func``
+   * - ``func``, ``shift``
      - partial sums
      - ``psum_*``
-   * - ``func``
+   * - ``func``, ``shift``
      - reduction ring
      - ``ring_in``, ``ring_out``
-   * - ``func``
+   * - ``func``, ``shift``
      - register ring
      - ``cfg_in_*``, ``cfg_out_*``
    * - ``shift``
@@ -83,11 +89,16 @@ groups of its mode:
    * - ``shift``
      - test controls
      - ``scan_en``, ``test_mode``
+   * - ``shift``
+     - resets
+     - ``core_rst_n``, ``cfg_rst_n``
 
 Every port is compared on its own, and the line of a group gives the worst
 slack of each run and the largest difference at a single port. A port that
 the mode holds at a case value passes only if neither run times a path
-through it. ``scan_en`` and ``test_mode`` are such ports in both modes.
+through it. ``scan_en`` and ``test_mode`` are such ports in ``shift``. In
+``shift`` the groups cover every port but ``core_clk`` and ``cfg_clk``, and
+the check fails if one is left out.
 
 Both runs read constraints derived from the views' resolved SDC of the mode
 (``gemv_engine_func.sdc`` or ``gemv_engine_shift.sdc``, as the layout tool
@@ -119,7 +130,8 @@ macro's library cell and applies to the flat run only. It does not reach the
 port groups, because every port path is a buffer and a wire to a register at
 the boundary (Specification, Timing budgets). The shift mode's exceptions
 from the reset pins name the synchronizers' first flops, which the model
-lacks, so they also apply to the flat run only.
+lacks, so they also apply to the flat run only. That is why the reset
+pins' hold is held to a bound in ``shift`` (section Shift models).
 
 Tolerance
 ---------
@@ -324,11 +336,12 @@ model run also reading the kit's cells), the groups differed by up to
 Shift mode
 ----------
 
-The two models are written from the functional constraints only
-(Integration notes, Views). The layout tool's timing model writer models the
-constraints that its session has read, and it has options for the scene,
-corner, library name and cell name, but none for a mode. The shift ports of
-the models therefore carry what the functional constraints leave of them:
+This section and the next record the check while the views had only the
+two functional models, and the shift groups were timed through them. The
+layout tool's timing model writer models the constraints that its session
+has read, and it has options for the scene, corner, library name and cell
+name, but none for a mode. The shift ports of the functional models
+therefore carry what the functional constraints leave of them:
 
 .. list-table:: Arcs of the shift ports in both models
    :header-rows: 1
@@ -498,7 +511,237 @@ arc for each reset pin and clock, so it cannot exempt the synchronizers and
 still check the bypass paths. The top level would either accept the
 pessimism above or exempt the reset pins from hold and leave the bypass
 paths to the block's own sign-off. The views' shift SDC needs no change for
-the scan ports.
+the scan ports. The views now carry such models (section Shift models).
+
+Shift models
+------------
+
+``make views`` now writes a second model at each corner,
+``gemv_engine_shift_SS.lib`` and ``gemv_engine_shift_FF.lib``, in sessions
+of their own. Each reads a copy of the shift constraints without the
+driving cells (``gemv_engine_shift_model.sdc``) and the parasitics that the
+functional session of its corner extracted. The functional models are
+unchanged. The check times ``shift`` through the shift models, and its
+groups now cover every port but the two clocks.
+
+The reset pins cannot match in hold. The shift constraints exempt the
+synchronizers' first flops from hold with ``-to`` on their D pins, the
+model writer drops exceptions with ``-to`` and keeps one hold arc for each
+reset pin and clock, and that arc then also holds the first flops. The
+check therefore requires at these two pins only that the model's hold slack
+is not larger than the flat one, and prints the pessimism. To confirm the
+cause, the flat run was repeated by hand (scripts/views_timing.tcl on the
+check's files, build/views13/exp_sync_hold) without the hold exception to
+the synchronizers. It then read exactly the model's figures: 9.2 ps and
+35.1 ps at SS, and -3.2 ps and 16.4 ps at FF.
+
+The run was made on release 1.2's final DEF and views, copied to
+build/views13/gemv_engine_1_2, with the sessions that the views rules run
+(``laypnr -exit flow/views.tcl`` with ``VIEW_MODE`` and ``VIEW_CORNER``
+set, as make sets them) and then the check script as ``make check-views``
+calls it::
+
+    tclsh scripts/check_views.tcl gemv_engine build/views13/gemv_engine_1_2/views \
+        build/views13/gemv_engine_1_2/6_final.def build/views13/run1
+
+    ok   model shift FF     library gemv_engine_shift_FF
+    ok   ports lib shift FF 952 ports of the netlist, same directions
+    ok   setup shift FF     resets: flat 1736.3 ps, model 1736.3 ps, difference +0.0 ps, 2 ports within 0.0 ps
+    ok   hold shift FF      core_rst_n: flat 69.4 ps, model -3.2 ps, pessimistic by 72.6 ps
+    ok   hold shift FF      cfg_rst_n: flat 88.8 ps, model 16.4 ps, pessimistic by 72.4 ps
+    ok   ports shift FF     950 ports compared, all but the clocks core_clk, cfg_clk
+    views check: PASS
+
+The check took 19 s. The functional models written by the changed script
+were byte-identical to release 1.2's, and the functional groups gave the
+same figures as before. The mean arrivals in ``shift`` were 171.2 ps
+(``core_clk``) and 87.3 ps (``cfg_clk``) at SS, and 107.1 ps and 56.1 ps
+at FF.
+
+.. list-table:: Worst ``shift`` slack of each port group (ps), flat and through the shift models, release 1.2
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - SS flat
+     - SS model
+     - FF flat
+     - FF model
+   * - weights and scales
+     - setup
+     - 1537.2
+     - 1536.8
+     - 1745.6
+     - 1745.6
+   * - weights and scales
+     - hold
+     - 58.3
+     - 58.3
+     - 28.3
+     - 28.3
+   * - activations
+     - setup
+     - 1516.1
+     - 1516.2
+     - 1736.3
+     - 1736.3
+   * - activations
+     - hold
+     - 48.6
+     - 48.6
+     - 23.0
+     - 23.0
+   * - partial sums
+     - setup
+     - 5640.6
+     - 5640.1
+     - 5803.2
+     - 5803.2
+   * - partial sums
+     - hold
+     - 91.8
+     - 91.8
+     - 40.6
+     - 40.6
+   * - reduction ring
+     - setup
+     - 5638.1
+     - 5637.7
+     - 5818.0
+     - 5817.7
+   * - reduction ring
+     - hold
+     - 35.7
+     - 35.7
+     - 19.0
+     - 19.0
+   * - register ring
+     - setup
+     - 4812.5
+     - 4811.8
+     - 5423.0
+     - 5422.6
+   * - register ring
+     - hold
+     - 41.2
+     - 41.2
+     - 16.1
+     - 16.1
+   * - scan chains
+     - setup
+     - 5684.3
+     - 5683.9
+     - 5835.5
+     - 5835.4
+   * - scan chains
+     - hold
+     - 74.2
+     - 74.2
+     - 31.0
+     - 31.0
+   * - resets
+     - setup
+     - 1516.1
+     - 1516.2
+     - 1736.3
+     - 1736.3
+   * - ``core_rst_n``
+     - hold
+     - 144.9
+     - 9.2
+     - 69.4
+     - -3.2
+   * - ``cfg_rst_n``
+     - hold
+     - 180.4
+     - 35.1
+     - 88.8
+     - 16.4
+
+``scan_en`` and ``test_mode`` are held at 1 and no path through them is
+timed in either run. Apart from the reset holds, every port agreed within
+0.7 ps at SS and 0.4 ps at FF. The reset holds were 135.6 ps (``core_rst_n``)
+and 145.4 ps (``cfg_rst_n``) pessimistic at SS, and 72.6 ps and 72.4 ps at
+FF. This confirms the hand-made model of section Reset pins in shift mode
+at ``core_rst_n`` at FF (-3.2 ps through the model), and corrects its range
+for release 1.2: the 167 ps there was ``cfg_rst_n`` at SS on release 1.0's
+views, against 145.4 ps now.
+
+The ports that the functional models could not time in ``shift`` moved as
+follows at FF (setup / hold, from the port files of the check's runs):
+
+.. list-table:: ``shift`` slack at FF (ps), setup / hold
+   :header-rows: 1
+
+   * - Port
+     - Flat
+     - Functional model
+     - Shift model
+   * - ``wgt_tready``
+     - 1745.6 / 55.7
+     - 5793.2 / 55.7
+     - 1745.6 / 55.7
+   * - ``scl_ready``
+     - 1753.6 / 67.9
+     - 5802.0 / 67.9
+     - 1753.4 / 67.9
+   * - ``act_tready``
+     - 1736.3 / 69.4
+     - 5784.2 / 69.3
+     - 1736.3 / 69.3
+   * - ``core_rst_n``
+     - 1736.3 / 69.4
+     - 5901.2 / none
+     - 1736.3 / -3.2
+   * - ``cfg_rst_n``
+     - 5467.8 / 88.8
+     - 5912.9 / none
+     - 5467.8 / 16.4
+
+Each bad input below was a folder of links to the views with one file
+replaced (build/views13/bad_NAME_views), and each run exited 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - the functional FF model given as ``gemv_engine_shift_FF.lib``
+       (``func_as_shift``)
+     - ``FAIL model shift FF`` on the library name, ``FAIL setup`` of the
+       weights and scales, activations and resets at FF, and ``FAIL hold``
+       of the resets, which have no hold arc in that model
+   * - the shift FF model with every hold table of ``core_rst_n`` lowered
+       by 100 ps (``reset_hold``)
+     - ``FAIL hold shift FF`` at ``core_rst_n`` only
+   * - no ``gemv_engine_shift_SS.lib`` (``missing``)
+     - ``FAIL file lib_shift_SS``
+   * - the check's own scripts with the resets group left out of the
+       shift groups (build/views13/bad_coverage_scripts)
+     - ``FAIL ports shift SS`` and ``FAIL ports shift FF``
+
+::
+
+    FAIL model shift FF     library gemv_engine_FF, not gemv_engine_shift_FF
+    FAIL setup shift FF     weights and scales: scl_ready flat 1753.6 ps, model 5802.0 ps, difference +4048.3 ps, over 2.0 ps, 2 of 165 ports
+    FAIL setup shift FF     resets: core_rst_n flat 1736.3 ps, model 5901.2 ps, difference +4164.9 ps, over 2.0 ps, 2 of 2 ports
+    FAIL hold shift FF      resets: core_rst_n flat 69.4 ps, no timed path through the model, 2 of 2 ports
+    views check: FAIL (5 failed)
+
+    FAIL hold shift FF      core_rst_n: flat 69.4 ps, model 96.8 ps, optimistic by 27.4 ps
+    views check: FAIL (1 failed)
+
+    FAIL file lib_shift_SS  build/views13/bad_missing_views/gemv_engine_shift_SS.lib is missing
+    views check: FAIL (1 failed)
+
+    FAIL ports shift SS     2 ports in no group, first cfg_rst_n
+    FAIL ports shift FF     2 ports in no group, first cfg_rst_n
+    views check: FAIL (2 failed)
+
+The views rules of the Makefile were not run through make for this record.
+The four sessions were started by hand with the variables that the rules
+export, and the check script with the arguments of ``make check-views``.
 
 Open points
 -----------
@@ -506,8 +749,42 @@ Open points
 The difference with driving cells shows that the models are less exact at
 the input slews that real drivers give than at the ideal ones that the check
 uses. How large that error is at the top level's own drivers is not
-checked. In shift mode only the scan and test ports are compared, because
-the models lack the reset paths of that mode (section Reset pins in shift
-mode), and the scan and reset ports are not compared in ``func``. The check
-does not compare the views' netlist with the final netlist, so views that
-are older than the layout are found only where the die size differs.
+checked. The check does not compare the views' netlist with the final
+netlist, so views that are older than the layout are found only where the
+die size differs.
+
+In ``func`` the scan, test and reset ports are still outside the groups. A
+trial with every port in ``func`` as well (build/views13/exp_func_all)
+passed the scan chains and test controls, within 0.5 ps, and failed the
+resets. The functional constraints bound each reset pin to its
+synchronizers' first flops with ``set_max_delay -ignore_clock_latency
+-to`` on their pins, which the model writer drops, so the functional models
+time those pins as ordinary inputs against the clock:
+
+.. list-table:: Reset pins in ``func`` (ps)
+   :header-rows: 1
+
+   * - Check
+     - Flat
+     - Functional model
+   * - ``core_rst_n`` setup, SS
+     - 678.0
+     - 758.0
+   * - ``cfg_rst_n`` setup, SS
+     - 725.7
+     - 824.4
+   * - ``core_rst_n`` setup, FF
+     - 791.5
+     - 842.2
+   * - ``cfg_rst_n`` setup, FF
+     - 818.2
+     - 881.9
+   * - hold, both pins
+     - not timed
+     - not timed
+
+The functional models are therefore 80.0 ps and 98.6 ps optimistic in
+setup at the reset pins at SS (50.7 ps and 63.7 ps at FF) against the
+block's own bound. The top
+level must not take the reset pins' setup in ``func`` from the functional
+models, and the check leaves them out until that is settled.

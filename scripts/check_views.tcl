@@ -28,11 +28,19 @@ set files [dict create \
     lef $views/$design.lef \
     netlist $views/$design.v \
     final_def $final_def]
+# Each mode has its own models, because the model writer keeps only the
+# constraints of its session. The functional ones keep their release names.
+proc model_name {mode corner} {
+    expr {$mode eq "func" ? "${::design}_$corner" : "${::design}_${mode}_$corner"}
+}
+
 foreach corner {SS FF} {
-    dict set files lib_$corner $views/${design}_$corner.lib
     dict set files spef_$corner $views/${design}_$corner.spef
 }
 foreach mode $modes {
+    foreach corner {SS FF} {
+        dict set files lib_${mode}_$corner $views/[model_name $mode $corner].lib
+    }
     dict set files sdc_$mode $views/${design}_$mode.sdc
     set variable [string toupper $mode]_SDC
     if {[info exists ::env($variable)]} {
@@ -396,6 +404,10 @@ proc compare_settings {mode} {
         return
     }
 
+    dict for {name clock} [dict get $source clocks] {
+        dict lappend ::clock_ports $mode {*}[lindex $clock 1]
+    }
+
     set bad 0
     set source_clocks [dict get $source clocks]
     set view_clocks [dict get $view clocks]
@@ -528,6 +540,7 @@ proc port_results {lines path} {
 }
 
 set results {}
+set clock_ports {}
 foreach mode $modes {
     file mkdir $folder/$mode
     compare_settings $mode
@@ -539,29 +552,28 @@ foreach mode $modes {
         if {![llength $flat]} {
             continue
         }
-        set model [run_session model $mode $corner [list [dict get $files lib_$corner]] $folder/wrapper.v ${design}_wrapper {}]
+        set model [run_session model $mode $corner [list [dict get $files lib_${mode}_$corner]] $folder/wrapper.v ${design}_wrapper {}]
         if {![llength $model]} {
             continue
         }
 
-        # the model's library and ports do not depend on the mode
-        if {$mode eq [lindex $modes 0]} {
-            set lib_ports {}
-            foreach line $model {
-                switch [lindex $line 0] {
-                    library {
-                        set library [lindex $line 1]
-                        if {$library eq "${design}_$corner"} {
-                            report ok "model $corner" "library $library"
-                        } else {
-                            report FAIL "model $corner" "library $library, not ${design}_$corner"
-                        }
+        # library name and ports of the mode's model
+        set expected [model_name $mode $corner]
+        set lib_ports {}
+        foreach line $model {
+            switch [lindex $line 0] {
+                library {
+                    set library [lindex $line 1]
+                    if {$library eq $expected} {
+                        report ok "model $mode $corner" "library $library"
+                    } else {
+                        report FAIL "model $mode $corner" "library $library, not $expected"
                     }
-                    pin { dict set lib_ports [lindex $line 1] [lindex $line 2] }
                 }
+                pin { dict set lib_ports [lindex $line 1] [lindex $line 2] }
             }
-            compare_ports "lib $corner" $lib_ports
         }
+        compare_ports "lib $mode $corner" $lib_ports
 
         dict set results $mode $corner flat [port_results $flat $folder/$mode/flat_$corner.txt]
         dict set results $mode $corner model [port_results $model $folder/$mode/model_$corner.txt]
@@ -574,16 +586,26 @@ foreach mode $modes {
 # that hop within half the hold uncertainty.
 set tolerance 2.0
 
+# The shift constraints exempt the reset synchronizers' first flops from hold
+# by their pins, which the model writer drops, and the model keeps one hold
+# arc for each reset pin and clock. Their hold through the model is
+# therefore only required never to exceed the flat one.
+set bounded_holds {shift {core_rst_n cfg_rst_n}}
+
+# every port but the clocks is compared in these modes
+set full_modes {shift}
+
 proc slack_text {slack} {
     expr {$slack eq "none" ? "none" : [format "%.1f ps" $slack]}
 }
 
-proc compare_group {item group flat model check} {
+proc compare_group {item group flat model check bounded} {
     if {![dict size $flat]} {
         report FAIL $item "$group: no port in the flat run"
         return
     }
     set faults {}
+    set bounds {}
     set over {}
     set constants {}
     set flat_worst none
@@ -603,6 +625,8 @@ proc compare_group {item group flat model check} {
             lappend faults "$name has no timed path in the flat run"
         } elseif {$model_slack eq "none"} {
             lappend faults "$name flat [slack_text $flat_slack], no timed path through the model"
+        } elseif {$name in $bounded} {
+            lappend bounds $name $flat_slack $model_slack
         } else {
             set difference [expr {$model_slack - $flat_slack}]
             if {abs($difference) > $::tolerance} {
@@ -621,6 +645,18 @@ proc compare_group {item group flat model check} {
         }
     }
     set ports [dict size $flat]
+
+    foreach {name flat_slack model_slack} $bounds {
+        set text [format "%s: flat %.1f ps, model %.1f ps" $name $flat_slack $model_slack]
+        if {$model_slack > $flat_slack} {
+            report FAIL $item [format "%s, optimistic by %.1f ps" $text [expr {$model_slack - $flat_slack}]]
+        } else {
+            report ok $item [format "%s, pessimistic by %.1f ps" $text [expr {$flat_slack - $model_slack}]]
+        }
+    }
+    if {[llength $bounds] && [llength $bounds] / 3 == $ports} {
+        return
+    }
 
     if {[llength $faults]} {
         report FAIL $item "$group: [lindex $faults 0], [llength $faults] of $ports ports"
@@ -645,15 +681,40 @@ proc compare_group {item group flat model check} {
 }
 
 dict for {mode corners} $results {
+    set bounded {}
+    if {[dict exists $bounded_holds $mode]} {
+        set bounded [dict get $bounded_holds $mode]
+    }
     dict for {corner runs} $corners {
+        set compared {}
         dict for {group flat} [dict get $runs flat] {
             set model {}
             if {[dict exists $runs model $group]} {
                 set model [dict get $runs model $group]
             }
             foreach check {setup hold} {
-                compare_group "$check $mode $corner" $group $flat $model $check
+                compare_group "$check $mode $corner" $group $flat $model $check \
+                    [expr {$check eq "hold" ? $bounded : {}}]
             }
+            lappend compared {*}[dict keys $flat]
+        }
+
+        if {$mode ni $full_modes} {
+            continue
+        }
+        set clocks [expr {[dict exists $clock_ports $mode] ? [dict get $clock_ports $mode] : {}}]
+        set left {}
+        foreach name [dict keys $net_ports] {
+            if {$name ni $compared && $name ni $clocks} {
+                lappend left $name
+            }
+        }
+        if {[llength $left]} {
+            report FAIL "ports $mode $corner" "[llength $left] ports in no group, first [lindex $left 0]"
+        } elseif {![llength $clocks]} {
+            report FAIL "ports $mode $corner" "no clock port read from the mode's constraints"
+        } else {
+            report ok "ports $mode $corner" "[llength $compared] ports compared, all but the clocks [join $clocks {, }]"
         }
     }
 }
