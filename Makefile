@@ -520,19 +520,32 @@ $(METAL_BUILD)/final.pass: $(METAL_STAMPS)/final
 
 metal-final: $(METAL_BUILD)/final.pass
 
-# GDS and views of release 1.2 by the rules of the first section, and its
-# abstract held to release 1.0's
+# Release 1.3 changes no mask: release 1.2's final layout, rebuilt, must
+# be the released one before the GDS and the views are written from it, and
+# its abstract must be release 1.2's (which is release 1.0's). The GDS
+# carries write times, so only its source is held.
+HELD_HASHES = eco/release_1_2.sha256
+
+$(METAL_BUILD)/held.pass: $(METAL_BUILD)/final.pass $(HELD_HASHES)
+	@grep -E ' $(METAL_BUILD)/6_final\.def$$' $(HELD_HASHES) | sha256sum -c || \
+	    { echo "the rebuilt layout is not release 1.2's: release 1.3 stops here"; exit 1; }
+	touch $@
+
+.PHONY: metal-held
+metal-held: $(METAL_BUILD)/held.pass
+
+# GDS and views of the held layout by the rules of the first section
 METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) ECO_FINAL=1
 
-metal-views: $(METAL_BUILD)/final.pass
+metal-views: $(METAL_BUILD)/held.pass
 	$(METAL_MAKE) gds views
 
 metal-lef: metal-views
-	@released=$$(awk '$$2 ~ /\.lef$$/ { print $$1 }' $(START_HASHES)); \
+	@released=$$(awk '$$2 ~ /\.lef$$/ { print $$1 }' $(HELD_HASHES)); \
 	built=$$(sha256sum $(METAL_BUILD)/views/$(DESIGN).lef | cut -d ' ' -f 1); \
 	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
-	    echo "the release 1.2 abstract differs from release 1.0's"; exit 1; fi; \
-	echo "release 1.2 abstract: equal to release 1.0's ($$built)"
+	    echo "the abstract differs from release 1.2's"; exit 1; fi; \
+	echo "abstract: equal to release 1.2's ($$built)"
 
 $(METAL_BUILD)/check_floorplan.pass: export CHECK_DEF = $(METAL_BUILD)/6_final.def
 $(METAL_BUILD)/check_floorplan.pass: $(METAL_BUILD)/6_final.def scripts/check_floorplan.tcl $(FLOW_SETTINGS)
