@@ -591,6 +591,23 @@ drc-draws: metal-views
 	$(PYTHON_EXE) scripts/drc_windows.py $(ECO_BUILD)/6_final.def $(METAL_BUILD)/6_final.def $(DRC_WINDOWS) \
 	    default=build/signoff_full $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/drc_seed$(seed))
 
+# DRC over the whole die: draws with further seeds on the held layout, side
+# by side (make -j), until every window has been checked once; make signoff's
+# own draw is the default one. The table of windows is committed.
+DRC_COVER_SEEDS = 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30
+DRC_THREADS = 4
+DRC_COVERAGE = runs/release_1_3_windows.rst
+
+build/drc13_seed%/report.json: | metal-views
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc13_seed$* > build/drc13_seed$*.log 2>&1 || \
+	    { tail -5 build/drc13_seed$*.log; exit 1; }
+
+.PHONY: drc-coverage
+drc-coverage: $(foreach seed,$(DRC_COVER_SEEDS),build/drc13_seed$(seed)/report.json)
+	@test -f build/signoff_full/report.json || { echo "drc-coverage: run make signoff first, whose draw is the default one"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_coverage.py $(HELD_HASHES) $(METAL_BUILD)/6_final.def $(DRC_COVERAGE) \
+	    default=build/signoff_full $(foreach seed,$(DRC_COVER_SEEDS),seed$(seed)=build/drc13_seed$(seed))
+
 # the endpoints that each exception covers, by mode, on release 1.2's layout
 .PHONY: exception-endpoints
 exception-endpoints: $(METAL_BUILD)/6_final.def
