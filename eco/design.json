@@ -50,7 +50,9 @@
     "files": [
       "tb/gemv_engine_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -2689,6 +2689,7 @@ module gemv_engine_tb;
   localparam int STEP_SWALLOW = 4;
   localparam int STEP_CLOSE = 5;
   localparam int STEP_TILE = 6;
+  localparam int STEP_SHORT_TILE = 7;
 
   localparam int PHASE_COMMAND_WINDOW = 6;
   localparam int PHASE_TABLE_FLAG = 7;
@@ -2862,6 +2863,7 @@ module gemv_engine_tb;
         STEP_COUNT: draft_count(step.first, step.second, int'(step.third));
         STEP_TABLE: add_table(step.first);
         STEP_SWALLOW: add_swallowed_tile(step.first);
+        STEP_SHORT_TILE: add_short_tile(step.first, step.second);
         STEP_CLOSE: begin
           close_short_table();
           if (model_flag(0) != step.first[0] || model_flag(1) != step.first[1])
@@ -2873,6 +2875,8 @@ module gemv_engine_tb;
     end
     build_finish();
   endfunction
+
+  `include "phases_records.svh"
 
   // The capture edge keeps one phase to core_clk at every point, so the
   // command crosses in the same number of core cycles each time. The first
@@ -3158,6 +3162,10 @@ module gemv_engine_tb;
     $display("phase %s: %s", phase_name(phase), phase_summary(phase));
   endtask
 
+  `include "phases_config.svh"
+
+  `include "phases_window.svh"
+
   // watchdog, about twice the longest run
   real time_limit = 100000.0;
 
@@ -3207,7 +3215,10 @@ module gemv_engine_tb;
       "backpressure": test_backpressure();
       "hold": test_hold();
       "layer": test_layer();
-      "pause": test_pause();
+      "pause": begin
+        test_pause();
+        test_window();
+      end
       "fpspecial": test_fpspecial();
       "ring": test_ring();
       "reset_core": test_reset(1'b1, 1'b0);
@@ -3216,6 +3227,7 @@ module gemv_engine_tb;
       "table_count": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    run_record_phases();
 
     // table flag phases: all of them after the register ring's run, the
     // last two after each reset run
@@ -3227,6 +3239,7 @@ module gemv_engine_tb;
     end
     for (int phase = first_flag_phase; phase <= last_flag_phase; phase++)
       run_flag_phase(phase, test_name != "reset_cfg", test_name != "reset_core");
+    config_phases();
 
     repeat (4) @(posedge cfg_clk);
     if (ring_queue.size() != 0)
