@@ -3166,6 +3166,12 @@ module gemv_engine_tb;
 
   `include "phases_window.svh"
 
+  `include "phases_extra.svh"
+
+  `include "phases_more.svh"
+
+  `include "phases_faults.svh"
+
   // watchdog, about twice the longest run
   real time_limit = 100000.0;
 
@@ -3225,9 +3231,11 @@ module gemv_engine_tb;
       "reset_cfg": test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
       "table_count": ;
+      "overlong": overlong_record();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     run_record_phases();
+    extra_phases();
 
     // table flag phases: all of them after the register ring's run, the
     // last two after each reset run
@@ -3240,6 +3248,7 @@ module gemv_engine_tb;
     for (int phase = first_flag_phase; phase <= last_flag_phase; phase++)
       run_flag_phase(phase, test_name != "reset_cfg", test_name != "reset_core");
     config_phases();
+    more_phases();
 
     repeat (4) @(posedge cfg_clk);
     if (ring_queue.size() != 0)
