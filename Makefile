@@ -610,26 +610,11 @@ drc-coverage: $(foreach seed,$(DRC_COVER_SEEDS),build/drc13_seed$(seed)/report.j
 
 # Runs kept apart from sign-off's twelve, because each fails on release
 # 1.2's RTL: a design fault that signoff/pending lists and the next release
-# fixes. The bench is built as sign-off builds it, and the target fails
-# while any kept run fails.
+# fixes. ``make fault-runs`` (tools/checks.mk) runs them on the simulator and
+# fails while any of them fails.
 FAULT_RUNS = overlong
 FAULT_DIR = build/fault_runs
-BENCH_FILES = $(wildcard tb/*.sv tb/*.svh) tb/fakeram7_256x32.v
-
-$(FAULT_DIR)/Vgemv_engine_tb: $(METAL_SRC)/patched $(BENCH_FILES)
-	@mkdir -p $(FAULT_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module gemv_engine_tb -Mdir $(FAULT_DIR) \
-	    +incdir+tb tb/gemv_engine_tb.sv $(METAL_RTL_FILES) tb/fakeram7_256x32.v \
-	    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -j $(THREADS) > $(FAULT_DIR)/build.log 2>&1 || \
-	    { tail -20 $(FAULT_DIR)/build.log; exit 1; }
-
-.PHONY: fault-runs
-fault-runs: $(FAULT_DIR)/Vgemv_engine_tb
-	@status=0; for run in $(FAULT_RUNS); do \
-	    $(FAULT_DIR)/Vgemv_engine_tb +test=$$run +period_ns=0.941 > $(FAULT_DIR)/$$run.log 2>&1; \
-	    if tail -1 $(FAULT_DIR)/$$run.log | grep -q '^BENCH PASS'; then echo "test=$$run: BENCH PASS"; \
-	    else echo "test=$$run: $$(grep -m1 'BENCH FAIL' $(FAULT_DIR)/$$run.log || echo 'no BENCH PASS')"; status=1; fi; \
-	done; exit $$status
+FAULT_RTL = $(METAL_RTL_FILES)
 
 # the endpoints that each exception covers, by mode, on release 1.2's layout
 .PHONY: exception-endpoints
