@@ -592,9 +592,11 @@ drc-draws: metal-views
 	    default=build/signoff_full $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/drc_seed$(seed))
 
 # DRC over the whole die: draws with further seeds on the held layout, side
-# by side (make -j), until every window has been checked once; make signoff's
-# own draw is the default one. The table of windows is committed.
-DRC_COVER_SEEDS = 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30
+# by side (make -j), and a table of the windows that each reached; make
+# signoff's own draw is the default one. A seed draws the same windows on any
+# layout, and the seeds below were picked, from 2 to 239, by the windows that
+# each adds (runs/release_1_3.rst). The table of windows is committed.
+DRC_COVER_SEEDS = 2 3 4 5 6 7 8 9 10 11 23 33 68 80 118 125 128 129 141 151 157 159 162 171 178 187 195 214 216 234
 DRC_THREADS = 4
 DRC_COVERAGE = runs/release_1_3_windows.rst
 
@@ -605,7 +607,7 @@ build/drc13_seed%/report.json: | metal-views
 .PHONY: drc-coverage
 drc-coverage: $(foreach seed,$(DRC_COVER_SEEDS),build/drc13_seed$(seed)/report.json)
 	@test -f build/signoff_full/report.json || { echo "drc-coverage: run make signoff first, whose draw is the default one"; exit 1; }
-	$(PYTHON_EXE) scripts/drc_coverage.py $(HELD_HASHES) $(METAL_BUILD)/6_final.def $(DRC_COVERAGE) \
+	THREADS=$(THREADS) $(PYTHON_EXE) scripts/drc_coverage.py $(HELD_HASHES) $(METAL_BUILD)/6_final.def $(DRC_COVERAGE) \
 	    default=build/signoff_full $(foreach seed,$(DRC_COVER_SEEDS),seed$(seed)=build/drc13_seed$(seed))
 
 # Runs kept apart from sign-off's twelve, because each fails on release
