@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second review of the
 plan added S1 and S2, the review of the release 1.1 plan R11 to R15, and the
-review of the release 1.2 plan R16 to R20. Each finding below has its
+review of the release 1.2 plan R16 to R20, and the review of the release 1.3
+plan R21 to R25. Each finding below has its
 failing case, the fix that the design carries, and the test or run that
 covers it. A run name such as
 ``test=reload`` is a run of the testbench; the others are layout and sign-off
@@ -264,3 +265,66 @@ runs recorded in runs/.
        the term that ignore the hop count, the response bit,
        ``cfg_in_valid`` or the reset each fail all twelve runs
        (tests/README.rst, Register ring checks).
+   * - R21
+     - The bench already has the twelve runs that sign-off allows, so a new
+       test is a phase of a run, and the bench's fail() ends the run. One
+       phase that fails on release 1.2's RTL fails the bench, both
+       netlists' runs and every mutant draw, and nothing may be open at a
+       release.
+     - high
+     - A new test that fails on release 1.2's RTL has found a design fault.
+       It stays in the testbench under a run name of its own, outside the
+       sign-off runs, run by make and seen failing, and is listed with its
+       cause in the README and the pending list. The RTL fix is the next
+       release.
+     - Every directed phase passed on release 1.2's RTL with the default
+       and seeds 1 to 5 before it joined a sign-off run. A tile record with
+       *N* far above the rule's count stops release 1.2's weight stream, so
+       that test is the kept run ``test=overlong``: ``make fault-runs``
+       fails on it (``case overlong_record hangs: results 64/160``), and
+       signoff/pending and the README list it (tests/README.rst, Kept
+       runs).
+   * - R22
+     - The GDS stream writes the library's write time into the library and
+       every structure, so a hash of the GDS from a clean build of 59c58f8
+       never matches a rebuild and make would stop every time.
+     - medium
+     - The final DEF and the abstract are hashed, as in releases 1.1 and
+       1.2, and the GDS is streamed from the held DEF by the unchanged
+       script.
+     - ``make metal-held``, seen failing on a changed hash; run start-1-2
+       gave the hashes (runs/release_1_3.rst).
+   * - R23
+     - A model with the late derate in its slow-corner tables reads
+       ``ring_out[246]`` at 423.6 ps, while the flat early arrival for hold
+       is about 383.4 ps, so hold through the model reads about 40 ps
+       optimistic, and a top level that derates the model as the
+       integration notes say derates it twice.
+     - medium
+     - The functional models stay underated, and the top level derates them
+       like any cell. The integration notes give the rule and what an
+       underated use reads (up to 24 ps early at SS).
+     - The views check, unchanged for ``func``, which derates model and
+       flat timing alike (runs/views_check.rst).
+   * - R24
+     - The model writer drops the exceptions to the reset synchronizers'
+       first flops and keeps one hold arc per reset pin, so a shift model
+       reads ``core_rst_n`` hold at -3.2 ps against 69.4 ps flat at FF, and
+       a 2 ps bound at every port fails.
+     - medium
+     - The shift models are compared within 2 ps at every port except the
+       two reset pins' hold checks, which must never be optimistic; their
+       pessimism is given in the integration notes.
+     - The views check in shift mode at SS and FF (runs/views_check.rst,
+       section Shift models), seen failing on four bad inputs.
+   * - R25
+     - 2\ :sup:`17` cycles at 941 ps is 123,339 ns, past the bench's
+       watchdog, and in that time only CYCLES passes 131,071.
+     - low
+     - The counter of each long-count mutant is read from the draw's list
+       and driven past 131,072 counts only if a phase outside the workload
+       run can do so in the bench's time; otherwise the mutant stays a
+       long-counter survivor with the cycles it would need.
+     - Both mutants (8/21, 8/98) change TILES, which needs 131,072 tiles, or
+       about 33.8 million cycles (31.8 ms), and 2,097,152 tiles for bit 21.
+       They stay long-counter survivors (runs/mutant_draws.rst).

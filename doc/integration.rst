@@ -75,6 +75,14 @@ reaches a port, so the models' arcs do not depend on the macro's timing
 view. This was checked with the static timer on the final netlist of run
 clean-signoff-4.
 
+The functional models leave out the block's maximum delay from each reset
+pin to the first flops of its synchronizers, so their setup checks at
+``core_rst_n`` and ``cfg_rst_n`` read 80.0 ps and 98.6 ps optimistic at SS
+(50.7 ps and 63.7 ps at FF). The top level must time the reset pins in
+``func`` against that bound from the block's constraints, not through the
+models, and the views check leaves these two checks out (Check of the
+hand-off views, section Open points).
+
 Scan shift timing
 ~~~~~~~~~~~~~~~~~
 
@@ -98,7 +106,7 @@ At the reset pins the hold arcs of the shift models are pessimistic. The
 block exempts the first flops of the reset synchronizers from hold, and the
 model keeps one hold arc for each pin and clock, which includes those
 flops. The views check therefore only requires that the model is never
-optimistic there. On release 1.2's views, with the block's minimum input
+optimistic there. In the views check of run release-1.3, with the block's minimum input
 delay of 0 at the mean clock arrival, the hold slacks were:
 
 .. list-table::
@@ -375,13 +383,31 @@ the cells that release 1.2 used and the tie points of the revision field:
 
 .. include:: spares.rst
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's layout: its final DEF and abstract are held to
+release 1.2's hashes, and the GDS is streamed from that DEF. For the top
+level:
+
+* No mask changes, and the abstract, netlist, functional models,
+  parasitics and constraints are release 1.2's.
+* The views gain the scan shift models ``gemv_engine_shift_SS.lib`` and
+  ``gemv_engine_shift_FF.lib`` (Scan shift timing above).
+* The testbench found a fault that release 1.2 keeps: after a tile record
+  whose *N* is far above the refill rule's count, the weight stream stops.
+  Software must send each tile record with the *N* that the rule gives, as
+  the interface's Throughput section requires. Recovery by a core reset
+  after such a record was not tested.
+
 Measured figures
 ----------------
 
-The figures are release 1.2's and come from run release-1.2, which rebuilt
+The figures are release 1.3's and come from run release-1.3, which rebuilt
 the block from a clean checkout, release 1.0, the release 1.1 ECO and the
-release 1.2 change, and signed it off (runs/release_1_2.rst). They equal
-release 1.1's except where runs/release_1_2.rst says otherwise. Release
+release 1.2 change, held it to release 1.2's hashes and signed it off
+(runs/release_1_3.rst). They equal release 1.2's, and release 1.1's except
+where runs/release_1_2.rst says otherwise. Release
 1.0's figures are in runs/release_1_0.rst. Each line names the check or command that produced
 the figure.
 

@@ -409,8 +409,7 @@ although every other format error of the streams sets a sticky error bit.
 A corrupt table record therefore gave wrong partial sums for every tile
 until the next table record, unseen. ERRORS bit 3 (``table_count``) and the
 two table flags close that gap. The change is the patch eco/rtl.patch on
-the frozen RTL, with the testbench's new phases in eco/bench.patch, so that
-rtl/ and tb/ still build release 1.0. Release 1.1 is laid out as an ECO on
+the frozen RTL, so that rtl/ still builds release 1.0. Release 1.1 is laid out as an ECO on
 release 1.0's routed layout (Release 1.1 below).
 
 Release 1.2 changes it a second time. ID and PARAM read the same in
@@ -418,8 +417,10 @@ releases 1.0 and 1.1, and ERRORS bit 3 reads 0 on both until a bad table is
 seen, so the top level's software cannot tell a clean table from a block
 that does not check. PARAM bits 7:4 now give the release (``REVISION`` = 2,
 doc/interface.rst). The change is eco/rtl_1_2.patch on top of release 1.1's
-patches, with the testbench change in eco/bench_1_2.patch, and it is laid
-out as new metal over release 1.1 (Release 1.2 below).
+patch, and it is laid out as new metal over release 1.1 (Release 1.2
+below). Releases 1.1 and 1.2 changed the testbench as patches too. Release
+1.3 changes no RTL, and it holds the testbench whole in tb/ (Release 1.3
+below).
 
 Release 1.1
 -----------
@@ -552,3 +553,41 @@ holds base layers, pins, pin order, outline, and M4 to M7 with V3 to V6, a
 list fixed before the first run. Every target of release 1.1 stands, and
 the abstract stays byte-identical to release 1.0's.
 
+Release 1.3
+-----------
+
+Release 1.3 changes no cell, wire, pin or mask. Its final DEF and abstract
+are release 1.2's, rebuilt by make and held to eco/release_1_2.sha256. The
+hashes were taken from run start-1-2, a clean checkout of 59c58f8 whose
+sign-off passed with every figure of run release-1.2 (only the bench's
+simulation time differs). ``make metal-held`` stops before the GDS and the
+views when the rebuilt DEF differs, and ``make metal-lef`` holds the
+abstract after the views are written. The GDS carries its write time, so it
+is not hashed; it is streamed from the held DEF by the unchanged script.
+Sign-off keeps release 1.2's frozen table against release 1.1.
+
+The testbench gains directed phases for the mutants that the draws with
+seeds 2 to 9 found uncaught, and for commands and snapshots with
+``core_clk`` slower than ``cfg_clk`` (tests/README.rst, Directed phases).
+They are phases of existing runs, because sign-off's bench takes twelve
+runs, and each was seen failing on its mutant. The testbench is now a
+committed source in tb/: the main module and its included files of
+phases. Two mutants change TILES only above 131,071 tiles, which would take
+about 33.8 million core cycles, so they stay long-counter survivors.
+
+One new test fails on release 1.2's RTL. After a tile record whose *N* is
+far above the refill rule's count, the weight stream stops and the tiles
+after it are lost, while the interface leaves only that tile and the next
+unspecified. Release 1.3 changes no RTL, so the test is the kept run
+``test=overlong`` outside the sign-off runs (``make fault-runs``), the
+pending list names the fault, and the fix is the next release's.
+
+Sign-off's DRC checks 40 of the die's 200 windows in a draw, and ``make
+drc-coverage`` draws further seeds on the held layout to check the rest
+(runs/release_1_3.rst). The hand-off views gain timing models written from
+the shift constraints at SS and FF, so the top level can time scan shift
+through the block, the reset bypass to the ready outputs included. The
+views check compares them with flat timing in shift mode, within 2 ps at
+every port except the reset pins' hold checks, which are pessimistic
+(integration notes, Scan shift timing). The functional models stay
+underated.

@@ -240,3 +240,47 @@ does not give the figure.
      - 0
      - 5,970.5
      - release_1_2.rst
+   * - start-1-2
+     - 59c58f8
+     - make signoff from a clean checkout, hashes of release 1.2's final
+       DEF and abstract; every figure equals release-1.2's but the bench
+       time, PASS
+     - +71.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 5,970.5
+     - release_1_3.rst
+   * - mutant-draws-3
+     - db180d7
+     - mutation check with the directed phases, default draw and seeds 2
+       to 13; seeds 11 to 13 again at 2c7ab37 with their new tests
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant_draws.rst
+   * - drc-coverage
+     - 59c58f8
+     - DRC draws with further seeds on release 1.2's final GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_3_windows.rst
+   * - release-1.3
+     - 2c7ab37
+     - make signoff from a clean checkout, then the release bars at
+       55188b6, PASS
+     - +71.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 5,970.5
+     - release_1_3.rst

@@ -134,5 +134,275 @@ mutant in the side-by-side testbench, except the last):
 
 Seeds 3 and 4 drawn again at 0245c6c (run mutant-draws-2) pass with 29 of
 30 and 19 of 20, and 29 of 30 and 20 of 20; the targeted counter mutants
-are caught. The ten open mutants stay in this list until the testbench
-gains their tests; the design and the draw are not changed for them.
+are caught. The ten open mutants stayed in this list until the testbench
+gained their tests in release 1.3 (below); the design and the draw were not
+changed for them.
+
+Draws with the directed phases
+------------------------------
+
+Release 1.3 adds a directed phase for each open survivor and for slow core
+clocks (tests/README.rst, Directed phases). Run mutant-draws-3 drew the
+default and seeds 2 to 9 again at db180d7, with the same sources and the new
+testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (574506d), all modules
+     - Before, control logic
+     - After (db180d7), all modules
+     - After, control logic
+     - Bars after
+   * - default
+     - 30 of 30
+     - 18 of 20
+     - 30 of 30
+     - 18 of 20
+     - pass
+   * - 2
+     - 27
+     - 18
+     - 28
+     - 19
+     - pass
+   * - 3
+     - 28
+     - 18
+     - 29
+     - 20
+     - pass
+   * - 4
+     - 28
+     - 18
+     - 30
+     - 20
+     - pass
+   * - 5
+     - 28
+     - 19
+     - 29
+     - 20
+     - pass
+   * - 6
+     - 27
+     - 19
+     - 29
+     - 20
+     - pass
+   * - 7
+     - 28
+     - 18
+     - 29
+     - 20
+     - pass
+   * - 8
+     - 23
+     - 15
+     - 25
+     - 17
+     - fail (25 of 30)
+   * - 9
+     - 24
+     - 17
+     - 26
+     - 19
+     - pass
+
+Every survivor of these draws is one of the classes above, and none is
+real:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Survivors after
+   * - Equivalent
+     - default 106, 107 (runs/mutants.rst); 2/25, 2/31, 2/103, 3/28, 5/30,
+       6/26, 8/7, 8/12, 8/23, 8/95, 8/108, 9/6, 9/9, 9/98
+   * - Equivalent for every record the interface allows
+     - 7/30, 8/32
+   * - Long count
+     - 8/21, 8/98
+   * - Not fixed by the interface
+     - 9/2, 9/7
+
+Seed 8 still misses the bar of 26 for all modules, as drawn: of its five
+survivors in that part, three are equivalent, one needs no record the
+interface allows, and one is a long count. The ten real survivors and the
+CLEAR lost at a slow core clock (8/96) are caught. Coverage of the default
+draw's runs rose from 97.7% to 98.3% of branches, with 100% of lines.
+
+Long counts. Both 8/21 (bit 17 of a snapshot) and 8/98 (bit 21 of a count)
+are in ``g_counter[2]``, which counts finished tiles (TILES). TILES only
+rises by one a tile, and a tile takes at least 258 cycles from idle, so bit
+17 needs 131,072 tiles, about 33.8 million core cycles (31.8 ms at 941 ps,
+some 870 s in the simulator and about 10,600 s at gate level), and bit 21
+about 541 million. Neither fits in a phase of the bench's 40 seconds, so
+both stay the long-counter survivors that the bars allow for.
+
+Seeds 10 to 13
+--------------
+
+Seeds 10 to 13 were then drawn once at db180d7 (run mutant-draws-3), and
+their figures are recorded as drawn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Bars
+   * - 10
+     - 30 of 30
+     - 20 of 20
+     - pass
+   * - 11
+     - 27 of 30
+     - 18 of 20
+     - pass
+   * - 12
+     - 26 of 30
+     - 20 of 20
+     - pass
+   * - 13
+     - 24 of 30
+     - 19 of 20
+     - fail (24 of 30)
+
+Their 16 survivors, each run against a hand-made copy of the mutant and,
+where equivalence is claimed by simulation, beside the unmutated RTL with
+every output compared at every edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 52
+
+   * - Mutant
+     - Line
+     - Class
+     - What changes, and the test
+   * - 11/6
+     - scale_fifo.v:60
+     - real
+     - The scale count resets to 1, so ``scl_ready`` falls with 11 beats
+       held instead of 12. ``scale_depth``: ``11 scale beats taken and
+       scl_ready 0 with no tile started, expected 12 and 0``.
+   * - 11/7
+     - config_node.v:196
+     - long count
+     - Bit 29 of a snapshot read; ERRORS has no such bit, and a counter
+       needs 2\ :sup:`29` events.
+   * - 11/23
+     - stream_window.v:389
+     - equivalent
+     - Both forms give min(1, limit) for every limit (argued from the
+       netlist).
+   * - 11/100
+     - drain.v:189
+     - equivalent
+     - An extra write of entry 1 while stalled writes the same total, and a
+       group 7 total is rewritten by group 0 before any read, as for the
+       drain's 106 (argued).
+   * - 11/105
+     - tile_control.v:84
+     - real
+     - STALL_BANK also counts while a tile is in progress. ``bank_wait``:
+       ``0 results, ADVANCE 0 STALL_BANK 142 STALL_SCALE 142 ... expected 0,
+       0, 0 and above 0``.
+   * - 12/1
+     - reset_sync.v:17
+     - real
+     - With ``test_mode`` high the core reset does not act on the drain's
+       adder, while the interface has the reset pins act directly in scan
+       test. ``test_mode_reset``: ``wgt/scl/act ready 1/1/1 one edge into a
+       core reset with test_mode high``.
+   * - 12/4
+     - stream_window.v:198
+     - equivalent for every record the interface allows
+     - Bit 8 of the beats left needs N of 2,041 or more, where the refill
+       rule allows at most 1,040 words.
+   * - 12/27
+     - fp_add32.v:186
+     - real
+     - A rounding carry does not raise the exponent. ``rounding_carry``:
+       ``result 0 ... expected tdata 3f800000, got tdata 3f000000``.
+   * - 12/31
+     - stream_window.v:484
+     - real
+     - After a step of exactly seven grants with no beat pushed, the lanes
+       take one more step. ``seven_grants``: ``ADVANCE 29 with 9 refill
+       beats sent, expected 28``.
+   * - 13/2
+     - drain.v:180
+     - equivalent
+     - Partial sums are also written in stalls and idle cycles, of the
+       held total or to an entry rewritten before use; equal side by side.
+   * - 13/12
+     - clock_gate.v:8
+     - equivalent in zero-delay simulation
+     - Slot 2 of the ingress captures its beat at the falling edge, which is
+       a timing change that static timing judges; equal side by side.
+   * - 13/21
+     - mac_lane.v:53
+     - equivalent
+     - Extra loads between tiles are cleared by the next first column;
+       equal side by side.
+   * - 13/28
+     - stream_window.v:109
+     - real
+     - ``wgt_tlast`` on a state beat no longer sets ``wgt_last``.
+       ``state_tlast``: ``register 17 reads 00000000, expected 00000002``.
+   * - 13/30
+     - fp_mul_bf16.v:139
+     - equivalent
+     - A reset value that the first advance overwrites; equal side by side.
+   * - 13/31
+     - mac_lane.v:128
+     - equivalent
+     - As 2/103 and 5/30; equal side by side.
+   * - 13/90
+     - mac_lane.v:54
+     - equivalent
+     - As 8/7, a reset value that loads a zero product; equal side by side.
+
+Each test passes on release 1.2's RTL with seeds 1 to 5 and is a phase of
+an existing run (tests/README.rst, Directed phases). The three seeds with
+real survivors were drawn again with the tests in place at 2c7ab37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (db180d7)
+     - After (2c7ab37)
+     - Survivors after
+     - Bars after
+   * - 11
+     - 27 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - 11/7, 11/23, 11/100
+     - pass
+   * - 12
+     - 26 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 12/4
+     - pass
+   * - 13
+     - 24 of 30, 19 of 20
+     - 25 of 30, 19 of 20
+     - 13/2, 13/12, 13/21, 13/30, 13/31, 13/90
+     - fail (25 of 30)
+
+No real survivor remains in any draw from the default to seed 13. Seeds 8
+and 13 miss the bar of 26 for all modules with survivors that are
+equivalent, need a record outside the format, or are long counts.
+
+While the phase for 12/4 was being weighed, a tile record with *N* = 2,100,
+far above the rule's count, stopped release 1.2's weight stream, and the
+tiles after it were lost. The interface leaves only that tile and the next
+unspecified, so this is a design fault. Its test is the kept run
+``test=overlong`` outside the sign-off runs, and signoff/pending lists it
+(tests/README.rst, Kept runs).

@@ -552,7 +552,10 @@ calls it::
     ok   ports shift FF     950 ports compared, all but the clocks core_clk, cfg_clk
     views check: PASS
 
-The check took 19 s. The functional models written by the changed script
+The check took 19 s. ``make signoff`` of run release-1.3 then wrote the
+models through the Makefile's rules from a clean checkout, and its views
+check gave the same figures at every group (runs/release_1_3.rst, Shift
+models). The functional models written by the changed script
 were byte-identical to release 1.2's, and the functional groups gave the
 same figures as before. The mean arrivals in ``shift`` were 171.2 ps
 (``core_clk``) and 87.3 ps (``cfg_clk``) at SS, and 107.1 ps and 56.1 ps
