@@ -429,6 +429,11 @@ From ``signoff run signoff/gemv_engine.toml --release``::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS gemv_engine: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+CI (``.ci/run``, ``make ci``) passed on clean clones: at f2abf31 in 17.2
+minutes on 8 threads, the first half beside the release run, and at
+db180d7 in 18.1 minutes on 4 threads beside other runs. Its mutation check
+of the longer bench took 806 s of that.
+
 Against release 1.2
 -------------------
 
