@@ -11,12 +11,12 @@ each with the run that produced it.
 Views
 -----
 
-``make signoff`` builds every hand-off view of release 1.1 from the
-committed files and its final layout into ``build/gemv_engine_1_1/views``
-(``make eco-views`` builds them alone). Release 1.0's views are still built
-by ``make views`` into ``build/gemv_engine/views``, because release 1.1 is
-an ECO on release 1.0's layout and make rebuilds that layout first. None of
-the views is committed.
+``make signoff`` builds every hand-off view of release 1.2 from the
+committed files and its held final layout into ``build/gemv_engine_1_2/views``
+(``make metal-views`` builds them alone). The views of releases 1.0 and 1.1
+are still built by ``make views`` and ``make eco-views``, because each ECO
+starts from the layout before it and make rebuilds that layout first. None
+of the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,9 @@ the views is committed.
        Liberty, because a session with both corners would give the fast
        model the slow clock-to-output. Both read
        ``views/gemv_engine_model.sdc``, the functional constraints without
-       the driving cells, and the corner's parasitics.
+       the driving cells, and the corner's parasitics. The arcs of
+       ``core_rst_n`` and ``cfg_rst_n`` come from a second model written
+       in the same session (see below).
    * - Scan shift timing models
      - ``views/gemv_engine_shift_SS.lib``, ``views/gemv_engine_shift_FF.lib``
      - Written in the same way, one session for each corner, from
@@ -75,13 +77,56 @@ reaches a port, so the models' arcs do not depend on the macro's timing
 view. This was checked with the static timer on the final netlist of run
 clean-signoff-4.
 
-The functional models leave out the block's maximum delay from each reset
-pin to the first flops of its synchronizers, so their setup checks at
-``core_rst_n`` and ``cfg_rst_n`` read 80.0 ps and 98.6 ps optimistic at SS
-(50.7 ps and 63.7 ps at FF). The top level must time the reset pins in
-``func`` against that bound from the block's constraints, not through the
-models, and the views check leaves these two checks out (Check of the
-hand-off views, section Open points).
+In ``func`` the block bounds each reset pin by a maximum delay of 941 ps
+that ignores clock latency, and the functional models carry that bound. The
+setup arcs of ``core_rst_n`` and ``cfg_rst_n`` hold no clock latency: each
+is the delay from the pin to the first flop of a synchronizer plus that
+flop's setup time, and does not change with the transition at the clock
+pin. The bound also ends at test_mode bypass gates, which have no clock and
+so no arc of their own. Where such a gate is later than a flop, the flop's
+arc is raised by the difference, so every arc of a pin covers the pin's
+latest gate. The top level bounds each reset pin in the same way, as the
+views' ``func`` SDC does, and then reads the block's own setup slack at the
+pin through the model. Timed against the clocks without that bound, the
+reset arcs give no credit for the clock latency inside the block, which is
+pessimistic. The hold of both pins is not timed in ``func``, and the models
+have no hold arc there.
+
+The views check holds each pin's setup through the model to the flat timing
+within 2 ps. On release 1.2's layout, with the block's input delay of 0 at
+the mean clock arrival, it gave the following setup slacks (Check of the
+hand-off views, section Reset pins in func). The last column is the model
+that the views flow wrote before, whose arcs subtracted the clock latency
+at the first flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Flat
+     - Model
+     - Earlier model
+   * - ``core_rst_n``
+     - SS
+     - 678.0 ps
+     - 678.0 ps
+     - 758.0 ps
+   * - ``cfg_rst_n``
+     - SS
+     - 725.7 ps
+     - 725.7 ps
+     - 824.4 ps
+   * - ``core_rst_n``
+     - FF
+     - 791.5 ps
+     - 791.5 ps
+     - 842.2 ps
+   * - ``cfg_rst_n``
+     - FF
+     - 818.2 ps
+     - 818.2 ps
+     - 881.9 ps
 
 Scan shift timing
 ~~~~~~~~~~~~~~~~~

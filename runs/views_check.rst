@@ -42,8 +42,9 @@ build/gemv_engine_1_2/views) and fails when one of the following holds:
        single port of the group differs by more than that, or a port is
        timed in one run only. The hold of ``core_rst_n`` and ``cfg_rst_n``
        in ``shift`` fails only where the model's slack is larger than the
-       flat one (section Shift models).
-   * - ``ports shift``, by corner
+       flat one (section Shift models). Their hold in ``func`` fails where
+       either run times it (section Reset pins in func).
+   * - ``ports func``, ``ports shift``, by corner
      - a port other than the mode's clock ports is in no group
 
 A missing view or constraints file, a line of the abstract, netlist header
@@ -60,45 +61,37 @@ In each mode and at each corner the routed netlist is timed flat with its
 own parasitics, the kit's cell Liberty of that corner and the macro's
 Liberty. The model of that mode and corner is timed as the only cell of a
 wrapper netlist with the same ports. Each run gives the setup and hold
-slack of every port in the groups of its mode:
+slack of every port in these groups, the same in both modes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Group
+   * - Group
      - Ports
-   * - ``func``, ``shift``
-     - weights and scales
+   * - weights and scales
      - ``wgt_*``, ``scl_*``
-   * - ``func``, ``shift``
-     - activations
+   * - activations
      - ``act_*``
-   * - ``func``, ``shift``
-     - partial sums
+   * - partial sums
      - ``psum_*``
-   * - ``func``, ``shift``
-     - reduction ring
+   * - reduction ring
      - ``ring_in``, ``ring_out``
-   * - ``func``, ``shift``
-     - register ring
+   * - register ring
      - ``cfg_in_*``, ``cfg_out_*``
-   * - ``shift``
-     - scan chains
+   * - scan chains
      - ``scan_in``, ``scan_out``
-   * - ``shift``
-     - test controls
+   * - test controls
      - ``scan_en``, ``test_mode``
-   * - ``shift``
-     - resets
+   * - resets
      - ``core_rst_n``, ``cfg_rst_n``
 
 Every port is compared on its own, and the line of a group gives the worst
 slack of each run and the largest difference at a single port. A port that
 the mode holds at a case value passes only if neither run times a path
-through it. ``scan_en`` and ``test_mode`` are such ports in ``shift``. In
-``shift`` the groups cover every port but ``core_clk`` and ``cfg_clk``, and
-the check fails if one is left out.
+through it. ``scan_en`` and ``test_mode`` are such ports in both modes. The
+groups cover every port but ``core_clk`` and ``cfg_clk``, and the check
+fails if one is left out. Until the section Reset pins in func, the
+functional groups were the first five only.
 
 Both runs read constraints derived from the views' resolved SDC of the mode
 (``gemv_engine_func.sdc`` or ``gemv_engine_shift.sdc``, as the layout tool
@@ -746,6 +739,196 @@ The views rules of the Makefile were not run through make for this record.
 The four sessions were started by hand with the variables that the rules
 export, and the check script with the arguments of ``make check-views``.
 
+Reset pins in func
+------------------
+
+Until this run the functional groups left out the scan, test and reset
+ports. A trial with every port in ``func`` (build/views13/exp_func_all)
+passed the scan chains and test controls within 0.5 ps and failed the
+resets, and the check left the reset pins out of ``func``. On release 1.2's
+views the functional models read the reset pins' setup 80.0 ps
+(``core_rst_n``) and 98.6 ps (``cfg_rst_n``) optimistic at SS, and 50.7 ps
+and 63.7 ps at FF, against the block's bound, which is ``set_max_delay 941
+-ignore_clock_latency -from`` the two pins (table under Run).
+
+Cause
+~~~~~
+
+The model writer times every input from an arrival of its own and takes
+neither the input delays nor the exceptions of its session into the arcs.
+A setup arc from a reset pin is the data delay to the synchronizer's first
+flop plus its setup time, less that flop's clock latency, as for any input.
+The bound ignores clock latency, so through the model the top level gains
+the latency that the block does not grant. At ``core_rst_n`` at SS the arc
+to ``cfg_clk`` ends at ``u_core_reset_cfg.stage_first``, whose clock pin
+the flat run reaches at 80.0 ps (early arrival), the whole optimism. The
+bound from ``cfg_rst_n`` also ends at test_mode bypass gates, whose paths
+stop there with test_mode at 0. The latest, ``_46077_/A1``, is 18.5 ps
+later than the flop ``u_cfg_reset.stage_first`` at SS (slacks 725.7 ps and
+744.3 ps flat). These endpoints have no clock, so no arc can hold them, and
+the 98.6 ps at SS is that flop's 80.1 ps of latency and those 18.5 ps.
+
+No form of the constraint in the model's copy of the SDC reaches the arcs.
+Each of these changes to ``gemv_engine_model.sdc`` gave an SS model
+identical byte for byte to the one from the unchanged copy (a session like
+the views rule's in build/h_views/explore, reading the views' parasitics):
+
+- the input delay of ``core_rst_n`` set to 300 ps at ``core_clk``
+- the bound without ``-ignore_clock_latency``
+- the bound at 500 ps
+- no bound
+
+Setting the four first flops' clock pins to zero latency
+(``set_clock_latency 0``) in the writing session gave arcs without latency,
+equal in every row of the clock transition, and ``core_rst_n`` agreed with
+the flat timing (678.0 ps). ``cfg_rst_n`` read 740.6 ps, still 14.8 ps
+optimistic because of the bypass gate, and the ``min_clock_tree_path`` arcs
+of ``core_clk`` and ``cfg_clk`` became zero, because those flops are sinks
+of the clock trees.
+
+Method
+~~~~~~
+
+flow/views.tcl now writes each functional model as before and then a
+second one in the same session, and the groups of ``core_rst_n`` and
+``cfg_rst_n`` in the second replace those in the first. Every other line
+of the model is the first writer's. Before the second model is written, the
+session lists the endpoints of each reset pin's bound (worst path to each
+endpoint, ``find_timing_paths``) and sets the clock pin of each flop among
+them to zero latency. Where an endpoint without a clock is later than a
+flop, that flop's latency is set negative by the difference in slack,
+which raises its arc to cover the gate. A table template named by the copied
+groups must be defined alike in both models, or the session stops. The
+session prints what it set:
+
+::
+
+    reset bound: core_rst_n to u_core_reset_cfg.stage_first$_DFF_P_/CLK, latency 0.00 ps
+    reset bound: core_rst_n to u_core_reset.stage_first$_DFF_P_/CLK, latency 0.00 ps
+    reset bound: cfg_rst_n to u_cfg_reset_core.stage_first$_DFF_P_/CLK, latency -14.83 ps
+    reset bound: cfg_rst_n to u_cfg_reset.stage_first$_DFF_P_/CLK, latency -18.54 ps
+
+At FF the two ``cfg_rst_n`` flops were set to -9.54 ps and -12.86 ps.
+
+The check now compares every port in ``func`` as in ``shift``. The reset
+pins' setup is compared within 2 ps like any port's. Their hold must be
+timed in neither run, since the functional constraints take both pins out
+of hold.
+
+Run
+~~~
+
+The run used release 1.2's final DEF, netlist and GDS, copied with their
+stamps to build/h_views/gemv_engine_1_2. The views were first written by
+the unchanged rules (``make BUILD=build/h_views/gemv_engine_1_2
+ECO_FINAL=1 THREADS=4 views``, with ``-o`` on the GDS, 52 s), and all of
+them were identical byte for byte to build/gemv_engine_1_2/views. With the
+changed script the same command took 62 s, and 79 s in a second run that
+wrote the same files. The shift models, abstract, netlist, parasitics and
+constraints were again identical to the earlier ones. Each functional model
+kept all 952 pins, and everything outside the groups of the two reset pins
+was identical to the model before, at SS and at FF. Those two groups kept
+their two setup arcs, templates and axes, and only table values changed.
+Then::
+
+    make BUILD=build/h_views/gemv_engine_1_2 ECO_FINAL=1 VIEWS_CHECK_DIR=build/h_views/check_after check-views
+
+    ok   setup func SS      scan chains: flat 249.3 ps, model 248.9 ps, difference -0.4 ps, 32 ports within 0.5 ps
+    ok   setup func SS      test controls: scan_en 0, test_mode 0 by case analysis, no timed path in either run
+    ok   setup func SS      resets: flat 678.0 ps, model 678.0 ps, difference +0.0 ps, 2 ports within 0.0 ps
+    ok   hold func SS       core_rst_n, cfg_rst_n: not timed in either run, as the constraints exclude them
+    ok   ports func SS      950 ports compared, all but the clocks core_clk, cfg_clk
+    ok   setup func FF      resets: flat 791.5 ps, model 791.5 ps, difference +0.0 ps, 2 ports within 0.0 ps
+    views check: PASS
+
+The check took 19 s. Every other group gave the same figures as before the
+change, and the scan chains in ``func`` agreed within 0.5 ps at SS and
+0.2 ps at FF (hold 74.2 ps and 31.0 ps in both runs).
+
+.. list-table:: Reset pins' setup in ``func`` (ps), from the check's port files
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Flat
+     - Model before
+     - Model after
+   * - ``core_rst_n``
+     - SS
+     - 678.0
+     - 758.0
+     - 678.0
+   * - ``cfg_rst_n``
+     - SS
+     - 725.7
+     - 824.4
+     - 725.7
+   * - ``core_rst_n``
+     - FF
+     - 791.5
+     - 842.2
+     - 791.5
+   * - ``cfg_rst_n``
+     - FF
+     - 818.2
+     - 881.9
+     - 818.2
+
+Every model figure after the change was within 0.003 ps of the flat one.
+
+A top level that times the reset pins against their clocks, without the
+bound, gets no latency credit from these arcs. To see that this is
+pessimistic, both runs were repeated by hand with the check's steps and
+files, with the bound taken out of the common constraints
+(build/h_views/explore/noexc). The clock-to-clock bounds then still
+held the paths into the other domain. The new models read 651.1 ps and
+725.7 ps at SS against 678.0 ps and 740.6 ps flat, and 764.3 ps and
+818.2 ps at FF against 791.5 ps and 827.8 ps (``core_rst_n``, then
+``cfg_rst_n``). The models before the change read 758.0 ps and 897.8 ps at
+SS, and 842.2 ps and 927.0 ps at FF.
+
+Bad inputs
+~~~~~~~~~~
+
+Each bad input was a folder of links to these views (build/h_views/NAME)
+with one file or the two functional models replaced, and each run exited 1
+in the script and 2 in make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - the functional models written the old way, from
+       build/h_views/gemv_engine_1_2/views_before (``bad_old_views``)
+     - ``FAIL setup func SS`` and ``FAIL setup func FF`` of the resets
+   * - functional models written with the flops at zero latency but no
+       cover for the bypass gates (``bad_nogate_views``)
+     - the same two items, at ``cfg_rst_n`` only
+   * - the views' ``func`` SDC without the hold exception from the reset
+       pins (``bad_hold_views``)
+     - ``FAIL hold func SS`` and ``FAIL hold func FF`` of the resets
+
+::
+
+    FAIL setup func SS      resets: cfg_rst_n flat 725.7 ps, model 824.4 ps, difference +98.6 ps, over 2.0 ps, 2 of 2 ports
+    FAIL setup func FF      resets: cfg_rst_n flat 818.2 ps, model 881.9 ps, difference +63.7 ps, over 2.0 ps, 2 of 2 ports
+    views check: FAIL (2 failed)
+
+    FAIL setup func SS      resets: cfg_rst_n flat 725.7 ps, model 740.6 ps, difference +14.8 ps, over 2.0 ps, 1 of 2 ports
+    FAIL setup func FF      resets: cfg_rst_n flat 818.2 ps, model 827.8 ps, difference +9.5 ps, over 2.0 ps, 1 of 2 ports
+    views check: FAIL (2 failed)
+
+    FAIL hold func SS       resets: core_rst_n is timed where the constraints exclude it, flat 9.2 ps, model none, 2 of 2 ports
+    FAIL hold func FF       resets: core_rst_n is timed where the constraints exclude it, flat -3.2 ps, model none, 2 of 2 ports
+    views check: FAIL (2 failed)
+
+The models without the gate cover were written by a copy of
+flow/views.tcl with the negative latency taken out
+(build/h_views/bad_nogate). The views rules of the Makefile ran through
+make for this record, but ``make signoff`` did not run.
+
 Open points
 -----------
 
@@ -756,38 +939,6 @@ checked. The check does not compare the views' netlist with the final
 netlist, so views that are older than the layout are found only where the
 die size differs.
 
-In ``func`` the scan, test and reset ports are still outside the groups. A
-trial with every port in ``func`` as well (build/views13/exp_func_all)
-passed the scan chains and test controls, within 0.5 ps, and failed the
-resets. The functional constraints bound each reset pin to its
-synchronizers' first flops with ``set_max_delay -ignore_clock_latency
--to`` on their pins, which the model writer drops, so the functional models
-time those pins as ordinary inputs against the clock:
-
-.. list-table:: Reset pins in ``func`` (ps)
-   :header-rows: 1
-
-   * - Check
-     - Flat
-     - Functional model
-   * - ``core_rst_n`` setup, SS
-     - 678.0
-     - 758.0
-   * - ``cfg_rst_n`` setup, SS
-     - 725.7
-     - 824.4
-   * - ``core_rst_n`` setup, FF
-     - 791.5
-     - 842.2
-   * - ``cfg_rst_n`` setup, FF
-     - 818.2
-     - 881.9
-   * - hold, both pins
-     - not timed
-     - not timed
-
-The functional models are therefore 80.0 ps and 98.6 ps optimistic in
-setup at the reset pins at SS (50.7 ps and 63.7 ps at FF) against the
-block's own bound. The top
-level must not take the reset pins' setup in ``func`` from the functional
-models, and the check leaves them out until that is settled.
+The reset pins' hold in ``func`` is not compared with a slack, because the
+functional constraints take both pins out of hold. If the top level times a
+hold check there after all, the models have no arc for it.

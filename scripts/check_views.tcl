@@ -592,20 +592,26 @@ set tolerance 2.0
 # therefore only required never to exceed the flat one.
 set bounded_holds {shift {core_rst_n cfg_rst_n}}
 
+# The functional constraints take the reset pins out of hold, so neither run
+# may time a hold check there. Their setup is compared as any port's, since
+# the functional models are written to carry the pins' maximum delay.
+set untimed_holds {func {core_rst_n cfg_rst_n}}
+
 # every port but the clocks is compared in these modes
-set full_modes {shift}
+set full_modes {func shift}
 
 proc slack_text {slack} {
     expr {$slack eq "none" ? "none" : [format "%.1f ps" $slack]}
 }
 
-proc compare_group {item group flat model check bounded} {
+proc compare_group {item group flat model check bounded untimed} {
     if {![dict size $flat]} {
         report FAIL $item "$group: no port in the flat run"
         return
     }
     set faults {}
     set bounds {}
+    set excluded {}
     set over {}
     set constants {}
     set flat_worst none
@@ -620,6 +626,12 @@ proc compare_group {item group flat model check bounded} {
                 lappend faults "$name is held at $value but timed, flat [slack_text $flat_slack], model [slack_text $model_slack]"
             } else {
                 lappend constants "$name $value"
+            }
+        } elseif {$name in $untimed} {
+            if {$flat_slack ne "none" || $model_slack ne "none"} {
+                lappend faults "$name is timed where the constraints exclude it, flat [slack_text $flat_slack], model [slack_text $model_slack]"
+            } else {
+                lappend excluded $name
             }
         } elseif {$flat_slack eq "none"} {
             lappend faults "$name has no timed path in the flat run"
@@ -654,7 +666,10 @@ proc compare_group {item group flat model check bounded} {
             report ok $item [format "%s, pessimistic by %.1f ps" $text [expr {$flat_slack - $model_slack}]]
         }
     }
-    if {[llength $bounds] && [llength $bounds] / 3 == $ports} {
+    if {[llength $excluded]} {
+        report ok $item "[join $excluded {, }]: not timed in either run, as the constraints exclude them"
+    }
+    if {[llength $bounds] / 3 + [llength $excluded] == $ports && ![llength $faults]} {
         return
     }
 
@@ -685,6 +700,10 @@ dict for {mode corners} $results {
     if {[dict exists $bounded_holds $mode]} {
         set bounded [dict get $bounded_holds $mode]
     }
+    set untimed {}
+    if {[dict exists $untimed_holds $mode]} {
+        set untimed [dict get $untimed_holds $mode]
+    }
     dict for {corner runs} $corners {
         set compared {}
         dict for {group flat} [dict get $runs flat] {
@@ -694,7 +713,7 @@ dict for {mode corners} $results {
             }
             foreach check {setup hold} {
                 compare_group "$check $mode $corner" $group $flat $model $check \
-                    [expr {$check eq "hold" ? $bounded : {}}]
+                    [expr {$check eq "hold" ? $bounded : {}}] [expr {$check eq "hold" ? $untimed : {}}]
             }
             lappend compared {*}[dict keys $flat]
         }

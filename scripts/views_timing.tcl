@@ -1,21 +1,17 @@
 set kind $::env(VIEW_TIMING)
-set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set folder $::env(VIEW_CHECK_DIR)
 
-set functional_groups {
+set port_groups {
     {weights and scales} {wgt_* scl_*}
     activations {act_*}
     {partial sums} {psum_*}
     {reduction ring} {ring_in* ring_out*}
     {register ring} {cfg_in_* cfg_out_*}
-}
-set shift_groups [concat $functional_groups {
     {scan chains} {scan_in* scan_out*}
     {test controls} {scan_en test_mode}
     resets {core_rst_n cfg_rst_n}
-}]
-set port_groups [dict get [list func $functional_groups shift $shift_groups] $mode]
+}
 
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
