@@ -6,6 +6,7 @@ source [file join $model_dir engine.tcl]
 set cases_dir [file join [file dirname $model_dir] tests cases]
 set flips {}
 set selected {}
+set window skip
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set argument [lindex $argv $i]
     switch -- $argument {
@@ -15,9 +16,12 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         -flip {
             lappend flips [lindex $argv [incr i]]
         }
+        -window {
+            set window [lindex $argv [incr i]]
+        }
         default {
             if {[string match -* $argument]} {
-                puts stderr "usage: tclsh model/check.tcl ?-cases DIR? ?-flip CASE/FILE:WORD:BIT? ?CASE ...?"
+                puts stderr "usage: tclsh model/check.tcl ?-cases DIR? ?-flip CASE/FILE:WORD:BIT? ?-window skip|keep? ?CASE ...?"
                 exit 2
             }
             lappend selected $argument
@@ -229,10 +233,134 @@ foreach {label tables expected specified} [list \
 }
 puts "table_count: $matched of $total streams match"
 
+# record length: a bad record between tiles P and Q of a clean stream of
+# P, Q and S. Q follows the bad record, so only P and S stay specified, and
+# they must equal the clean stream's. The keep window must change S.
+proc length_tile {index tensor release} {
+    global flag_tables flag_lanes
+    set rows {}
+    for {set lane 0} {$lane < $flag_lanes} {incr lane} {
+        set row {}
+        for {set column 0} {$column < 256} {incr column} {
+            lappend row [tans::symbol_value [expr {(5 * $lane + 3 * $column + 7 * $index + $tensor) % 16}]]
+        }
+        lappend rows $row
+    }
+    tans::tile_record [lindex $flag_tables $tensor] $rows $tensor 0 $release
+}
+
+proc resize {record count} {
+    set header [lindex $record 0]
+    set words [lrange [tans::record_words $record] 0 [expr {(($header >> 8) & 0xFFF) - 1}]]
+    for {set j [llength $words]} {$j < 8 * (($count + 7) / 8)} {incr j} {
+        lappend words [expr {(0x9E3779B9 * ($j + 1)) >> 16 & 0xFFFF}]
+    }
+    set resized [list [expr {($header & ~(0xFFF << 8)) | ($count << 8)}] [lindex $record 1]]
+    for {set first 0} {$first < $count} {incr first 8} {
+        set beat 0
+        for {set j 0} {$j < 8} {incr j} {
+            set beat [expr {$beat | ([lindex $words [expr {$first + $j}]] << (16 * $j))}]
+        }
+        lappend resized $beat
+    }
+    return $resized
+}
+
+proc tile_slice {results tile} {
+    global flag_lanes
+    set per_tile [expr {4 * $flag_lanes}]
+    lrange $results [expr {$tile * $per_tile}] [expr {$tile * $per_tile + $per_tile - 1}]
+}
+
+set tile_p [length_tile 0 0 0]
+set tile_q [length_tile 1 1 0]
+set tile_s [length_tile 2 0 1]
+set tile_x [length_tile 3 1 0]
+set rule [expr {([lindex $tile_x 0] >> 8) & 0xFFF}]
+set length_scales [lrepeat [expr {16 * $flag_lanes}] 0x3F803F80]
+lassign [engine::run [stream_beats [list $clean_record $tile_p $tile_q $tile_s]] \
+    $flag_activations [lrange $length_scales 0 [expr {12 * $flag_lanes - 1}]] $flag_lanes] clean_results
+
+set matched 0
+set total 0
+foreach {label stream_window size tlast expected marks} [list \
+    "N = R + 1" skip [expr {$rule + 1}] last 0x10 {0 1 1 0} \
+    "N = R + 8" skip [expr {$rule + 8}] last 0x10 {0 1 1 0} \
+    "N = R + 13" skip [expr {$rule + 13}] last 0x10 {0 1 1 0} \
+    "N = R - 1" skip [expr {$rule - 1}] last 0x10 {0 1 1 0} \
+    "N = 0" skip 0 last 0x10 {0 1 1 0} \
+    "wgt_tlast also on the header" skip $rule header 0x2 {0 1 1 1} \
+    "wgt_tlast missing" skip $rule none 0x2 {0 1 1 1} \
+    "N = R + 1, keep window" keep [expr {$rule + 1}] last 0x10 {} \
+    "N = R - 1, keep window" keep [expr {$rule - 1}] last 0x10 {}] {
+    incr total
+    if {[catch {
+        set record_x [resize $tile_x $size]
+        set beats [stream_beats [list $clean_record $tile_p $record_x $tile_q $tile_s]]
+        set first_x [expr {65 + [llength $tile_p]}]
+        set last_x [expr {$first_x + [llength $record_x] - 1}]
+        switch -- $tlast {
+            header {
+                lset beats $first_x [expr {[lindex $beats $first_x] | (1 << 128)}]
+            }
+            none {
+                lset beats $last_x [expr {[lindex $beats $last_x] & ((1 << 128) - 1)}]
+            }
+        }
+        lassign [engine::run $beats $flag_activations $length_scales $flag_lanes $stream_window] \
+            results counts got unchecked open
+        if {$got != $expected || $open != 0} {
+            error [format "ERRORS 0x%X with 0x%X open, expected 0x%X" $got $open $expected]
+        }
+        if {$stream_window eq "keep"} {
+            if {[tile_slice $results 0] ne [tile_slice $clean_results 0]} {
+                error "tile P differs from the clean stream's"
+            }
+            if {[tile_slice $results 3] eq [tile_slice $clean_results 2]} {
+                error "tile S equals the clean stream's, so the stream cannot tell the keep window"
+            }
+        } else {
+            if {$unchecked ne $marks} {
+                error "unchecked tiles $unchecked, expected $marks"
+            }
+            foreach tile {0 3} clean_tile {0 2} {
+                if {[lindex $marks $tile] == 0 && [tile_slice $results $tile] ne [tile_slice $clean_results $clean_tile]} {
+                    error "tile [lindex {P X Q S} $tile] differs from the clean stream's"
+                }
+            }
+        }
+    } message]} {
+        fail "record length with $label: $message"
+    } else {
+        incr matched
+    }
+}
+
+# a record of another type is dropped up to its wgt_tlast and sets
+# record_type, and the stream stays in step
+incr total
+set junk {0x5 0x123456789ABCDEF0123456789ABCDEF2 0x2}
+if {[catch {
+    lassign [engine::run [stream_beats [list $clean_record $tile_p $junk $tile_q $tile_s]] \
+        $flag_activations [lrange $length_scales 0 [expr {12 * $flag_lanes - 1}]] $flag_lanes] \
+        results counts got unchecked open
+    if {$got != 1 || $open != 0 || $unchecked ne {0 0 0}} {
+        error [format "ERRORS 0x%X with 0x%X open and unchecked tiles %s, expected 0x1 and none" $got $open $unchecked]
+    }
+    if {$results ne $clean_results} {
+        error "results differ from the clean stream's"
+    }
+} message]} {
+    fail "record length with a record of type 5: $message"
+} else {
+    incr matched
+}
+puts "record length: $matched of $total streams match"
+
 # register identity for each lane count
 set matched 0
 set total 0
-foreach {lanes_value id param} {8 0x47454D56 0x28 7 0x47454D56 0x27 6 0x47454D56 0x26} {
+foreach {lanes_value id param} {8 0x47454D56 0x48 7 0x47454D56 0x47 6 0x47454D56 0x46} {
     incr total
     lassign [engine::registers $lanes_value] got_id got_param
     if {$got_id == $id && $got_param == $param} {
@@ -277,13 +405,13 @@ if {$selected eq {}} {
 foreach name $selected {
     set directory [file join $cases_dir $name]
     if {[catch {
-        foreach stream {wgt act scl psum counts errors registers} {
+        foreach stream {wgt act scl psum counts errors registers unchecked} {
             set $stream [read_hex [file join $directory $stream.hex]]
         }
 
         # flip one bit as the file is read, to see the check fail
         foreach flip $flips {
-            if {![regexp {^([^/]+)/(wgt|act|scl|psum|counts|errors|registers)\.hex:(\d+):(\d+)$} $flip -> flip_case stream word bit]} {
+            if {![regexp {^([^/]+)/(wgt|act|scl|psum|counts|errors|registers|unchecked)\.hex:(\d+):(\d+)$} $flip -> flip_case stream word bit]} {
                 error "bad -flip $flip"
             }
             if {$flip_case eq $name} {
@@ -303,23 +431,75 @@ foreach name $selected {
             error "counts.hex gives no lane count between 6 and 8"
         }
 
-        lassign [engine::run $wgt $act $scl $lanes] results expected_counts expected_errors
+        lassign [engine::run $wgt $act $scl $lanes $window] results expected_counts expected_errors \
+            expected_unchecked open_errors
         set mismatches 0
         if {[llength $results] != [llength $psum]} {
             fail "$name: psum.hex holds [llength $psum] results, the streams give [llength $results]"
             incr mismatches
         }
+        if {[llength $unchecked] != [lindex $counts 4]} {
+            error "unchecked.hex holds [llength $unchecked] words for [lindex $counts 4] tiles"
+        }
+        foreach mark $unchecked {
+            if {$mark ni {0 1}} {
+                error "unchecked.hex holds $mark"
+            }
+        }
+        if {$window eq "skip" && $expected_unchecked ne $unchecked} {
+            fail "$name: the model leaves tiles [lsearch -all $expected_unchecked 1] open, unchecked.hex tiles [lsearch -all $unchecked 1]"
+            incr mismatches
+        }
+
+        # results are compared on the tiles that unchecked.hex specifies, and
+        # the others must carry data 0
+        set per_tile [expr {4 * $lanes}]
         set index 0
         foreach got $results want $psum {
-            if {$got ne {} && $want ne {} && $got != $want} {
+            set tile [expr {$index / $per_tile}]
+            if {[lindex $unchecked $tile] == 1} {
+                if {$want ne {} && ($want & 0xFFFFFFFF) != 0} {
+                    if {$mismatches < 5} {
+                        fail [format "%s: result %d of unchecked tile %d has data %08llx, not 0" $name $index $tile \
+                            [expr {$want & 0xFFFFFFFF}]]
+                    }
+                    incr mismatches
+                }
+            } elseif {$got eq {} || $want eq {} || $got != $want} {
                 if {$mismatches < 5} {
-                    fail [format "%s: result %d is %010llx, psum.hex has %010llx" $name \
-                        $index $got $want]
+                    set got_text open
+                    if {$got ne {}} {
+                        set got_text [format %010llx $got]
+                    }
+                    set want_text missing
+                    if {$want ne {}} {
+                        set want_text [format %010llx $want]
+                    }
+                    fail "$name: result $index is $got_text, psum.hex has $want_text"
                 }
                 incr mismatches
             }
             incr index
         }
+
+        # a case with a refill_count error must tell the keep window apart
+        # on a tile that it specifies
+        if {[lindex $errors 0] & 0x10} {
+            lassign [engine::run $wgt $act $scl $lanes keep] keep_results
+            set differ 0
+            set index 0
+            foreach got $keep_results want $psum {
+                if {[lindex $unchecked [expr {$index / $per_tile}]] == 0 && $got ne {} && $want ne {} && $got != $want} {
+                    incr differ
+                }
+                incr index
+            }
+            if {$differ == 0} {
+                fail "$name: the keep window gives every specified result, so the case cannot tell it"
+                incr mismatches
+            }
+        }
+
         set labels {wgt_beats act_beats scl_beats results tiles tile_beats table_records bank_loads}
         foreach label $labels got $expected_counts want $counts {
             if {$got != $want} {
@@ -329,6 +509,10 @@ foreach name $selected {
         }
         if {[llength $errors] != 1} {
             error "errors.hex holds [llength $errors] words"
+        }
+        if {$open_errors != 0} {
+            fail [format "%s: the streams leave ERRORS bits 0x%X open" $name $open_errors]
+            incr mismatches
         }
         if {$expected_errors != [lindex $errors 0]} {
             fail [format "%s: ERRORS is 0x%X, errors.hex has 0x%X" $name $expected_errors [lindex $errors 0]]
@@ -358,8 +542,8 @@ foreach name $selected {
         }
         set bits [expr {128.0 * [lindex $counts 5] / ([lindex $counts 4] * $lanes * 256)}]
         set state [expr {$mismatches == 0 ? "ok" : "$mismatches mismatches"}]
-        puts [format "%s: %d tiles decoded, %d results, %.3f bits per weight, %s" $name \
-            [lindex $counts 4] [llength $results] $bits $state]
+        puts [format "%s: %d tiles decoded, %d unchecked, %d results, %.3f bits per weight, %s" $name \
+            [lindex $counts 4] [llength [lsearch -all $unchecked 1]] [llength $results] $bits $state]
     } message]} {
         fail "$name: $message"
     }

@@ -139,6 +139,9 @@ namespace eval case {
     variable loads 0
     variable banks {}
     variable bank_free {1 1}
+    variable unchecked {}
+    variable after_bad 0
+    variable bad_records {}
 }
 
 proc case::begin {case_name seed} {
@@ -157,6 +160,9 @@ proc case::begin {case_name seed} {
     variable loads 0
     variable banks {{} {}}
     variable bank_free {1 1}
+    variable unchecked {}
+    variable after_bad 0
+    variable bad_records {}
     random::seed $seed
     fp::clear_events
 }
@@ -207,6 +213,105 @@ proc case::load {bank words} {
 proc case::tile {rows tensor bank release scales} {
     variable tables
     variable table_words
+    variable tiles
+    global lanes
+    set beats [tans::tile_record [lindex $tables $tensor] $rows $tensor $bank $release]
+    if {[tans::decode_tile $beats $table_words $lanes] ne $rows} {
+        error "tile $tiles does not decode back to its weights"
+    }
+    add_tile $beats $rows $scales 0
+}
+
+# A tile on a region table (region_table below), with lane i's states A and
+# B in the regions of pair i of regions. Its refill words are random, and
+# R follows from the regions alone. A size of {offset K} or {words N} sends
+# it with N refill words instead of R, the words past R random like the
+# rest. Such a tile and the next have no specified results.
+proc case::region_tile {regions tensor bank release scales {size {}}} {
+    variable table_words
+    variable tiles
+    variable errors
+    variable bad_records
+    global lanes
+
+    set state_beat 0
+    set lane_steps {}
+    set lane 0
+    foreach pair $regions {
+        set states {}
+        foreach bits $pair {
+            lappend states [expr {$bits == 0 ? [random::below 2] : (1 << $bits) + [random::below [expr {1 << $bits}]]}]
+        }
+        set state_beat [expr {$state_beat | (([lindex $states 0] | ([lindex $states 1] << 8)) << (16 * $lane))}]
+        lappend lane_steps [tans::request_steps [::region_bit_counts $pair]]
+        incr lane
+    }
+    set rule [tcl::mathop::+ {*}[lmap steps $lane_steps {llength $steps}]]
+
+    lassign $size kind value
+    switch -- $kind {
+        {} {
+            set count $rule
+        }
+        offset {
+            set count [expr {$rule + $value}]
+        }
+        words {
+            set count $value
+        }
+        default {
+            error "record size $size is neither {offset K} nor {words N}"
+        }
+    }
+    if {$count < 0 || $count > 0xFFF} {
+        error "tile $tiles: size $size gives $count refill words"
+    }
+    set bad [expr {$count != $rule}]
+    if {$size ne {} && !$bad} {
+        error "tile $tiles: size $size leaves N equal to R"
+    }
+
+    set header [expr {2 | ($tensor << 4) | ($bank << 5) | ($release << 6) | ($count << 8)}]
+    set beats [list $header $state_beat]
+    set words {}
+    for {set first 0} {$first < $count} {incr first 8} {
+        set beat 0
+        for {set j 0} {$j < 8} {incr j} {
+            set word [expr {[random::next] & 0xFFFF}]
+            lappend words $word
+            set beat [expr {$beat | ($word << (16 * $j))}]
+        }
+        lappend beats $beat
+    }
+    set entries [lmap word $table_words {expr {($word >> (16 * $tensor)) & 0xFFFF}}]
+    set replay [tans::replay $entries $state_beat [lrange $words 0 $count-1] $lanes]
+    if {[dict get $replay requests] != $rule} {
+        error "tile $tiles: the regions give $rule requests and the replay [dict get $replay requests]"
+    }
+
+    if {$bad} {
+        set refused {}
+        if {$count < $rule} {
+            set order {}
+            set lane 0
+            foreach steps $lane_steps {
+                foreach step $steps {
+                    lappend order [expr {$step * 16 + $lane}]
+                }
+                incr lane
+            }
+            set request [lindex [lsort -integer $order] $count]
+            set refused [list [expr {$request >> 4}] [expr {$request & 15}]]
+        }
+        lappend bad_records [list $tiles $rule $count $refused]
+        set errors [expr {$errors | 0x10}]
+    }
+    add_tile $beats [dict get $replay rows] $scales $bad
+}
+
+# bookkeeping of a tile record. A bad record and the tile after it have no
+# specified results: psum.hex gives them data 0 and unchecked.hex a 1.
+proc case::add_tile {beats rows scales bad} {
     variable table_flags
     variable errors
     variable banks
@@ -215,25 +320,45 @@ proc case::tile {rows tensor bank release scales} {
     variable results
     variable tiles
     variable tile_beats
-    global lanes
+    variable unchecked
+    variable after_bad
 
+    set header [lindex $beats 0]
+    set tensor [expr {($header >> 4) & 1}]
+    set bank [expr {($header >> 5) & 1}]
     if {[lindex $bank_free $bank]} {
         error "tile $tiles names bank $bank, which holds no load"
-    }
-    set beats [tans::tile_record [lindex $tables $tensor] $rows $tensor $bank $release]
-    if {[tans::decode_tile $beats $table_words $lanes] ne $rows} {
-        error "tile $tiles does not decode back to its weights"
     }
     add_record $beats
     set errors [expr {$errors | [engine::tile_start_errors $table_flags $tensor]}]
     lappend scale_beats {*}[engine::scale_beats $scales]
-    lappend results {*}[engine::tile_results [engine::group_sums $rows [lindex $banks $bank]] $scales]
-    if {$release} {
+    if {$bad || $after_bad} {
+        lappend results {*}[unspecified_results]
+        lappend unchecked 1
+    } else {
+        lappend results {*}[engine::tile_results [engine::group_sums $rows [lindex $banks $bank]] $scales]
+        lappend unchecked 0
+    }
+    set after_bad $bad
+    if {($header >> 6) & 1} {
         lset bank_free $bank 1
     }
     incr tiles
     incr tile_beats [llength $beats]
     return $beats
+}
+
+# result words of a tile with row, token and last bit only
+proc case::unspecified_results {} {
+    global lanes
+    set results {}
+    for {set row 0} {$row < $lanes} {incr row} {
+        for {set token 0} {$token < 4} {incr token} {
+            set last [expr {$row == $lanes - 1 && $token == 3}]
+            lappend results [expr {($last << 37) | ((($row << 2) | $token) << 32)}]
+        }
+    }
+    return $results
 }
 
 proc case::write_hex {file width words} {
@@ -257,6 +382,8 @@ proc case::finish {} {
     variable table_records
     variable loads
     variable errors
+    variable unchecked
+    variable bad_records
     global out_dir lanes
 
     set directory [file join $out_dir $name]
@@ -270,11 +397,20 @@ proc case::finish {} {
     write_hex [file join $directory counts.hex] 8 $counts
     write_hex [file join $directory errors.hex] 8 [list $errors]
     write_hex [file join $directory registers.hex] 8 [engine::registers $lanes]
+    write_hex [file join $directory unchecked.hex] 1 $unchecked
 
     set bits [expr {128.0 * $tile_beats / ($tiles * $lanes * 256)}]
-    puts [format "%-10s %3d tiles %5d tile beats %6.3f bits per weight  (wgt %d, act %d, scl %d, psum %d)" \
+    puts [format "%-12s %3d tiles %5d tile beats %6.3f bits per weight  (wgt %d, act %d, scl %d, psum %d)" \
         $name $tiles $tile_beats $bits [llength $weight_beats] [llength $activation_beats] \
         [llength $scale_beats] [llength $results]]
+    foreach bad $bad_records {
+        lassign $bad tile rule count refused
+        set line [format "%-12s tile %d: R %d, N %d, %d refill beats" $name $tile $rule $count [expr {($count + 7) / 8}]]
+        if {$refused ne {}} {
+            append line [format ", first refused request at step %d from lane %d" {*}$refused]
+        }
+        puts $line
+    }
 }
 
 set started [clock milliseconds]
@@ -698,5 +834,131 @@ if {[llength $exact_lanes] != $lanes} {
 }
 case::tile [random_rows [lindex $tables_refill 0]] 0 1 1 [ordinary_scales]
 case::finish
+
+# records of the wrong length
+# Each case is tile A, the bad record X, tile B after it, then tiles C and
+# D, all on one bank load. X and B decode with tensor 1, a region table, so
+# their requests follow from their start states whatever words they read.
+# A window that starts B on the wrong word therefore starts C on the wrong
+# word too, and C's results show it.
+
+# State x takes c = floor(log2 x) bits and moves within its region, the
+# states 2**c to 2**(c+1) - 1. States 0 and 1 take none and stay. Symbols
+# are random.
+proc region_table {} {
+    set entries {}
+    for {set state 0} {$state < 256} {incr state} {
+        set bits [expr {$state < 2 ? 0 : [tans::floor_log2 $state]}]
+        set base [expr {$state < 2 ? $state : 1 << $bits}]
+        lappend entries [expr {[random::below 16] | ($bits << 4) | ($base << 8)}]
+    }
+    dict create entries $entries
+}
+
+proc region_bit_counts {pair} {
+    lassign $pair bits_a bits_b
+    set bit_counts {}
+    for {set column 0} {$column < 256} {incr column 2} {
+        lappend bit_counts $bits_a $bits_b
+    }
+    return $bit_counts
+}
+
+# One region pair per lane, with R mod 8 equal to the residue (any where it
+# is empty). A pair whose regions sum to 8 or more makes 1 request modulo 8
+# and a lighter one 2, so the residue sets the number of heavy lanes. With
+# ending 255 the last lane requests at step 255, the last requesting step,
+# so that the record's last request falls there.
+proc region_pairs {residue ending} {
+    global lanes
+    set light {}
+    set heavy {}
+    set light_255 {}
+    for {set bits_a 0} {$bits_a < 8} {incr bits_a} {
+        for {set bits_b 0} {$bits_b < 8} {incr bits_b} {
+            set pair [list $bits_a $bits_b]
+            if {$bits_a + $bits_b >= 8} {
+                lappend heavy $pair
+            } else {
+                lappend light $pair
+                if {[lindex [tans::request_steps [region_bit_counts $pair]] end] == 255} {
+                    lappend light_255 $pair
+                }
+            }
+        }
+    }
+
+    if {$residue eq {}} {
+        set heavy_lanes [random::below [expr {$lanes + 1}]]
+    } else {
+        set heavy_lanes [expr {(2 * $lanes - $residue) % 8}]
+    }
+    if {$heavy_lanes > $lanes - ($ending == 255)} {
+        error "residue $residue needs $heavy_lanes heavy lanes of $lanes"
+    }
+    set kinds [random::shuffle [concat [lrepeat $heavy_lanes heavy] [lrepeat [expr {$lanes - $heavy_lanes}] light]]]
+    if {$ending == 255} {
+        set light_lane [lsearch -exact $kinds light]
+        lset kinds $light_lane [lindex $kinds end]
+        lset kinds end light_255
+    }
+
+    set pairs {}
+    set requests 0
+    set last_step 0
+    foreach kind $kinds {
+        set choices [set $kind]
+        set pair [lindex $choices [random::below [llength $choices]]]
+        lappend pairs $pair
+        set steps [tans::request_steps [region_bit_counts $pair]]
+        incr requests [llength $steps]
+        set last_step [expr {max($last_step, [lindex $steps end])}]
+    }
+    if {$residue ne {} && $requests % 8 != $residue} {
+        error "region pairs $pairs give $requests requests, not $residue modulo 8"
+    }
+    if {$ending == 255 && $last_step != 255} {
+        error "region pairs $pairs make their last request at step $last_step"
+    }
+    return $pairs
+}
+
+# Each bad record is {residue ending size}: R mod 8, 255 where the last
+# request must fall at step 255, and the size given to case::region_tile.
+# With tensor0_after set, a table record of that tensor 0 and a new region
+# table follows the bad records, and B, C and D use it.
+proc drop_case {name seed bad_records {tensor0_after {}}} {
+    global tables_main
+    case::begin $name $seed
+    case::table [list [lindex $tables_main 0] [region_table]]
+    case::load 0 [random_bank]
+    case::tile [random_rows [lindex $tables_main 0]] 0 0 0 [ordinary_scales]
+    foreach bad $bad_records {
+        lassign $bad residue ending size
+        case::region_tile [region_pairs $residue $ending] 1 0 0 [ordinary_scales] $size
+    }
+    set tensor0 [lindex $tables_main 0]
+    if {$tensor0_after ne {}} {
+        set tensor0 $tensor0_after
+        case::table [list $tensor0 [region_table]]
+    }
+    case::region_tile [region_pairs {} {}] 1 0 0 [ordinary_scales]
+    case::tile [random_rows $tensor0] 0 0 0 [ordinary_scales]
+    case::tile [random_rows $tensor0] 0 0 1 [ordinary_scales]
+    case::finish
+}
+
+drop_case drop_plus1 0x5EED0007 {{0 {} {offset 1}}}
+drop_case drop_plus7 0x5EED0008 {{1 {} {offset 7}}}
+drop_case drop_plus9 0x5EED0009 {{4 {} {offset 9}}}
+drop_case drop_plus24 0x5EED000A {{0 {} {offset 24}}}
+drop_case drop_plus25 0x5EED000B {{7 {} {offset 25}}}
+drop_case drop_plus40 0x5EED000C {{3 {} {offset 40}}}
+drop_case drop_2100 0x5EED000D {{{} {} {words 2100}}}
+drop_case drop_4095 0x5EED000E {{{} {} {words 4095}}}
+drop_case short_minus1 0x5EED000F {{0 255 {offset -1}}}
+drop_case short_zero 0x5EED0010 {{6 {} {words 0}}}
+drop_case drop_twice 0x5EED0011 {{6 {} {offset 9}} {3 {} {offset -1}}}
+drop_case drop_table 0x5EED0012 {{2 {} {offset 25}}} [lindex $tables_reload 0]
 
 puts [format "generated in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]

@@ -254,7 +254,81 @@ proc tans::tile_header {header} {
         release [expr {($header >> 6) & 1}] words [expr {($header >> 8) & 0xFFF}]
 }
 
-# one weight row per lane, decoded by replaying the refill rule
+# the refill rule replayed on one tile as the engine runs it: requests take
+# the words in grant order, and a request beyond the last word gets no word.
+# The lane is then fed a zero word, as a lane whose bit stream has ended,
+# so the rule keeps its bit counts and the tile still takes its 257 steps.
+# An entry with a bit count above 8 stops the replay, since neither the
+# lane's weights nor its later requests are defined from there on.
+proc tans::replay {entries state_beat words lanes} {
+    set states {}
+    set buffers {}
+    set held {}
+    set rows {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set pair [expr {($state_beat >> (16 * $lane)) & 0xFFFF}]
+        lappend states [list [expr {$pair & 255}] [expr {$pair >> 8}]]
+        lappend buffers 0
+        lappend held 0
+        lappend rows {}
+    }
+
+    # a word granted at one step is available from the next step on, so
+    # the request test reads the count from before this step's decode
+    set count [llength $words]
+    set next 0
+    set refused 0
+    for {set step 0} {$step <= 256} {incr step} {
+        for {set lane 0} {$lane < $lanes} {incr lane} {
+            set available [lindex $held $lane]
+            set buffer [lindex $buffers $lane]
+            if {$step >= 1} {
+                set half [expr {($step - 1) & 1}]
+                set entry [lindex $entries [lindex $states $lane $half]]
+                set bits [expr {($entry >> 4) & 15}]
+                if {$bits > 8} {
+                    return [dict create rows {} requests $next refused $refused open 1 leftover {}]
+                }
+                if {$bits > $available} {
+                    error "lane $lane step $step needs $bits bits with $available available"
+                }
+                set value [expr {$buffer & ((1 << $bits) - 1)}]
+                set buffer [expr {$buffer >> $bits}]
+                incr available -$bits
+                lset states $lane $half [expr {(($entry >> 8) + $value) & 255}]
+                set row [lindex $rows $lane]
+                lappend row [symbol_value [expr {$entry & 15}]]
+                lset rows $lane $row
+            }
+            if {$step <= 255 && [lindex $held $lane] < 24} {
+                if {$next < $count} {
+                    set buffer [expr {$buffer | ([lindex $words $next] << $available)}]
+                } else {
+                    incr refused
+                }
+                incr available 16
+                incr next
+            }
+            lset buffers $lane $buffer
+            lset held $lane $available
+        }
+    }
+    dict create rows $rows requests $next refused $refused open 0 leftover $buffers
+}
+
+# refill words of a tile record's refill beats, padding included
+proc tans::record_words {beats} {
+    set words {}
+    foreach beat [lrange $beats 2 end] {
+        for {set j 0} {$j < 8} {incr j} {
+            lappend words [expr {($beat >> (16 * $j)) & 0xFFFF}]
+        }
+    }
+    return $words
+}
+
+# one weight row per lane from a record that the encoder wrote: the record
+# must hold exactly the words that the rule grants, with zero padding
 proc tans::decode_tile {beats table_words lanes} {
     set fields [tile_header [lindex $beats 0]]
     set count [dict get $fields words]
@@ -272,74 +346,29 @@ proc tans::decode_tile {beats table_words lanes} {
     if {($state_beat >> (16 * $lanes)) != 0} {
         error "state beat bits above lane [expr {$lanes - 1}] set"
     }
-    set words {}
-    foreach beat [lrange $beats 2 end] {
-        for {set j 0} {$j < 8} {incr j} {
-            lappend words [expr {($beat >> (16 * $j)) & 0xFFFF}]
-        }
-    }
+    set words [record_words $beats]
     foreach word [lrange $words $count end] {
         if {$word != 0} {
             error "padding word of the last beat is not zero"
         }
     }
 
-    set states {}
-    set buffers {}
-    set held {}
-    set rows {}
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-        set pair [expr {($state_beat >> (16 * $lane)) & 0xFFFF}]
-        lappend states [list [expr {$pair & 255}] [expr {$pair >> 8}]]
-        lappend buffers 0
-        lappend held 0
-        lappend rows {}
+    set replay [replay $entries $state_beat [lrange $words 0 $count-1] $lanes]
+    if {[dict get $replay open]} {
+        error "tile reads a table entry with a bit count above 8"
     }
-
-    # a word granted at one step is available from the next step on, so
-    # the request test reads the count from before this step's decode
-    set next 0
-    for {set step 0} {$step <= 256} {incr step} {
-        for {set lane 0} {$lane < $lanes} {incr lane} {
-            set available [lindex $held $lane]
-            set buffer [lindex $buffers $lane]
-            if {$step >= 1} {
-                set half [expr {($step - 1) & 1}]
-                set entry [lindex $entries [lindex $states $lane $half]]
-                set bits [expr {($entry >> 4) & 15}]
-                if {$bits > 8} {
-                    error "table entry with bit count $bits"
-                }
-                if {$bits > $available} {
-                    error "lane $lane step $step needs $bits bits with $available available"
-                }
-                set value [expr {$buffer & ((1 << $bits) - 1)}]
-                set buffer [expr {$buffer >> $bits}]
-                incr available -$bits
-                lset states $lane $half [expr {(($entry >> 8) + $value) & 255}]
-                set row [lindex $rows $lane]
-                lappend row [symbol_value [expr {$entry & 15}]]
-                lset rows $lane $row
-            }
-            if {$step <= 255 && [lindex $held $lane] < 24} {
-                if {$next >= $count} {
-                    error "record holds $count refill words, step $step wants more"
-                }
-                set buffer [expr {$buffer | ([lindex $words $next] << $available)}]
-                incr available 16
-                incr next
-            }
-            lset buffers $lane $buffer
-            lset held $lane $available
-        }
+    if {[dict get $replay refused]} {
+        error "record holds $count refill words, the rule requests [dict get $replay requests]"
     }
-    if {$next != $count} {
-        error "record holds $count refill words, the rule grants $next"
+    if {[dict get $replay requests] != $count} {
+        error "record holds $count refill words, the rule grants [dict get $replay requests]"
     }
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-        if {[lindex $buffers $lane] != 0} {
+    set lane 0
+    foreach buffer [dict get $replay leftover] {
+        if {$buffer != 0} {
             error "lane $lane ends with non-zero unused bits"
         }
+        incr lane
     }
-    return $rows
+    dict get $replay rows
 }
