@@ -272,33 +272,33 @@ model-check:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-bench: metal-src
+bench: r14-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-ci-bench: metal-src
+ci-bench: r14-src
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff_ci
 
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-# every sign-off check on release 1.2's final layout, then the project's own
+# every sign-off check on release 1.4's final layout, then the project's own
 # checks on it; each runs even when an earlier one fails, and any failure
 # fails the target
 .PHONY: signoff ci-bench
-signoff: metal-synth metal-views metal-lef
+signoff: r14-synth r14-views r14-lef
 	@status=0; \
-	$(MAKE) --no-print-directory metal-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory r14-check-floorplan || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
-	$(METAL_MAKE) clock-report || status=1; \
-	$(METAL_MAKE) scan-shift SCAN_NETLIST=$(METAL_BUILD)/6_final.v || status=1; \
-	$(METAL_MAKE) xcheck XCHECK_RTL="$(METAL_RTL_FILES)" || status=1; \
-	$(METAL_MAKE) cell-report CELL_DEF=$(METAL_BUILD)/6_final.def || status=1; \
-	$(METAL_MAKE) macro-power POWER_TABLE=build/signoff_full/power/instances.tsv || status=1; \
-	$(METAL_MAKE) check-views || status=1; \
+	$(R14_MAKE) clock-report || status=1; \
+	$(R14_MAKE) scan-shift SCAN_NETLIST=$(R14_BUILD)/6_final.v || status=1; \
+	$(R14_MAKE) xcheck XCHECK_RTL="$(R14_RTL_FILES)" || status=1; \
+	$(R14_MAKE) cell-report CELL_DEF=$(R14_BUILD)/6_final.def || status=1; \
+	$(R14_MAKE) macro-power POWER_TABLE=build/signoff_full/power/instances.tsv || status=1; \
+	$(R14_MAKE) check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
-ci: check-tools model-check ci-bench place equiv early metal-equiv-synth
+ci: check-tools model-check ci-bench place equiv early r14-equiv-synth
 
 # a picture of the final layout
 $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
@@ -581,6 +581,8 @@ doc/images/units.png: $(METAL_BUILD)/6_final.def scripts/unit_picture.py
 # holding changed shapes; the table of windows is committed
 DRC_SEEDS = 5 6
 DRC_WINDOWS = runs/release_1_2_windows.rst
+# cell outlines, for the windows of added, removed and moved cells
+DRC_LEFS = $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 .PHONY: drc-draws
 drc-draws: metal-views
@@ -588,7 +590,7 @@ drc-draws: metal-views
 	for seed in $(DRC_SEEDS); do \
 	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) --out build/drc_seed$$seed || exit 1; \
 	done
-	$(PYTHON_EXE) scripts/drc_windows.py $(ECO_BUILD)/6_final.def $(METAL_BUILD)/6_final.def $(DRC_WINDOWS) \
+	$(PYTHON_EXE) scripts/drc_windows.py $(ECO_BUILD)/6_final.def $(METAL_BUILD)/6_final.def $(DRC_WINDOWS) $(DRC_LEFS) \
 	    default=build/signoff_full $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/drc_seed$(seed))
 
 # DRC over the whole die: draws with further seeds on the held layout, side
@@ -609,6 +611,29 @@ drc-coverage: $(foreach seed,$(DRC_COVER_SEEDS),build/drc13_seed$(seed)/report.j
 	@test -f build/signoff_full/report.json || { echo "drc-coverage: run make signoff first, whose draw is the default one"; exit 1; }
 	THREADS=$(THREADS) $(PYTHON_EXE) scripts/drc_coverage.py $(HELD_HASHES) $(METAL_BUILD)/6_final.def $(DRC_COVERAGE) \
 	    default=build/signoff_full $(foreach seed,$(DRC_COVER_SEEDS),seed$(seed)=build/drc13_seed$(seed))
+
+# Release 1.4 changes cells and wiring on release 1.2's held layout. Every
+# window with changed shapes must be checked on release 1.4's own GDS, and
+# the other windows keep release 1.2's draws, as DRC_COVERAGE lists them.
+# DRC14_CONFIG must be the configuration whose files are release 1.4's: the
+# script refuses a draw of any other layout. While a changed window has no
+# draw, drc14-coverage fails and prints the seeds that reach it, which then
+# go into DRC14_SEEDS.
+DRC14_DEF = $(R14_BUILD)/6_final.def
+DRC14_CONFIG = $(SIGNOFF_CONFIG)
+DRC14_SEEDS =
+DRC14_COVERAGE = runs/release_1_4_windows.rst
+
+build/drc14_seed%/report.json: | r14-views
+	signoff run $(DRC14_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc14_seed$* > build/drc14_seed$*.log 2>&1 || \
+	    { tail -5 build/drc14_seed$*.log; exit 1; }
+
+.PHONY: drc14-coverage
+drc14-coverage: $(foreach seed,$(DRC14_SEEDS),build/drc14_seed$(seed)/report.json)
+	@test -f build/signoff_full/report.json || { echo "drc14-coverage: run make signoff first, whose draw is the default one"; exit 1; }
+	THREADS=$(THREADS) $(PYTHON_EXE) scripts/drc_coverage.py --changes 1.2=$(METAL_BUILD)/6_final.def 1.4=$(DRC14_DEF) \
+	    $(DRC_COVERAGE) $(DRC14_COVERAGE) $(DRC_LEFS) \
+	    default=build/signoff_full $(foreach seed,$(DRC14_SEEDS),seed$(seed)=build/drc14_seed$(seed))
 
 # Runs kept apart from sign-off's twelve, because each fails on release
 # 1.2's RTL: a design fault that signoff/pending lists and the next release
@@ -632,5 +657,148 @@ exception-endpoints: $(METAL_BUILD)/6_final.def
 # release 1.2's change; the output is committed
 doc/spares.rst: $(ECO_BUILD)/eco_place.def $(METAL_BUILD)/change.def scripts/spare_table.tcl
 	tclsh scripts/spare_table.tcl $(ECO_BUILD)/spares.tsv $(METAL_BUILD)/spare_cells.tsv $(METAL_BUILD)/tie_points.tsv $@
+
+endif
+
+# release 1.4: the record-length fix and ERRORS bit 4, as a base-layer ECO on
+# release 1.2's held layout. The new cells go into free sites beside their
+# logic while every start cell keeps its place, and only their nets are
+# routed again. The change (change.tcl and change.tsv) is written by
+# scripts/eco_cones.py from the patched RTL's synthesis.
+R14_BUILD ?= build/$(DESIGN)_1_4
+R14_STAMPS = $(R14_BUILD)/stamps
+R14_CHANGE_DIR ?= $(R14_BUILD)/change
+R14_COMMON = $(FLOW_SETTINGS) flow/corners.tcl flow/release_1_4/settings.tcl flow/release_1_4/timing.tcl
+export R14_BUILD
+export R14_START = $(METAL_BUILD)/6_final.def
+export R14_CHANGE = $(R14_CHANGE_DIR)/change.tcl
+export R14_CHANGE_LIST = $(R14_CHANGE_DIR)/change.tsv
+
+.PHONY: r14-src r14-synth r14-change r14-start r14-place r14-route r14-final r14-views r14-lef
+
+ifndef ECO_FINAL
+
+# release 1.2's sources with the release 1.4 patches, the RTL's and the
+# testbench's, and the RTL's synthesis
+R14_SRC = build/eco/src_1_4
+R14_PATCHES = $(METAL_PATCHES) eco/rtl_1_4.patch
+R14_BENCH_PATCH = eco/bench_1_4.patch
+R14_RTL_FILES := $(addprefix $(R14_SRC)/,$(RTL_FILES))
+TB_FILES := $(sort $(wildcard tb/*))
+
+$(R14_STAMPS)/src: FORCE
+	$(call stamp,$(RTL_FILES) $(R14_PATCHES) $(TB_FILES) $(R14_BENCH_PATCH),)
+
+$(R14_SRC)/patched: $(R14_STAMPS)/src
+	rm -rf $(R14_SRC) && mkdir -p $(R14_SRC)
+	cp -r rtl tb $(R14_SRC)/
+	for patch in $(R14_PATCHES) $(R14_BENCH_PATCH); do patch -s -d $(R14_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+r14-src: $(R14_SRC)/patched
+
+$(R14_STAMPS)/synth: $(R14_SRC)/patched FORCE
+	$(call stamp,$(R14_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SS_LIBS) $(MACRO_LIBS),$(DESIGN) $(LANES) $(SYNTH_EFFORT))
+
+$(R14_BUILD)/synth.v: $(R14_STAMPS)/synth
+	@mkdir -p $(R14_BUILD)/synth && rm -rf $(R14_BUILD)/synth/stages
+	$(call run_synth,$(R14_BUILD)/synth,$(R14_RTL_FILES))
+	cp $(R14_BUILD)/synth/synth.v $@
+
+r14-synth: $(R14_BUILD)/synth.v
+
+# the change: the changed registers' fan-in cones from the synthesis, on the
+# held layout's own nets
+$(R14_STAMPS)/change: $(R14_BUILD)/synth.v $(METAL_BUILD)/held.pass FORCE
+	$(call stamp,$(R14_BUILD)/synth.v $(METAL_BUILD)/6_final.v $(R14_START) scripts/eco_cones.py $(SS_LIBS) $(MACRO_LIBS) $(LAYOUT_LEFS),$(DESIGN))
+
+$(R14_BUILD)/change/change.tcl: $(R14_STAMPS)/change
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_cones.py --layout $(METAL_BUILD)/6_final.v --def $(R14_START) --new $(R14_BUILD)/synth.v \
+	    --out $(@D) > $(R14_BUILD)/change.log 2>&1 || { tail -20 $(R14_BUILD)/change.log; exit 1; }
+	@grep -E "^(changed endpoints|new registers|new cells): [0-9]|^largest cone:" $(@D)/summary.txt
+
+$(R14_BUILD)/change/change.tsv: $(R14_BUILD)/change/change.tcl
+
+r14-change: $(R14_BUILD)/change/change.tcl
+
+# the held layout's cells, extraction and timing, which the stages compare with
+$(R14_STAMPS)/start: $(METAL_BUILD)/held.pass FORCE
+	$(call stamp,$(R14_START) $(HELD_HASHES) $(R14_COMMON) flow/release_1_4/start.tcl $(FUNC_SDC) $(SHIFT_SDC),$(DESIGN))
+
+$(R14_BUILD)/start_timing.tsv: $(R14_STAMPS)/start
+	@grep -E ' $(R14_START)$$' $(HELD_HASHES) | sha256sum -c || \
+	    { echo "the start is not release 1.2's held layout: release 1.4 stops here"; exit 1; }
+	$(call run_pnr,flow/release_1_4/start.tcl,$(R14_BUILD)/start.log)
+	@grep -E "^(start|block)" $(R14_BUILD)/start.log
+
+r14-start: $(R14_BUILD)/start_timing.tsv
+
+# the change, its places, scan stitching and timing at placement
+$(R14_STAMPS)/place: $(R14_BUILD)/start_timing.tsv $(R14_CHANGE) $(R14_CHANGE_LIST) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(R14_START) $(R14_COMMON) flow/release_1_4/scan.tcl flow/release_1_4/place.tcl $(FUNC_SDC) $(SHIFT_SDC),$(DESIGN))
+
+$(R14_BUILD)/eco_place.def: $(R14_STAMPS)/place
+	$(call run_pnr,flow/release_1_4/place.tcl,$(R14_BUILD)/eco_place.log)
+	@grep -E "^(change|resized|new cell|scan|new cells|legalization|start cells|hold|start parasitics|block|eco place)" $(R14_BUILD)/eco_place.log
+
+r14-place: $(R14_BUILD)/eco_place.def
+
+# the changed nets' wires removed and routed again
+$(R14_STAMPS)/route: $(R14_BUILD)/eco_place.def FORCE
+	$(call stamp,$< $(R14_BUILD)/eco_nets.tsv $(R14_COMMON) flow/release_1_4/route.tcl $(FUNC_SDC),$(DESIGN))
+
+$(R14_BUILD)/eco_route.def: $(R14_STAMPS)/route
+	$(call run_pnr,flow/release_1_4/route.tcl,$(R14_BUILD)/eco_route.log)
+	@grep -E "^(eco route|DRT-1231)" $(R14_BUILD)/eco_route.log
+
+r14-route: $(R14_BUILD)/eco_route.def
+
+# fillers, the final layout and netlist, and the bars on the extracted layout
+$(R14_STAMPS)/final: $(R14_BUILD)/eco_route.def FORCE
+	$(call stamp,$< $(addprefix $(R14_BUILD)/,start_cells.tsv start_timing.tsv eco_cells.tsv eco_nets.tsv eco_place_timing.tsv) \
+	    $(R14_START) $(R14_COMMON) flow/release_1_4/final.tcl $(FUNC_SDC) $(SHIFT_SDC),$(DESIGN))
+
+$(R14_BUILD)/final.pass: $(R14_STAMPS)/final
+	$(call run_pnr,flow/release_1_4/final.tcl,$(R14_BUILD)/6_final.log)
+	@grep -E "^(SLVT|Design area|frozen figures|rerouted|changed nets|block|final)" $(R14_BUILD)/6_final.log
+	touch $@
+
+r14-final: $(R14_BUILD)/final.pass
+
+# GDS and views by the rules of the first section, and the abstract held to
+# release 1.2's
+R14_MAKE = $(MAKE) --no-print-directory BUILD=$(R14_BUILD) ECO_FINAL=1
+
+r14-views: $(R14_BUILD)/final.pass
+	$(R14_MAKE) gds views
+
+r14-lef: r14-views
+	@released=$$(awk '$$2 ~ /\.lef$$/ { print $$1 }' $(HELD_HASHES)); \
+	built=$$(sha256sum $(R14_BUILD)/views/$(DESIGN).lef | cut -d ' ' -f 1); \
+	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
+	    echo "the release 1.4 abstract differs from release 1.2's"; exit 1; fi; \
+	echo "release 1.4 abstract: equal to release 1.2's ($$built)"
+
+$(R14_BUILD)/check_floorplan.pass: export CHECK_DEF = $(R14_BUILD)/6_final.def
+$(R14_BUILD)/check_floorplan.pass: $(R14_BUILD)/final.pass scripts/check_floorplan.tcl $(FLOW_SETTINGS)
+	$(call run_pnr,scripts/check_floorplan.tcl,$(R14_BUILD)/check_floorplan.log)
+	touch $@
+
+.PHONY: r14-check-floorplan r14-equiv-synth
+r14-check-floorplan: $(R14_BUILD)/check_floorplan.pass
+
+# equivalence of the changed RTL's synthesis to the changed RTL; the final
+# netlist is held to both by sign-off's equiv and rtl checks
+R14_EQ_DIR = $(realpath build)/$(DESIGN)_1_4/equivalence
+
+$(R14_BUILD)/equiv/synth.pass: $(R14_BUILD)/synth.v
+	@mkdir -p $(@D)
+	rm -rf $(R14_EQ_DIR)/synth && mkdir -p $(R14_EQ_DIR)/synth
+	$(call eq_reference,$(R14_EQ_DIR)/synth,$(R14_RTL_FILES))
+	$(call eq_job,$(R14_EQ_DIR)/synth,$(R14_BUILD)/synth.v,$(R14_BUILD)/synth/stages)
+	touch $@
+
+r14-equiv-synth: $(R14_BUILD)/equiv/synth.pass
 
 endif

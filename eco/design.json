@@ -1,24 +1,24 @@
 {
   "top": "gemv_engine",
   "files": [
-    "build/eco/src_1_2/rtl/activation_banks.v",
-    "build/eco/src_1_2/rtl/bank_ram.v",
-    "build/eco/src_1_2/rtl/clock_gate.v",
-    "build/eco/src_1_2/rtl/config_node.v",
-    "build/eco/src_1_2/rtl/decode_lane.v",
-    "build/eco/src_1_2/rtl/drain.v",
-    "build/eco/src_1_2/rtl/fp_add32.v",
-    "build/eco/src_1_2/rtl/fp_mul_bf16.v",
-    "build/eco/src_1_2/rtl/gemv_engine.v",
-    "build/eco/src_1_2/rtl/mac_lane.v",
-    "build/eco/src_1_2/rtl/reset_sync.v",
-    "build/eco/src_1_2/rtl/result_stream.v",
-    "build/eco/src_1_2/rtl/ring_segment.v",
-    "build/eco/src_1_2/rtl/scale_fifo.v",
-    "build/eco/src_1_2/rtl/stream_window.v",
-    "build/eco/src_1_2/rtl/synchronizer.v",
-    "build/eco/src_1_2/rtl/table_ram.v",
-    "build/eco/src_1_2/rtl/tile_control.v"
+    "build/eco/src_1_4/rtl/activation_banks.v",
+    "build/eco/src_1_4/rtl/bank_ram.v",
+    "build/eco/src_1_4/rtl/clock_gate.v",
+    "build/eco/src_1_4/rtl/config_node.v",
+    "build/eco/src_1_4/rtl/decode_lane.v",
+    "build/eco/src_1_4/rtl/drain.v",
+    "build/eco/src_1_4/rtl/fp_add32.v",
+    "build/eco/src_1_4/rtl/fp_mul_bf16.v",
+    "build/eco/src_1_4/rtl/gemv_engine.v",
+    "build/eco/src_1_4/rtl/mac_lane.v",
+    "build/eco/src_1_4/rtl/reset_sync.v",
+    "build/eco/src_1_4/rtl/result_stream.v",
+    "build/eco/src_1_4/rtl/ring_segment.v",
+    "build/eco/src_1_4/rtl/scale_fifo.v",
+    "build/eco/src_1_4/rtl/stream_window.v",
+    "build/eco/src_1_4/rtl/synchronizer.v",
+    "build/eco/src_1_4/rtl/table_ram.v",
+    "build/eco/src_1_4/rtl/tile_control.v"
   ],
   "inc": [],
   "clocks": [
@@ -48,10 +48,10 @@
   "bench": {
     "top": "gemv_engine_tb",
     "files": [
-      "tb/gemv_engine_tb.sv"
+      "build/eco/src_1_4/tb/gemv_engine_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/src_1_4/tb"
     ],
     "data": [
       "tests/cases"

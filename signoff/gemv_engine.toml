@@ -2,18 +2,17 @@ include = ["signoff/gemv_engine.limits.toml", "signoff/gemv_engine.power.toml"]
 design = "eco/design.json"
 patience = 2
 
-# release 1.2: the changed RTL's synthesis is the reference, and the layout
-# is the metal-only change on release 1.1's final layout
+# release 1.4: the changed RTL's synthesis is the reference, and the layout
+# is the base-layer ECO on release 1.2's final layout
 [files]
-synth = "build/gemv_engine_1_2/synth.v"
-def = "build/gemv_engine_1_2/6_final.def"
-gds = "build/gemv_engine_1_2/6_final.gds"
+synth = "build/gemv_engine_1_4/synth.v"
+def = "build/gemv_engine_1_4/6_final.def"
+gds = "build/gemv_engine_1_4/6_final.gds"
 
 [frozen]
-start = "build/gemv_engine_1_1/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M4", "M5", "M6", "M7", "V3", "V4", "V5", "V6"]
-reason = "release 1.2 is new metal over release 1.1's base: every cell, filler and tap stays in its place, the pins, their order and the outline stay, and the change is wired on M1 to M3, so M4 to M7 and the vias from V3 up are unchanged"
+start = "build/gemv_engine_1_2/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the top level has integrated the abstract of releases 1.0 to 1.2, so release 1.4 keeps its pins, their order, the outline and every placed cell of release 1.2; the change adds cells in free sites only, and fillers are put back and are not counted"
 
 [[mode]]
 name = "func"
