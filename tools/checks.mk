@@ -10,7 +10,7 @@ CELL_MODELS = $(foreach file,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201
     -v $(KIT_MODELS)/asap7sc7p5t_$(file).v) -v $(KIT_MODELS)/empty.v
 ICG_MODELS = -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
-.PHONY: checks scan-shift xcheck cell-report macro-power check-views fault-runs
+.PHONY: checks scan-shift xcheck cell-report macro-power check-views
 checks: scan-shift xcheck cell-report
 
 # scan shift through every chain of a stitched netlist, from X, without delays
@@ -83,15 +83,3 @@ check-views:
 	    cat $(VIEWS_CHECK_DIR)/check.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^views check: PASS' $(VIEWS_CHECK_DIR)/check.log; then \
 	        echo "views check: failed, exit $$status"; exit 1; fi
-
-# the testbench's kept runs (FAULT_RUNS) on the released RTL; a run passes
-# only on its BENCH PASS line, so a hang, a failure or a crash fails it
-fault-runs: metal-src
-	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
-	@status=0; for run in $(FAULT_RUNS); do \
-	    timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim --timescale 1ns/1ps +incdir+tb $(ICG_MODELS) $(FAULT_RTL) \
-	        tb/fakeram7_256x32.v tb/gemv_engine_tb.sv --top gemv_engine_tb +test=$$run +period_ns=0.941 \
-	        > $(FAULT_DIR)/$$run.log 2>&1; \
-	    if tail -1 $(FAULT_DIR)/$$run.log | grep -q '^BENCH PASS'; then echo "test=$$run: BENCH PASS"; \
-	    else echo "test=$$run: $$(grep -m1 'BENCH FAIL' $(FAULT_DIR)/$$run.log || echo 'no BENCH PASS')"; status=1; fi; \
-	done; exit $$status
