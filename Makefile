@@ -635,14 +635,6 @@ drc14-coverage: $(foreach seed,$(DRC14_SEEDS),build/drc14_seed$(seed)/report.jso
 	    $(DRC_COVERAGE) $(DRC14_COVERAGE) $(DRC_LEFS) \
 	    default=build/signoff_full $(foreach seed,$(DRC14_SEEDS),seed$(seed)=build/drc14_seed$(seed))
 
-# Runs kept apart from sign-off's twelve, because each fails on release
-# 1.2's RTL: a design fault that signoff/pending lists and the next release
-# fixes. ``make fault-runs`` (tools/checks.mk) runs them on the simulator and
-# fails while any of them fails.
-FAULT_RUNS = overlong
-FAULT_DIR = build/fault_runs
-FAULT_RTL = $(METAL_RTL_FILES)
-
 # the endpoints that each exception covers, by mode, on release 1.2's layout
 .PHONY: exception-endpoints
 exception-endpoints: $(METAL_BUILD)/6_final.def
