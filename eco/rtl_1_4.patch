@@ -197,18 +197,17 @@ diff -ruN a/rtl/stream_window.v b/rtl/stream_window.v
  
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -369,9 +393,7 @@
+@@ -369,9 +393,6 @@
      end
    endgenerate
    wire [3:0] remaining_limit = (near_q >= LANES) ? LANE_COUNT : near_q[3:0];
 -  wire [2:0] realign = 3'd0 - head_q[2:0];
 -  wire [2:0] padding = load_q ? realign : 3'd0;
 -  wire [4:0] head_aligned = {head_q[4:3] + {1'b0, |head_q[2:0]}, 3'd0};
-+  wire [5:0] cut = load_q ? load_cut_q : 6'd0;
    wire far_left = remaining_q >= 3 * LANES;
  
    // grant count, next head and words left for every request count, from
-@@ -387,7 +409,7 @@
+@@ -387,7 +408,7 @@
      for (lane = 0; lane <= LANES; lane = lane + 1) begin : u_head
        wire [4:0] near_left = remaining_q[4:0] - {1'b0, granted_for[lane]};
        assign granted_for[lane] = (lane < remaining_limit) ? lane : remaining_limit;
@@ -217,30 +216,64 @@ diff -ruN a/rtl/stream_window.v b/rtl/stream_window.v
        assign slot_select_for[lane] = 4'b0001 << head_for[lane][4:3];
        assign rotate_select_for[lane] = 8'b00000001 << head_for[lane][2:0];
        assign near_for[lane] = (far_left || near_left >= NEAR_LIMIT) ? NEAR_LIMIT : near_left;
-@@ -416,7 +438,7 @@
+@@ -416,7 +437,7 @@
      end
    end
    wire [5:0] level_pushed = level_q + (push ? 6'd8 : 6'd0);
 -  wire [5:0] level_next = level_pushed - {2'd0, granted} - {3'd0, padding};
-+  wire [5:0] level_next = level_pushed - {2'd0, granted} - cut;
++  wire [5:0] level_next = load_q ? level_pushed - load_cut_q : level_pushed - {2'd0, granted};
    wire [11:0] remaining_next = load_q ? pending_words_q : remaining_q - {8'd0, granted};
    wire [4:0] near_loaded = (pending_words_q >= {7'd0, NEAR_LIMIT}) ? NEAR_LIMIT : pending_words_q[4:0];
    wire [4:0] near_next = load_q ? near_loaded : near_chosen_next;
-@@ -435,10 +457,12 @@
-   wire [LANES:0] under_near_pushed_for;
-   wire [4:0] near_chosen [0:LANES];
- 
-+  // a load grants nothing, so only the term for no grant takes the cut
+@@ -438,8 +459,8 @@
    genvar threshold;
    generate
      for (lane = 0; lane <= LANES; lane = lane + 1) begin : u_level
 -      wire [6:0] level_after = {1'b0, level_pushed} - {3'd0, granted_for[lane]} - {4'd0, padding};
-+      wire [5:0] lane_cut = (lane == 0) ? cut : 6'd0;
-+      wire [6:0] level_after = {1'b0, level_pushed} - {3'd0, granted_for[lane]} - {1'b0, lane_cut};
-       assign near_chosen[lane] = load_q ? near_loaded : near_for[lane];
+-      assign near_chosen[lane] = load_q ? near_loaded : near_for[lane];
++      wire [6:0] level_after = {1'b0, level_pushed} - {3'd0, granted_for[lane]};
++      assign near_chosen[lane] = near_for[lane];
        assign under_near_for[lane] = level_after < {2'd0, near_chosen[lane]};
        assign under_near_pushed_for[lane] = level_after + 7'd8 < {2'd0, near_chosen[lane]};
-@@ -486,9 +510,11 @@
+       for (threshold = 0; threshold < THRESHOLDS; threshold = threshold + 1) begin : u_below
+@@ -452,6 +473,23 @@
+     end
+   endgenerate
+ 
++  // A load grants nothing, so the level compares after a load are formed
++  // apart from the grant terms, from registers only.
++  wire [6:0] level_loaded_cut = {1'b0, level_pushed} - {1'b0, load_cut_q};
++  wire under_near_loaded = level_loaded_cut < {2'd0, near_loaded};
++  wire under_near_pushed_loaded = level_loaded_cut + 7'd8 < {2'd0, near_loaded};
++  wire [THRESHOLDS-1:0] below_loaded;
++
++  generate
++    for (threshold = 0; threshold < THRESHOLDS; threshold = threshold + 1) begin : u_below_loaded
++      if (threshold == 0) begin : u_none
++        assign below_loaded[threshold] = 1'b0;
++      end else begin : u_some
++        assign below_loaded[threshold] = level_loaded_cut < threshold;
++      end
++    end
++  endgenerate
++
+   reg [THRESHOLDS-1:0] below_chosen;
+   integer pick_level;
+ 
+@@ -468,9 +506,9 @@
+       under_near_q <= 1'b0;
+       under_near_pushed_q <= 1'b0;
+     end else begin
+-      below_q <= below_chosen;
+-      under_near_q <= |(exactly & under_near_for);
+-      under_near_pushed_q <= |(exactly & under_near_pushed_for);
++      below_q <= load_q ? below_loaded : below_chosen;
++      under_near_q <= load_q ? under_near_loaded : |(exactly & under_near_for);
++      under_near_pushed_q <= load_q ? under_near_pushed_loaded : |(exactly & under_near_pushed_for);
+     end
+   end
+ 
+@@ -486,9 +524,11 @@
      end
    endgenerate
  
@@ -254,7 +287,7 @@ diff -ruN a/rtl/stream_window.v b/rtl/stream_window.v
  
    // short_for rises with the grant count, so the largest count reached decides
    wire [LANES:0] least_lanes = least[LANES:0];
-@@ -513,6 +539,63 @@
+@@ -513,6 +553,63 @@
      end
    end
  
@@ -318,7 +351,7 @@ diff -ruN a/rtl/stream_window.v b/rtl/stream_window.v
    // each slot is written through its own clock gate
    generate
      for (word = 0; word < 4; word = word + 1) begin : u_slot_write
-@@ -622,6 +705,13 @@
+@@ -622,6 +719,13 @@
        assert (near_q == ((remaining_q >= {7'd0, NEAR_LIMIT}) ? NEAR_LIMIT : remaining_q[4:0]));
        assert (rotate_select_q[0] == 8'b00000001 << head_q[2:0]);
        assert (exactly == ({{LANES{1'b0}}, 1'b1} << requested));
