@@ -16,6 +16,15 @@ define run_synth
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 endef
 
+# synthesis of another top: $(1) the folder, $(2) the RTL, $(3) the top,
+# $(4) its constraints
+define run_synth_top
+	@echo "synthesis: $(1)/synth.log"
+	@DESIGN=$(3) LANES=$(LANES) THREADS=$(THREADS) SYNTH_DIR=$(1) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" RTL_FILES="$(abspath $(2))" SDC_FILE=$(4) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+endef
+
 # layout: $(1) the stage script, $(2) the log
 define run_pnr
 	@echo "layout: $(1), log $(2)"
