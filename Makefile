@@ -566,17 +566,6 @@ $(METAL_BUILD)/equiv/synth.pass: $(METAL_BUILD)/synth.v
 
 metal-equiv-synth: $(METAL_BUILD)/equiv/synth.pass
 
-# the units of release 1.2 in their own colours, with the spare groups, the
-# table count logic and the spare cells that the revision field uses, for
-# the README
-UNITS_BUILD = build/units
-
-doc/images/units.png: $(METAL_BUILD)/6_final.def scripts/unit_picture.py
-	@mkdir -p $(UNITS_BUILD)
-	$(PYTHON_EXE) scripts/unit_picture.py $< $(UNITS_BUILD)/units.png $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	    > $(UNITS_BUILD)/picture.log 2>&1 || { cat $(UNITS_BUILD)/picture.log; exit 1; }
-	cp $(UNITS_BUILD)/units.png $@
-
 # DRC draws beside make signoff's own, with the seeds that reach every window
 # holding changed shapes; the table of windows is committed
 DRC_SEEDS = 5 6
@@ -699,20 +688,56 @@ $(R14_BUILD)/synth.v: $(R14_STAMPS)/synth
 
 r14-synth: $(R14_BUILD)/synth.v
 
-# the change: the changed registers' fan-in cones from the synthesis, on the
-# held layout's own nets
-$(R14_STAMPS)/change: $(R14_BUILD)/synth.v $(METAL_BUILD)/held.pass FORCE
-	$(call stamp,$(R14_BUILD)/synth.v $(METAL_BUILD)/6_final.v $(R14_START) scripts/eco_cones.py $(SS_LIBS) $(MACRO_LIBS) $(LAYOUT_LEFS),$(DESIGN))
+# The change comes in two parts, written on the held layout's own nets. The
+# first is the window's load terms (eco/load_terms_1_4.v, synthesized on its
+# own), a select at each loop register that a load changes, and the load's
+# stall term; the second is the fan-in cones of every register that is still
+# changed, copied from the patched RTL's synthesis. R14_RESET_NET is the
+# window's synchronous reset in release 1.2's layout and R14_STALL_NET its
+# stall term at a load (high where the window covers the first step). The
+# whole change is then compared with the synthesis at every register and
+# port, and must equal the committed change list.
+R14_RESET_NET = net2519
+R14_STALL_NET = _29638_
+R14_CHANGE_LIST_COMMITTED = eco/change_1_4.tsv
+R14_PARTS = $(R14_BUILD)/change
 
-$(R14_BUILD)/change/change.tcl: $(R14_STAMPS)/change
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/eco_cones.py --layout $(METAL_BUILD)/6_final.v --def $(R14_START) --new $(R14_BUILD)/synth.v \
-	    --out $(@D) > $(R14_BUILD)/change.log 2>&1 || { tail -20 $(R14_BUILD)/change.log; exit 1; }
-	@grep -E "^(changed endpoints|new registers|new cells): [0-9]|^largest cone:" $(@D)/summary.txt
+$(R14_STAMPS)/load_terms: FORCE
+	$(call stamp,eco/load_terms_1_4.v eco/load_terms_1_4.sdc tools/synth.tcl tools/tools.mk $(SS_LIBS) $(MACRO_LIBS),$(LANES) $(SYNTH_EFFORT))
 
-$(R14_BUILD)/change/change.tsv: $(R14_BUILD)/change/change.tcl
+$(R14_BUILD)/load_terms/synth.v: $(R14_STAMPS)/load_terms
+	@mkdir -p $(@D) && rm -rf $(@D)/stages
+	$(call run_synth_top,$(@D),eco/load_terms_1_4.v,load_terms,eco/load_terms_1_4.sdc)
 
-r14-change: $(R14_BUILD)/change/change.tcl
+$(R14_STAMPS)/change: $(R14_BUILD)/synth.v $(R14_BUILD)/load_terms/synth.v $(METAL_BUILD)/held.pass FORCE
+	$(call stamp,$(R14_BUILD)/synth.v $(R14_BUILD)/load_terms/synth.v $(METAL_BUILD)/6_final.v $(R14_START) \
+	    scripts/eco_load_terms.py scripts/eco_cones.py flow/release_1_4/stage.tcl $(SS_LIBS) $(MACRO_LIBS) $(LAYOUT_LEFS),$(R14_RESET_NET) $(R14_STALL_NET))
+
+$(R14_PARTS)/change.tcl: $(R14_STAMPS)/change
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_load_terms.py $(METAL_BUILD)/6_final.v $(R14_START) $(R14_BUILD)/synth.v \
+	    $(R14_BUILD)/load_terms/synth.v $(R14_RESET_NET) $(R14_STALL_NET) $(@D)
+	STAGE_IN=$(R14_START) STAGE_CHANGES=$(@D)/load_terms.tcl STAGE_OUT=$(@D)/load_terms_applied \
+	    $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/release_1_4/stage.tcl > $(@D)/load_terms_applied.log 2>&1 \
+	    || { tail -20 $(@D)/load_terms_applied.log; exit 1; }
+	$(PYTHON_EXE) scripts/eco_cones.py --layout $(@D)/load_terms_applied.v --def $(@D)/load_terms_applied.def \
+	    --new $(R14_BUILD)/synth.v --out $(@D)/cones > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; exit 1; }
+	@grep -E "^(changed endpoints|new registers|new cells|patch points on internal)" $(@D)/cones/summary.txt
+	cat $(@D)/load_terms.tcl $(@D)/cones/change.tcl > $(@D)/change.tcl.new
+	cat $(@D)/load_terms.tsv $(@D)/cones/change.tsv > $(@D)/change.tsv
+	STAGE_IN=$(R14_START) STAGE_CHANGES=$(@D)/change.tcl.new STAGE_OUT=$(@D)/applied \
+	    $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/release_1_4/stage.tcl > $(@D)/applied.log 2>&1 \
+	    || { tail -20 $(@D)/applied.log; exit 1; }
+	$(PYTHON_EXE) scripts/eco_cones.py --layout $(@D)/applied.v --new $(R14_BUILD)/synth.v --compare > $(@D)/compare.log 2>&1 \
+	    || { tail -5 $(@D)/compare.log; echo "the change does not equal the synthesis"; exit 1; }
+	@grep -E "^compare:" $(@D)/compare.log
+	@cmp -s $(@D)/change.tsv $(R14_CHANGE_LIST_COMMITTED) || \
+	    { echo "the change differs from $(R14_CHANGE_LIST_COMMITTED)"; exit 1; }
+	mv $(@D)/change.tcl.new $@
+
+$(R14_PARTS)/change.tsv: $(R14_PARTS)/change.tcl
+
+r14-change: $(R14_PARTS)/change.tcl
 
 # the held layout's cells, extraction and timing, which the stages compare with
 $(R14_STAMPS)/start: $(METAL_BUILD)/held.pass FORCE
@@ -792,5 +817,16 @@ $(R14_BUILD)/equiv/synth.pass: $(R14_BUILD)/synth.v
 	touch $@
 
 r14-equiv-synth: $(R14_BUILD)/equiv/synth.pass
+
+# the units of release 1.4 in their own colours, with the spare groups, the
+# table count logic, the spare cells that the revision field uses and the
+# record-length fix, for the README
+UNITS_BUILD = build/units
+
+doc/images/units.png: $(R14_BUILD)/final.pass scripts/unit_picture.py
+	@mkdir -p $(UNITS_BUILD)
+	$(PYTHON_EXE) scripts/unit_picture.py $(R14_BUILD)/6_final.def $(UNITS_BUILD)/units.png $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    > $(UNITS_BUILD)/picture.log 2>&1 || { cat $(UNITS_BUILD)/picture.log; exit 1; }
+	cp $(UNITS_BUILD)/units.png $@
 
 endif

@@ -21,10 +21,13 @@ UNITS = [
     ("spare", "#202020", "spare cell groups"),
     ("eco", "#e0209a", "table count logic (release 1.1)"),
     ("revision", "#f0b000", "spares used in release 1.2"),
+    ("refill", "#00a8e8", "record-length fix (release 1.4)"),
 ]
 # the ECO's cells are few and small, so they are drawn enlarged
 ECO = re.compile(r"^(eco_|u_window\.table_flags_q|u_config\.errors(_snapshot)?\[3\])")
-ENLARGED = {"spare": 0.4, "eco": 1.2, "revision": 1.2}
+REFILL = re.compile(r"^(eco14_|u_window\.(load_slot_q|load_cut_q|request_count_q|word_limit_q|record_short_q|refill_error_q)"
+                    r"|u_config\.errors(_snapshot)?\[4\])")
+ENLARGED = {"spare": 0.4, "eco": 1.2, "revision": 1.2, "refill": 1.2}
 # a spare gate whose output drives a net is in use; flops and tie cells
 # always drive theirs
 SPARE_GATE = re.compile(r"^spare_.+_(nand|nor|inv|ao|buf)\d+$")
@@ -54,6 +57,8 @@ def unit_of_name(name):
         return "spare"
     if ECO.match(name):
         return "eco"
+    if REFILL.match(name):
+        return "refill"
     lane = re.match(r"u_lane\[(\d+)\]\.(u_decode|u_mac)\.", name)
     if lane:
         return lane_unit(*lane.groups())

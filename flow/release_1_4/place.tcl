@@ -292,6 +292,8 @@ check_start_cells
 proc changed_nets {} {
     set nets {}
     dict for {name kind} $::kinds {
+        # a threshold voltage swap keeps the footprint, pins and wires
+        if {$kind eq "resized"} continue
         foreach iterm [[$::block findInst $name] getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -318,6 +320,132 @@ proc estimate_timing {} {
 # changed ones estimated
 set start_rows [tsv_rows $start_timing_file]
 set flop_names [lmap inst $new_flops {$inst getName}]
+estimate_timing
+
+# Every start cell in the fan-in of a loop or changed endpoint within the
+# guard of the repair margin takes the fastest threshold voltage of its
+# footprint, in place. Repair swaps one path at a time and stops early.
+set swapped 0
+set slow_ends {}
+foreach entry [endpoint_timing [eco_endpoints [dict keys [changed_nets]] $flop_names]] {
+    lassign $entry pin setup hold
+    if {$setup ne "" && $setup < $repair_setup_margin + $vt_swap_guard} {
+        lappend slow_ends $pin
+    }
+}
+foreach entry [endpoint_timing [loop_pins]] {
+    lassign $entry pin setup hold
+    if {$setup ne "" && $setup < $repair_setup_margin + $vt_swap_guard} {
+        lappend slow_ends $pin
+    }
+}
+set slow_ends [lsort -unique $slow_ends]
+if {[llength $slow_ends]} {
+    foreach cell [get_fanin -to [get_pins $slow_ends] -flat -only_cells] {
+        set name [get_full_name $cell]
+        if {![dict exists $start_cells $name]} continue
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master getType] ne "CORE"} continue
+        if {![regsub {_75t_(L|R)$} [$master getName] {_75t_SL} fast]} continue
+        set fast_master [[ord::get_db] findMaster $fast]
+        if {$fast_master eq "NULL" || [$fast_master getWidth] != [$master getWidth]} continue
+        if {![replace_cell $inst $fast]} continue
+        dict set resized $name $fast
+        dict set kinds $name resized
+        puts "resized in place: $name from [$master getName] to $fast: threshold voltage on a path into the change"
+        incr swapped
+    }
+}
+estimate_timing
+
+# The copied gates come from synthesis unsized and unbuffered. Repair sizes
+# and buffers only the new cells and the nets that the change created; every
+# start cell and every net of the start is held.
+set start_nets {}
+dict for {pin net} $connections {
+    if {$net ne ""} {
+        dict set start_nets $net 1
+    }
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells [lmap inst $new_cells { $inst getName }]]
+set_dont_touch [get_nets *]
+set new_nets {}
+dict for {name kind} [changed_nets] {
+    if {![dict exists $start_nets $name]} {
+        lappend new_nets $name
+    }
+}
+unset_dont_touch [get_nets $new_nets]
+set before [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+repair_design -buffer_gain 4.0
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_passes 20 -skip_gate_cloning
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} continue
+    dict set kinds $name repair
+    dict set excluded $name 1
+    lappend new_cells $inst
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                [$block findGroup [$region getName]] addInst $inst
+            }
+        }
+    }
+    incr repaired
+}
+connect_supplies
+legalize $excluded
+estimate_timing
+
+# Start cells on the paths into the change's endpoints may take a faster
+# threshold voltage in place (same footprint, no wire moves). Every other
+# start cell and every start net stays held.
+set new_outputs {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend new_outputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+set change_ends [get_fanout -from $new_outputs -endpoints_only -flat]
+set cone_names {}
+foreach cell [get_fanin -to $change_ends -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {[dict exists $start_cells $name] && ![[[$block findInst $name] getMaster] isSequential]} {
+        lappend cone_names $name
+    }
+}
+puts "paths into the change: [llength $change_ends] endpoints, [llength $cone_names] start cells in their fan-in"
+unset_dont_touch [get_cells $cone_names]
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -match_cell_footprint -sequence vt_swap \
+    -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters_before $name]} {
+        dict set resized $name $master
+        dict set kinds $name resized
+        puts "resized in place: $name from [dict get $masters_before $name] to $master: threshold voltage on a path into the change"
+        incr swapped
+    }
+}
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+estimate_timing
+
+check_start_cells
+puts "repair of the new cells: $repaired buffers added; $swapped start cells resized in place"
 estimate_timing
 lassign [report_endpoints func [eco_endpoints [dict keys [changed_nets]] $flop_names]] failures rows
 
@@ -366,6 +494,16 @@ check_start_cells
 check_vt_share
 
 set placed_rows $rows
+if {[llength $failures]} {
+    # the worst paths, for the record of the failed run
+    set setup_failures [lsearch -all -inline -regexp $failures { setup -?[0-9.]+ ps$}]
+    foreach failure [lrange [lsort -real -index end-1 $setup_failures] 0 3] {
+        set pin [lindex [regexp -inline {\S+/(D|SI|SE)} $failure] 0]
+        if {$pin ne ""} {
+            report_checks -path_delay max -to [get_pins $pin] -fields {slew cap fanout} -digits 1
+        }
+    }
+}
 switch_to_shift
 lassign [report_endpoints shift [eco_endpoints [dict keys [changed_nets]] $flop_names]] shift_failures rows
 set failures [concat $failures $shift_failures]
@@ -374,7 +512,16 @@ foreach failure $failures {
     puts "under a bar at placement: $failure"
 }
 if {[llength $failures]} {
+    write_def $build/eco_place_failed.def
     error "[llength $failures] misses of the ECO's bars at placement"
+}
+
+# a cell that repair swapped back to its start master is no longer resized
+dict for {name kind} $kinds {
+    if {$kind eq "resized" && [[[$block findInst $name] getMaster] getName] eq [lindex [dict get $start_cells $name] 0]} {
+        dict unset kinds $name
+        dict unset resized $name
+    }
 }
 
 # cells and nets of the change, for the later stages, then the layout

@@ -53,10 +53,23 @@ proc chain_of {flop} {
 
 # the nearest start scan flop of the flop's module (or of an enclosing
 # one), inside the flop's placement group where it has one
+# A clock leaf takes at most two new flops, so that no leaf of the window's
+# registers launches late by their added load.
+set leaf_added {}
+set leaf_limit 2
+
+proc leaf_full {leaf} {
+    expr {[dict exists $::leaf_added [$leaf getName]] && [dict get $::leaf_added [$leaf getName]] >= $::leaf_limit}
+}
+
 proc chain_neighbour {flop x y excluded} {
-    set neighbour [nearest_scan_flop $flop $x $y $excluded [$flop getGroup]]
-    if {$neighbour eq "" && [$flop getGroup] ne "NULL"} {
-        set neighbour [nearest_scan_flop $flop $x $y $excluded NULL]
+    set neighbour ""
+    foreach spare_loop {0 1} {
+        set neighbour [nearest_scan_flop $flop $x $y $excluded [$flop getGroup] $spare_loop]
+        if {$neighbour eq "" && [$flop getGroup] ne "NULL"} {
+            set neighbour [nearest_scan_flop $flop $x $y $excluded NULL $spare_loop]
+        }
+        if {$neighbour ne ""} break
     }
     if {$neighbour eq ""} {
         error "no scan flop of the module of [$flop getName] to join"
@@ -66,7 +79,7 @@ proc chain_neighbour {flop x y excluded} {
 
 # a flop placed in a region whose flops are of other modules joins the
 # nearest one of its module outside it
-proc nearest_scan_flop {flop x y excluded group} {
+proc nearest_scan_flop {flop x y excluded group {loop_leaf_ok 1}} {
     set module [module_of [$flop getName]]
     while {$module ne ""} {
         set best ""
@@ -77,6 +90,9 @@ proc nearest_scan_flop {flop x y excluded group} {
             if {[string first $module. [string map {\\ {}} [$inst getName]]] != 0} continue
             if {$group ne "NULL" && [$inst getGroup] ne $group} continue
             if {[pin_net $inst SI] eq "NULL" || [pin_net $inst SE] eq "NULL" || [pin_net $inst CLK] eq "NULL"} continue
+            if {!$loop_leaf_ok && [leaf_full [pin_net $inst CLK]]} continue
+            # only a free-running leaf: a gated one would change the new flop's function
+            if {![regexp $::free_leaf_pattern [[pin_net $inst CLK] getName]]} continue
             set box [$inst getBBox]
             set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
             if {$best eq "" || $distance < $best_distance} {
@@ -98,7 +114,9 @@ proc stitch_flop {flop neighbour} {
             error "[$flop getName]/$pin is connected already"
         }
     }
-    [$flop findITerm CLK] connect [pin_net $neighbour CLK]
+    set leaf [pin_net $neighbour CLK]
+    dict incr ::leaf_added [$leaf getName]
+    [$flop findITerm CLK] connect $leaf
     [$flop findITerm SE] connect [pin_net $neighbour SE]
 
     # SDFHx1 has only QN, so the chain gains an inversion here
