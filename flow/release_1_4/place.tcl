@@ -379,8 +379,10 @@ dict for {name kind} [changed_nets] {
 }
 unset_dont_touch [get_nets $new_nets]
 set before [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+# copied decode gates drive up to 18 loads, which repair splits
+set_max_fanout $new_net_max_fanout [current_design]
 repair_design -buffer_gain 4.0
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_passes 20 -skip_gate_cloning
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_passes 50 -skip_gate_cloning -skip_last_gasp -sequence sizeup,buffer,vt_swap
 set repaired 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

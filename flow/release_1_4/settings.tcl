@@ -31,15 +31,10 @@ set resized_start_cells {}
 # timing: the window's grant, pointer and level loop, and the bars of the ECO
 set loop_registers {^u_window\.(head|level|below|under_near|under_near_pushed|near|remaining|slot_select|rotate_select|word)_q(\\?\[|\$)}
 set eco_setup_margin 60.0
-# a trial run may lower the setup bar to see the routed timing; a release
-# run never sets this
-if {[info exists ::env(R14_TRIAL_SETUP_BAR)]} {
-    set eco_setup_margin $::env(R14_TRIAL_SETUP_BAR)
-    puts "trial run: setup bar $eco_setup_margin ps"
-}
 set eco_hold_margin 12.0
 set repair_setup_margin 70.0
 set vt_swap_guard 20.0
+set new_net_max_fanout 6
 set setup_corner SS
 set hold_corner FF
 
