@@ -58,6 +58,17 @@ New phases
   with N = 2100 is dropped. The later tiles must be right and ERRORS must
   read 0x10 after the node is back.
 
+  last_words_push (test=hold): two tiles in which only lane 3 decodes, one
+  bit every second step, so fewer than 8 words of the first record are left
+  from step 19 to its last grant at step 242. The next record's header and
+  state beat are taken at once, and its three refill beats are held until
+  a SNAPSHOT shows the first tile inside that stretch. A second SNAPSHOT,
+  after those beats are taken, must read STALL_WINDOW 0 with ADVANCE and
+  CYCLES each up by one less than the core cycles between the two
+  captures. After the case ADVANCE must read 510, TILES 2 and every stall
+  counter 0. The tile is a new row of window_counts in
+  tb/phases_window.svh, which the window phases do not use.
+
 diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
 --- a/tb/gemv_engine_tb.sv
 +++ b/tb/gemv_engine_tb.sv
@@ -102,7 +113,7 @@ diff -ruN a/tb/gemv_engine_tb.sv b/tb/gemv_engine_tb.sv
 diff -ruN a/tb/phases_drop.svh b/tb/phases_drop.svh
 --- a/tb/phases_drop.svh
 +++ b/tb/phases_drop.svh
-@@ -0,0 +1,691 @@
+@@ -0,0 +1,791 @@
 +  // records of the wrong length and the refill_count error bit
 +  localparam logic [31:0] REFILL_COUNT = 32'h10;
 +  localparam logic [31:0] WGT_LAST = 32'h2;
@@ -773,6 +784,104 @@ diff -ruN a/tb/phases_drop.svh b/tb/phases_drop.svh
 +    $display("phase %s: %s, %s (%0.0f ns)", directed_name(phase), directed_note, directed_summary(phase), $realtime - started);
 +  endtask
 +
++  // Two tiles in which only lane 3 decodes, one bit every second step, so
++  // the record's last seven words are granted over two hundred steps. The
++  // next record's header and state beat are taken early and its refill
++  // beats are held until a SNAPSHOT shows the first tile past the point
++  // where fewer than eight of its words are left. They then enter the
++  // window while every word that the lanes still need is there, so no step
++  // may wait.
++  localparam int LAST_WORDS_TILE = 7;
++
++  function automatic int words_left_at(input int record, input int step);
++    int left;
++    left = window_words(record);
++    for (int s = 0; s < step && s <= 256; s++)
++      left -= step_grants[s];
++    return left;
++  endfunction
++
++  task automatic last_words_push();
++    logic [31:0] first [8];
++    logic [31:0] second [8];
++    logic [31:0] values [8];
++    longint first_write;
++    longint span;
++    int record;
++    int held_from;
++    int first_step;
++    int second_step;
++    int last_grant;
++    int few_left;
++    pulse_reset(1'b1, 1'b0, "");
++    drop_stream_settings();
++    build_start("last_words_push");
++    window_table(1'b0);
++    add_table(64);
++    window_tile(LAST_WORDS_TILE, 0, 1'b0);
++    window_tile(LAST_WORDS_TILE, 1, 1'b0);
++    build_finish();
++    record = tile_record(0);
++    replay_refill_rule(record);
++    last_grant = 255;
++    while (last_grant > 0 && step_grants[last_grant] == 0)
++      last_grant--;
++    few_left = 0;
++    while (few_left <= 256 && words_left_at(record, few_left) >= 8)
++      few_left++;
++    held_from = tile_first_beat[1] + 2;
++    if (few_left > 24 || last_grant < 240 || wgt_total - held_from != 3)
++      fail($sformatf("last_words_push: fewer than 8 of N %0d words left from step %0d, last grant at step %0d, %0d refill beats in the next record",
++                     window_words(record), few_left, last_grant, wgt_total - held_from));
++
++    // first tile running, the next record's refill beats held
++    wgt_step_limit = held_from;
++    start_case();
++    wait_weights(held_from);
++    while (act_index < 256)
++      @(posedge core_clk);
++    repeat (10) @(posedge core_clk);
++    #0.1;
++    aligned_snapshot();
++    first_write = command_write_cycle;
++    wgt_step_limit = -1;
++    read_snapshot(first);
++    first_step = int'(first[0]);
++    if (first[2] != 0 || first[1] + 1 != first[0] || first[3] != 0 || words_left_at(record, first_step) >= 8)
++      fail($sformatf("last_words_push: first SNAPSHOT reads CYCLES %0d ADVANCE %0d TILES %0d STALL_WINDOW %0d, %0d words left, expected a step with fewer than 8",
++                     first[0], first[1], first[2], first[3], words_left_at(record, first_step)));
++
++    // the held beats have entered the window
++    wait_weights(held_from + 3);
++    repeat (4) @(posedge core_clk);
++    #0.1;
++    aligned_snapshot();
++    span = command_write_cycle - first_write;
++    read_snapshot(second);
++    second_step = int'(second[0]) + 1;
++    $display("last_words_push: SNAPSHOTs in steps %0d and %0d of N %0d (words left %0d and %0d), %0d core cycles apart: CYCLES %0d to %0d ADVANCE %0d to %0d stalls window %0d bank %0d scale %0d output %0d",
++             first_step, second_step, window_words(record), words_left_at(record, first_step), words_left_at(record, second_step),
++             span, first[0], second[0], first[1], second[1], second[3], second[4], second[5], second[6]);
++    if (second[2] != 0 || second_step >= last_grant)
++      fail($sformatf("last_words_push: second SNAPSHOT in step %0d with TILES %0d, after the last grant at step %0d",
++                     second_step, second[2], last_grant));
++    if (second[3] != 0 || longint'(second[1] - first[1]) + 1 != span || longint'(second[0] - first[0]) + 1 != span)
++      fail($sformatf("last_words_push: STALL_WINDOW %0d, ADVANCE up by %0d and CYCLES by %0d in %0d core cycles while the next record's beats enter with %0d of %0d words left",
++                     second[3], second[1] - first[1], second[0] - first[0], span, words_left_at(record, first_step), window_words(record)));
++    if (second[4] != 0 || second[5] != 0 || second[6] != 0)
++      fail($sformatf("last_words_push: stalls bank %0d scale %0d output %0d at full rate", second[4], second[5], second[6]));
++
++    // both tiles right, each SNAPSHOT in traffic losing one step
++    wait_case_done(20000);
++    run_command(SNAPSHOT);
++    read_snapshot(values);
++    if (values[1] != 510 || values[2] != 2 || values[3] != 0 || values[4] != 0 || values[5] != 0 || values[6] != 0 || values[7] != 0)
++      fail($sformatf("last_words_push: after the case ADVANCE %0d TILES %0d stalls window %0d bank %0d scale %0d output %0d ERRORS %0x",
++                     values[1], values[2], values[3], values[4], values[5], values[6], values[7]));
++    $display("phase last_words_push: fewer than 8 of N %0d words left from step %0d to the last grant at step %0d, the next record's 3 refill beats let go at step %0d, STALL_WINDOW 0 and ADVANCE and CYCLES up by %0d in %0d cycles to step %0d, %0d results right",
++             window_words(record), few_left, last_grant, first_step, second[1] - first[1], span, second_step, psum_total);
++  endtask
++
 +  // +test=drop runs every phase here, or the one that +only names (a phase,
 +  // or a case of drop_cases)
 +  string drop_only = "";
@@ -793,6 +902,8 @@ diff -ruN a/tb/phases_drop.svh b/tb/phases_drop.svh
 +    for (int phase = 0; phase < DIRECTED_PHASES; phase++)
 +      if (drop_runs(directed_name(phase), directed_run(phase)))
 +        run_directed(phase);
++    if (drop_runs("last_words_push", "hold"))
++      last_words_push();
 +  endtask
 diff -ruN a/tb/phases_faults.svh b/tb/phases_faults.svh
 --- a/tb/phases_faults.svh
@@ -842,3 +953,23 @@ diff -ruN a/tb/phases_records.svh b/tb/phases_records.svh
                   tile_total - 2, tile_total - 3, $realtime - started);
      endcase
    endtask
+diff -ruN a/tb/phases_window.svh b/tb/phases_window.svh
+--- a/tb/phases_window.svh
++++ b/tb/phases_window.svh
+@@ -1,5 +1,5 @@
+   // stream window phases of test=pause
+-  localparam int WINDOW_TILES = 7;
++  localparam int WINDOW_TILES = 8;
+   localparam int WINDOW_CASES = 5;
+   localparam int WINDOW_OFFSETS = 0;
+   localparam int WINDOW_REFERENCE = 1;
+@@ -19,7 +19,8 @@
+     '{'{1, 0}, '{0, 0}, '{1, 0}, '{0, 0}, '{1, 0}, '{0, 0}, '{1, 0}, '{0, 0}},
+     '{'{1, 0}, '{0, 0}, '{1, 0}, '{1, 0}, '{0, 0}, '{1, 0}, '{0, 0}, '{1, 0}},
+     '{'{1, 1}, '{6, 4}, '{1, 1}, '{5, 5}, '{1, 1}, '{5, 5}, '{6, 4}, '{5, 5}},
+-    '{'{0, 0}, '{3, 0}, '{0, 0}, '{4, 4}, '{0, 0}, '{2, 3}, '{0, 0}, '{0, 0}}
++    '{'{0, 0}, '{3, 0}, '{0, 0}, '{4, 4}, '{0, 0}, '{2, 3}, '{0, 0}, '{0, 0}},
++    '{'{0, 0}, '{0, 0}, '{0, 0}, '{1, 0}, '{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}}
+   };
+   int window_case_first [WINDOW_CASES + 1] = '{0, 3, 4, 5, 6, 7};
+   bit window_chain [WINDOW_CASES] = '{0, 0, 0, 0, 1};
