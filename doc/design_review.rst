@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second review of the
 plan added S1 and S2, the review of the release 1.1 plan R11 to R15, and the
-review of the release 1.2 plan R16 to R20, and the review of the release 1.3
-plan R21 to R25. Each finding below has its
+review of the release 1.2 plan R16 to R20, the review of the release 1.3
+plan R21 to R25, and the review of the release 1.4 plan R26 to R30. Each
+finding below has its
 failing case, the fix that the design carries, and the test or run that
 covers it. A run name such as
 ``test=reload`` is a run of the testbench; the others are layout and sign-off
@@ -328,3 +329,68 @@ runs recorded in runs/.
      - Both mutants (8/21, 8/98) change TILES, which needs 131,072 tiles, or
        about 33.8 million cycles (31.8 ms), and 2,097,152 tiles for bit 21.
        They stay long-counter survivors (runs/mutant_draws.rst).
+   * - R26
+     - A record one word longer than the refill rule's count, with the rule
+       a multiple of 8, leaves the head on a beat boundary after step 256,
+       so the next load skips nothing and every later tile starts on the
+       leftover words, with no error set. A drop that flushes the window
+       loses the next record's beats, and one that acts a cycle later acts
+       on the next tile's count; both still pass the N = 2100 run.
+     - high
+     - At step 256 the window registers the next load's head slot and cut:
+       the record's words not granted, rounded up to its last beat, or the
+       whole level while a new parser state drops the beats still to come.
+       The next record's beats in the window stay.
+     - The model's cases ``drop_plus1`` (*R* = 336, *N* = 337),
+       ``drop_plus7``, ``plus9``, ``plus24``, ``plus25``, ``plus40``,
+       ``drop_2100``, ``drop_4095``, ``short_minus1`` (request refused at
+       step 255), ``short_zero``, ``drop_twice`` and ``drop_table``, each at
+       full rate and with the last beat held back (phase ``drop_cases``),
+       and ``drop_core_reset``; each failed on release 1.2
+       (tests/README.rst, Records of the wrong length; runs/release_1_4.rst,
+       Cause).
+   * - R27
+     - Release 1.1's synthesis had 27 fewer cells than release 1.0's, yet
+       its layout added 36; release 1.2's had 149 more, yet it used 18
+       spares. Whole syntheses share neither net names nor cone boundaries
+       with the layout netlist.
+     - medium
+     - The change is written on the layout netlist's own nets from the
+       patched RTL's synthesis (scripts/eco_load_terms.py and
+       scripts/eco_cones.py), compared with that synthesis at every register
+       and port, and committed as eco/change_1_4.tsv, which make holds.
+     - The change list and its counts (runs/release_1_4.rst, Change);
+       sign-off's equiv and rtl checks on the final netlist.
+   * - R28
+     - Dropping words already in the window changes the head, the level,
+       the level compares and the select copies, 78 of the 99 flops of the
+       window's region, whose loop had 11 ps over the 60 ps bar; a
+       short-record detector fed by the late requests is a new endpoint
+       across half the die.
+     - high
+     - The skip enters only through the load's operands, formed a cycle
+       ahead from registers, and the RTL forms every loop register's value
+       at a load apart from the grant terms, so the layout keeps its own
+       logic behind one select. The short record is found from a registered
+       request count and word limit, compared a cycle later.
+     - The ECO's timing at placement and after routing, every loop endpoint
+       listed (runs/release_1_4.rst, Timing).
+   * - R29
+     - The rule's 41 refill beats with ``wgt_tlast`` on the last but *N* =
+       2100 make the engine drop the next 222 beats, five whole tile records,
+       and then read a refill beat as a header.
+     - medium
+     - The interface states that later tiles are right only when every
+       record holds ceil(*N*/8) refill beats, that otherwise ``wgt_last``
+       and ``refill_count`` are set, and that a core reset brings the stream
+       back.
+     - Phase ``tlast_resync`` (test=layer): both placements of
+       ``wgt_tlast``, each followed by a core reset and good tiles.
+   * - R30
+     - Edited in place, release 1.3's testbench phases could change unnoticed
+       while the fix is checked against the same bench.
+     - medium
+     - tb/ stays release 1.3's and is held in the lock. Release 1.4's change
+       is eco/bench_1_4.patch, applied to a copy, whose description lists
+       every changed expectation and every new phase.
+     - Sign-off's lock check in CI (``make ci``).

@@ -289,12 +289,54 @@ granted) for the next step. Otherwise they wait for more refill beats, so a
 tile whose record has arrived only in part advances up to the first step at
 which this fails. A record whose *N* differs from the number of requests that
 the rule gives is outside the format, and the results of that tile and the
-next are not specified.
+next are not specified (Records of the wrong length).
 
 The lanes take a tile in 257 cycles (steps 0 to 256), of which 256 decode a
 column. With its record, bank and scales available, and space for its
 results, the next tile's step 0 follows the current tile's step 256 after at
 most 2 cycles.
+
+Records of the wrong length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let *R* be the number of words that the refill rule requests for a tile.
+The engine takes the header, the state beat and ceil(*N*/8) refill beats of
+every tile record, whatever *R* and ``wgt_tlast`` say, and never grants a
+word beyond word *N*-1. From release 1.4 on it also keeps the stream in step
+when *N* differs from *R*:
+
+* *N* > *R*: after the tile's step 256, words *R* to *N*-1 are skipped,
+  whether they are already in the window or still to arrive. Beats still to
+  arrive are taken and dropped without waiting for window space, one a
+  cycle while the host offers them. Beats of the next record that are
+  already in the window are kept, so the next tile starts on its own first
+  refill word, even where word *R* shares a beat with padding.
+* *N* < *R*: requests beyond word *N*-1 get no word, and what the lanes
+  then decode is not specified. The lanes are not stalled for the missing
+  words, and the tile still ends after its 257 steps.
+
+In both cases the ``refill_count`` error bit is set. Its event falls in the
+cycle after the tile's step 256, and the results of the tile and of the
+next tile are not specified. At most ceil(*N*/8) - ceil(*R*/8) beats are
+dropped after step 256 (510 at *N* = 4095). At full rate the engine takes
+one a cycle, the last of them at most that many cycles after step 256, and
+the next record's header in the cycle after. Before step 256 the lanes
+still wait for words beyond word *R* under the rule of Throughput, so a
+host that holds back the extra beats of an over-long record also holds back
+its tile.
+
+When every record holds exactly ceil(*N*/8) refill beats with
+``wgt_tlast`` on the last, every tile after those two is right. The engine
+counts beats by *N* alone, so a record that holds ceil(*N*/8) refill beats
+with ``wgt_tlast`` on another beat only sets ``wgt_last`` and keeps the
+stream in step. A record whose refill beats are not ceil(*N*/8), so that
+``wgt_tlast`` ends it elsewhere than *N* does, sets ``wgt_last``, and host
+and engine no longer agree where records start. Later tiles are then not
+specified, and only a core reset brings the stream back. After it, with the
+host starting again at a record boundary, every tile is right whatever
+record was in progress. The tables and their flags are kept through the
+reset (Resets), so only a table record that the reset cut short must be sent
+again.
 
 Activation stream
 -----------------
@@ -414,8 +456,8 @@ Registers
    * - 0x01
      - ``PARAM``
      - RO
-     - 0x28
-     - Bits 3:0 give ``LANES`` (8), bits 7:4 ``REVISION`` (2), bits
+     - 0x48
+     - Bits 3:0 give ``LANES`` (8), bits 7:4 ``REVISION`` (4), bits
        31:8 read 0
    * - 0x02
      - ``SCRATCH``
@@ -474,7 +516,8 @@ Registers
      - RO
      - 0
      - Snapshot of the sticky error bits: bit 0 ``record_type``, bit 1
-       ``wgt_last``, bit 2 ``act_last``, bit 3 ``table_count``
+       ``wgt_last``, bit 2 ``act_last``, bit 3 ``table_count``, bit 4
+       ``refill_count``
 
 The counters are 32 bits wide, count in ``core_clk`` cycles and wrap. A cycle
 is busy while a tile is between its step 0 and its step 256, or its group sums
@@ -485,11 +528,14 @@ whose condition holds in it. A tile starts only once its bank is loaded, so
 a missing bank never stalls a tile in progress, and ``STALL_BANK`` counts the
 idle cycles spent waiting for it.
 
-``REVISION`` gives the release of the engine. It reads 2 in release 1.2,
-and releases 1.0 and 1.1 read 0 in bits 7:4, so their ``PARAM`` reads 0x08.
-``ERRORS`` bit 3 (``table_count``) exists from release 1.1 on, but a block
-without it also reads 0 there. A host therefore takes a 0 in
-``table_count`` as a clean table only where ``REVISION`` is 2 or more. The
+``REVISION`` gives the release of the engine. It reads 4 in release 1.4
+and 2 in releases 1.2 and 1.3, and releases 1.0 and 1.1 read 0 in bits 7:4,
+so their ``PARAM`` reads 0x08. ``ERRORS`` bit 3 (``table_count``) exists
+from release 1.1 on and bit 4 (``refill_count``) from release 1.4 on, but a
+block without a bit also reads 0 there. A host therefore takes a 0 in
+``table_count`` as a clean table only where ``REVISION`` is 2 or more, and
+a 0 in ``refill_count`` as well-formed records only where ``REVISION`` is 4
+or more. The
 ``PARAM`` value is returned only on a read that the node answers (valid
 frame, response 0, hop count 0, read, address 0x01, out of reset). A frame at
 0x01 that passes the node keeps its data, and a write to ``PARAM`` is
@@ -504,7 +550,8 @@ With both bits the snapshot takes the values from before the clear. The
 counter events of that cycle are lost in both cases, and with CLEAR its error
 events are lost too. An error bit is sticky: once set, it stays set until a
 CLEAR is applied or the core is reset. The ``table_count`` event of a tile
-falls in the cycle in which the tile starts. The acknowledgement
+falls in the cycle in which the tile starts, and its ``refill_count`` event
+in the cycle after its step 256. The acknowledgement
 crosses back, BUSY falls, and with SNAPSHOT the bit SNAPPED is set. A
 ``COMMAND`` write while BUSY is high is ignored. The snapshot registers hold
 their values until the next SNAPSHOT is applied, so they can be read at any

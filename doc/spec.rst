@@ -591,3 +591,70 @@ views check compares them with flat timing in shift mode, within 2 ps at
 every port except the reset pins' hold checks, which are pessimistic
 (integration notes, Scan shift timing). The functional models stay
 underated.
+
+Release 1.4
+-----------
+
+Release 1.4 fixes the over-long record fault that release 1.3's kept run
+found, reports records of the wrong length in ERRORS bit 4
+(``refill_count``) and reads ``REVISION`` 4 (interface, Records of the wrong
+length and Registers). It is a base-layer ECO on release 1.2's final
+layout, rebuilt by make and held to eco/release_1_2.sha256, so the die,
+core, pins and abstract stay those of release 1.0.
+
+In release 1.2 the window aligns the head to the next beat boundary when
+the next tile loads, which skips only the padding of a record's last beat.
+A record with more words than its tile grants leaves whole beats in the
+window, and the next tile decodes them. When they do not fit, the parser
+waits for window space that only a grant or a load can free, the next
+header is never taken, and the stream stops one cycle after step 256
+(runs/release_1_4.rst, Cause).
+
+The fix drops by count. In the cycle of step 256, when no grant is made,
+the window registers the next load's head slot (``load_slot_q``) and the
+number of words that the load cuts (``load_cut_q``): the record's words not
+granted, rounded up to its last beat, when every beat of the record is in
+the window. When beats are still to come, the parser enters a drop state
+that takes them without waiting for window space, and the registers take
+the whole level, since every word in the window is then the record's. The
+next record's beats already in the window lie beyond the cut and stay. A
+short record is found from a registered copy of each grant cycle's request
+count and word limit, compared a cycle later, so no new endpoint is fed
+from the late requests. Both cases raise one registered event
+(``refill_error_q``) in the cycle after step 256.
+
+A load never coincides with a grant, so the RTL forms every loop register's
+value at a load (the level, its seventeen compares with the thresholds, the
+two compares with the words left, the head and its slot selects) from
+registers only, apart from the grant terms. Every other cycle keeps release
+1.2's expressions, and the load's stall term is formed likewise. The change
+is eco/rtl_1_4.patch, applied after releases 1.1's and 1.2's patches to a
+copy of rtl/.
+
+The change is written on the layout netlist's own nets in two parts. The
+first (scripts/eco_load_terms.py) adds the load terms, a small block
+synthesized on its own from eco/load_terms_1_4.v, and puts a select in
+front of each of the 42 loop register inputs that a load changes: the load
+term while ``load_q`` is high, the layout's own input otherwise. It also
+gives the window's stall term at a load its new value. The grant loop thus
+keeps its own logic and gains one gate. The second part
+(scripts/eco_cones.py) copies from the patched RTL's synthesis the fan-in
+cones of the registers that are still changed, the parser, the new
+registers and ERRORS bit 4, ending each cone at nets whose function the
+layout already has and patching internal nets where that is smaller. make
+compares the whole change with the synthesis at every register and port,
+and holds it to the committed change list eco/change_1_4.tsv.
+
+The ECO removes the fillers, places each new cell at the centre of the
+existing pins it connects, legalizes the new cells with every start cell
+locked, and stitches each new flop into the scan chain of the nearest flop
+of its module on a free-running clock leaf, at most two new flops a leaf.
+Repair then sizes and buffers the new cells and nets only, with a fan-out
+limit of six on the new nets, and every start cell in the fan-in of a loop
+or changed endpoint with under 90 ps of setup slack takes the fastest threshold
+voltage of its footprint in place. Such a swap moves no wire and no pin,
+and the frozen check counts it as a resize. The stage then times the change
+at placement against 60 ps setup at SS and 12 ps hold at FF in both modes.
+Only the nets of new cells and reconnected pins are routed again, the start's
+fillers are put back wherever no new cell stands, and the final stage times
+every loop and changed endpoint against the same bars.

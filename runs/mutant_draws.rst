@@ -406,3 +406,86 @@ tiles after it were lost. The interface leaves only that tile and the next
 unspecified, so this is a design fault. Its test is the kept run
 ``test=overlong`` outside the sign-off runs, and signoff/pending lists it
 (tests/README.rst, Kept runs).
+
+Release 1.4
+-----------
+
+The default draw and seeds 2 to 13 were drawn again on release 1.4's RTL
+with the release 1.4 bench of commit 5bcbfb4 (run mutant-draws-4, 3
+threads a draw, three draws side by side, 476 to 1,253 s each). Every draw
+passes the bar for control logic, and every draw but seed 8 passes the bar
+for all modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, caught
+     - Control logic, caught
+   * - default
+     - 30 of 30
+     - 18 of 20
+   * - 2, 3, 4, 5
+     - 29 of 30 each
+     - 20 of 20 each
+   * - 6, 7, 11
+     - 28 of 30 each
+     - 20, 20 and 19 of 20
+   * - 8
+     - 25 of 30 (bar 26)
+     - 17 of 20
+   * - 9, 13
+     - 26 of 30 each
+     - 19 of 20 each
+   * - 10, 12
+     - 30 of 30 each
+     - 20 of 20 each
+
+The survivors outside the changed files (stream_window.v, tile_control.v,
+config_node.v, gemv_engine.v) are those of release 1.3's draws under new
+numbers, in the classes above. The survivors in the changed files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Survivor
+     - Class
+   * - 4/20
+     - ``level_loaded_cut`` bit 0 inverted, in the level compares formed at
+       a load. At a load the cut ends on a beat boundary and the window
+       holds whole beats, so the value is a multiple of 8, and its compares
+       with the thresholds and with the words left (at least 16 for a
+       record the interface allows) come out alike for it and the next
+       value up. Equivalent for every record the interface allows.
+   * - 6/24
+     - ``under_near_pushed_loaded`` stuck at 1. It is read only in the
+       first grant cycle after a load, where at least 16 words are left,
+       so the term for many words left decides. Equivalent for every
+       record the interface allows.
+   * - 7/18
+     - ``under_near_pushed_q`` stuck at 1 in every cycle. The lanes then
+       stall when a beat is pushed while fewer than eight words of the
+       record remain, although the words are present. Results stay right;
+       only the stall counts and cycles change. Real: no run caught it
+       (all twelve pass on the hand-made mutant), and the phase
+       ``last_words_push`` was written for it (tests/README.rst).
+   * - 7/32, 8/32
+     - A threshold constant of the per-count level compares, as 7/30 and
+       8/32 of release 1.3: equivalent for every record the interface
+       allows.
+   * - 2/26, 6/28
+     - Reset values of ``pending_words_q`` and ``near_q``, rewritten before
+       use (a tile loads both). Equivalent.
+   * - 11/22
+     - The constant of ``lane < remaining_limit``, as 11/23 of release 1.3:
+       equivalent by the argument recorded there, not run side by side.
+   * - 9/19
+     - The cycle of ``wgt_last`` on a table beat, which the interface does
+       not fix (as 9/2 of release 1.3).
+   * - 8/22, 8/98, 11/7
+     - Long counts: bits 17, 21 and 29 of the tile counter and its
+       snapshot, as 8/21 and 8/98 of release 1.3.
+
+Seed 8 misses the bar for all modules by one mutant with only equivalent,
+outside-the-format and long-count survivors, as in release 1.3.
