@@ -610,7 +610,7 @@ drc-coverage: $(foreach seed,$(DRC_COVER_SEEDS),build/drc13_seed$(seed)/report.j
 # go into DRC14_SEEDS.
 DRC14_DEF = $(R14_BUILD)/6_final.def
 DRC14_CONFIG = $(SIGNOFF_CONFIG)
-DRC14_SEEDS =
+DRC14_SEEDS = 4 5 9 23 68 118 125 128 141 159 162 195 214
 DRC14_COVERAGE = runs/release_1_4_windows.rst
 
 build/drc14_seed%/report.json: | r14-views
@@ -783,17 +783,30 @@ $(R14_BUILD)/final.pass: $(R14_STAMPS)/final
 
 r14-final: $(R14_BUILD)/final.pass
 
+# Release 1.4's final layout, rebuilt, must be the released one before the
+# GDS and the views are written from it (run release-1.4 gave the hashes).
+R14_HASHES = eco/release_1_4.sha256
+
+$(R14_BUILD)/held.pass: $(R14_BUILD)/final.pass $(R14_HASHES)
+	@grep -E ' $(R14_BUILD)/6_final\.def$$' $(R14_HASHES) | sha256sum -c || \
+	    { echo "the rebuilt layout is not release 1.4's: the views stop here"; exit 1; }
+	touch $@
+
+.PHONY: r14-held
+r14-held: $(R14_BUILD)/held.pass
+
 # GDS and views by the rules of the first section, and the abstract held to
 # release 1.2's
 R14_MAKE = $(MAKE) --no-print-directory BUILD=$(R14_BUILD) ECO_FINAL=1
 
-r14-views: $(R14_BUILD)/final.pass
+r14-views: $(R14_BUILD)/held.pass
 	$(R14_MAKE) gds views
 
 r14-lef: r14-views
 	@released=$$(awk '$$2 ~ /\.lef$$/ { print $$1 }' $(HELD_HASHES)); \
+	held=$$(awk '$$2 ~ /\.lef$$/ { print $$1 }' $(R14_HASHES)); \
 	built=$$(sha256sum $(R14_BUILD)/views/$(DESIGN).lef | cut -d ' ' -f 1); \
-	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
+	if [ -z "$$released" ] || [ "$$released" != "$$built" ] || [ "$$held" != "$$built" ]; then \
 	    echo "the release 1.4 abstract differs from release 1.2's"; exit 1; fi; \
 	echo "release 1.4 abstract: equal to release 1.2's ($$built)"
 
@@ -817,6 +830,18 @@ $(R14_BUILD)/equiv/synth.pass: $(R14_BUILD)/synth.v
 	touch $@
 
 r14-equiv-synth: $(R14_BUILD)/equiv/synth.pass
+
+# the ECO's final netlist against the changed RTL, by the project's own proof
+# beside sign-off's equiv and rtl checks
+$(R14_BUILD)/equiv/eco.pass: $(R14_BUILD)/final.pass $(R14_BUILD)/synth.v
+	@mkdir -p $(@D)
+	rm -rf $(R14_EQ_DIR)/eco && mkdir -p $(R14_EQ_DIR)/eco
+	$(call eq_reference,$(R14_EQ_DIR)/eco,$(R14_RTL_FILES))
+	$(call eq_job,$(R14_EQ_DIR)/eco,$(R14_BUILD)/6_final.v,$(R14_BUILD)/synth/stages)
+	touch $@
+
+.PHONY: r14-equiv-eco
+r14-equiv-eco: $(R14_BUILD)/equiv/eco.pass
 
 # the units of release 1.4 in their own colours, with the spare groups, the
 # table count logic, the spare cells that the revision field uses and the
