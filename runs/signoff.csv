@@ -3,16 +3,16 @@ gemv_engine,bench_bits_per_weight,2.5403
 gemv_engine,bench_lane_advance_pct,99.05
 gemv_engine,bench_stream_bits_per_cycle,20.126
 gemv_engine,bench_workload_cycles,46523
-gemv_engine,cell_area_um2,5970.52
+gemv_engine,cell_area_um2,6014.79
 gemv_engine,core_area_um2,16663.4
 gemv_engine,die_area_um2,17891.4
-gemv_engine,excepted_endpoints,2016
+gemv_engine,excepted_endpoints,2024
 gemv_engine,exceptions,14
-gemv_engine,hold_slack_ns,0.0162
+gemv_engine,hold_slack_ns,0.016198
 gemv_engine,max_delays_ns,10.941
 gemv_engine,period_ns,0.941
-gemv_engine,power_mw,47.2068
-gemv_engine,setup_slack_ns,0.071262
-gemv_engine,synth_cells,29495
-gemv_engine,timed_endpoints,32998
-gemv_engine,wire_length_um,322865
+gemv_engine,power_mw,47.362
+gemv_engine,setup_slack_ns,0.07141
+gemv_engine,synth_cells,29312
+gemv_engine,timed_endpoints,33094
+gemv_engine,wire_length_um,327996
