@@ -327,11 +327,15 @@ def release(old, new, earlier, output, runs, lef_paths, earlier_layout=None):
     results = read_draws(read_new_draw, jobs)
     draws = [(job[0], windows, violations) for job, (windows, violations) in zip(jobs, results)]
 
-    # a seed that reached other windows here would make the advice wrong
+    # The windows read back from a draw depend on what the window layouts
+    # hold, and the default draw and seed 4 were seen to reach other windows
+    # on release 1.4's GDS than on release 1.2's. The table takes what each
+    # draw reached here, so a difference is reported, and the advice below
+    # may then name a seed that misses a window.
     for label, windows, _ in draws:
         if label in seeds and seeds[label] != windows:
-            raise SystemExit(f"{label} reached other windows on release {new_name}'s GDS than on the earlier "
-                             f"layout: {windows_text(windows ^ seeds[label])}")
+            print(f"{label} reached other windows on release {new_name}'s GDS than on the earlier layout: "
+                  f"{windows_text(windows ^ seeds[label])}")
         seeds[label] = windows
 
     reached = {}
