@@ -11,11 +11,12 @@ each with the run that produced it.
 Views
 -----
 
-``make signoff`` builds every hand-off view of release 1.2 from the
-committed files and its held final layout into ``build/gemv_engine_1_2/views``
-(``make metal-views`` builds them alone). The views of releases 1.0 and 1.1
-are still built by ``make views`` and ``make eco-views``, because each ECO
-starts from the layout before it and make rebuilds that layout first. None
+``make signoff`` builds every hand-off view of release 1.4 from the
+committed files and its held final layout into ``build/gemv_engine_1_4/views``
+(``make r14-views`` builds them alone). The views of releases 1.0, 1.1 and
+1.2 are still built by ``make views``, ``make eco-views`` and ``make
+metal-views``, because each ECO starts from the layout before it and make
+rebuilds that layout first. None
 of the views is committed.
 
 .. list-table::
@@ -445,14 +446,50 @@ level:
   the interface's Throughput section requires. Recovery by a core reset
   after such a record was not tested.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2 with the record-length fix, ERRORS bit 4
+(``refill_count``) and ``REVISION`` 4 (the interface's Records of the
+wrong length and Registers), made as a base-layer ECO on release 1.2's
+layout. For the top level:
+
+* The abstract is byte-identical to release 1.0's (``make r14-lef``,
+  fcd4c44a...). Die, core, pins, pin order and supply straps are unchanged,
+  and no cell of release 1.2 moved or was removed.
+* The base layers change: 349 cells of the change and 30 repair buffers
+  stand in free sites around the stream window, and 925 cells on paths
+  into the change took the SLVT flavour of their master in place (same
+  footprint, pins and wires). Fillers were removed only where new cells
+  stand. The metal changes only on the nets of new cells and of moved pins.
+* Software reads ``REVISION`` before it trusts a 0 in ``refill_count``:
+  releases 1.2 and 1.3 read PARAM as 0x28, release 1.4 as 0x48. A record
+  whose *N* differs from the refill rule's count no longer stops the
+  weight stream.
+* The netlist has 24 more functional flops, each stitched into the chain
+  of the nearest flop of its module on a free-running clock leaf. The scan
+  chains hold 484 to 500 flops, and chains 2, 3, 4, 7, 9 and 15 invert
+  (``make scan-shift``, run release-1.4).
+* The timing models are written again. The functional models now carry
+  the block's bound on the reset pins (Views), so the reset pins' setup
+  through them equals the flat figure at SS and FF (676.2 ps and 790.6 ps).
+  Every port group agrees with flat timing within 0.7 ps. Against release
+  1.2's models, the register ring's setup rose by 18.8 ps at SS (1,580.6
+  ps) and 7.4 ps at FF, the weight and scale inputs' setup fell by 3.4 ps
+  at SS (102.5 ps), the shift models' ready outputs and reset setup fell
+  by up to 2.9 ps, and the shift models' reset hold moved by 1.0 to 4.5 ps
+  (``core_rst_n`` at SS 4.7 ps, still pessimistic against the flat
+  timing). Every other group moved by less than 1 ps (views check of runs
+  release-1.3 and release-1.4).
+
 Measured figures
 ----------------
 
-The figures are release 1.3's and come from run release-1.3, which rebuilt
-the block from a clean checkout, release 1.0, the release 1.1 ECO and the
-release 1.2 change, held it to release 1.2's hashes and signed it off
-(runs/release_1_3.rst). They equal release 1.2's, and release 1.1's except
-where runs/release_1_2.rst says otherwise. Release
+The figures are release 1.4's and come from run release-1.4, which rebuilt
+the block from a clean checkout, release 1.0, the release 1.1 ECO, the
+release 1.2 change and the release 1.4 ECO, held it to release 1.2's and
+1.4's hashes and signed it off (runs/release_1_4.rst). Release 1.3's equal
+release 1.2's. Release
 1.0's figures are in runs/release_1_0.rst. Each line names the check or command that produced
 the figure.
 
@@ -464,16 +501,16 @@ the figure.
      - Value
      - Source
    * - ``core_clk``, latest arrival at the 964 port registers, SS and FF
-     - 216.1 ps, 130.7 ps
+     - 216.2 ps, 130.7 ps
      - ``make clock-report``
    * - ``core_clk``, skew at the port registers, SS and FF
-     - 22.4 ps, 15.5 ps
+     - 22.4 ps, 15.4 ps
      - ``make clock-report``
    * - ``cfg_clk``, latest arrival at the 86 port registers, SS and FF
-     - 122.0 ps, 73.1 ps
+     - 122.0 ps, 73.2 ps
      - ``make clock-report``
    * - ``cfg_clk``, skew at the port registers, SS and FF
-     - 4.0 ps, 4.9 ps
+     - 3.8 ps, 5.0 ps
      - ``make clock-report``
    * - ``core_clk``, mean arrival at the registers, SS and FF
      - 190 ps, 116 ps
@@ -492,8 +529,8 @@ the figure.
      - ``make macro-power``
    * - Block power in the sustained workload at the typical corner, and
        the macros' share (estimate)
-     - 47.2 mW, 26.8 mW
+     - 47.4 mW, 26.8 mW
      - ``signoff run``, power check
    * - Flops per scan chain, spare flops included
-     - 484 to 492
+     - 484 to 500
      - ``make scan-shift``

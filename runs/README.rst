@@ -284,3 +284,89 @@ does not give the figure.
      - 0
      - 5,970.5
      - release_1_3.rst
+   * - cause-1-2
+     - 59c58f8
+     - release 1.2's RTL with probes on N = 2100, R + 1 and R - 1 (scratch
+       bench, not kept)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_4.rst
+   * - guards-1-3
+     - 2c7ab37
+     - the guards of ``seven_grants`` and ``test_mode_reset`` on bad inputs,
+       both seen failing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_4.rst
+   * - r14-trial-1
+     - cbdc221
+     - release 1.4 ECO with every changed register's whole cone (766
+       cells), placement
+     - -364.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_4.rst
+   * - r14-trial-2
+     - 5bcbfb4
+     - load terms with selects and the remaining cones (331 cells), routed,
+       sign-off timing only
+     - +37.4
+     - 0
+     - +16.2 (FF)
+     - \-
+     - \-
+     - \-
+     - release_1_4.rst
+   * - r14-trial-3
+     - bfa5d23
+     - as trial 2 with buffered taps, SLVT selects and threshold-voltage
+       swaps, routed, sign-off timing only
+     - +52.9
+     - 0
+     - +16.2 (FF)
+     - \-
+     - \-
+     - \-
+     - release_1_4.rst
+   * - mutant-draws-4
+     - 5bcbfb4
+     - mutation check, default draw and seeds 2 to 13, release 1.4 RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutant_draws.rst
+   * - drc-draws-1-4
+     - 72a580f
+     - DRC draws with 13 seeds on release 1.4's GDS, all clean
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - release_1_4_windows.rst
+   * - release-1.4
+     - 72a580f
+     - make signoff from a clean checkout, then the release bars at
+       f641dc9, PASS
+     - +71.4
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 6,014.8
+     - release_1_4.rst
