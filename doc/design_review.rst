@@ -281,10 +281,10 @@ runs recorded in runs/.
      - Every directed phase passed on release 1.2's RTL with the default
        and seeds 1 to 5 before it joined a sign-off run. A tile record with
        *N* far above the rule's count stops release 1.2's weight stream, so
-       that test is the kept run ``test=overlong``: ``make fault-runs``
-       fails on it (``case overlong_record hangs: results 64/160``), and
-       signoff/pending and the README list it (tests/README.rst, Kept
-       runs).
+       that test was release 1.3's kept run ``test=overlong``: ``make
+       fault-runs`` failed on it (``case overlong_record hangs: results
+       64/160``), and signoff/pending listed it. Release 1.4 fixes the
+       fault, and the run is a phase of ``test=pause`` (R26).
    * - R22
      - The GDS stream writes the library's write time into the library and
        every structure, so a hash of the GDS from a clean build of 59c58f8

@@ -311,11 +311,22 @@ placement rule does not count them, and sign-off refuses an ``except``
 entry that matches no failure, so they are not named there (seen: ``fail
 listed: 1 frozen.except names that match no change: _30512_``). The layout
 stage lists them (build/gemv_engine_1_4/eco_cells.tsv, kind ``resized``).
-RELEASE_BARS
+The release bars then ran at f641dc9 in the same build, with the bench
+that holds ``last_words_push`` (``signoff run signoff/gemv_engine.toml
+--release``, 31 min)::
+
+    PASS  bench        16 of 16 items passed, 1521 s
+    PASS  mutants      2 of 2 items passed, 1856 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gemv_engine: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its bench took 5.79 s of simulation, with 98.6% of branches and every line
+covered, and its default mutant draw caught 30 of 30 and 18 of 20.
 
 The final netlist was also proved against the patched RTL by the project's
-own checker (``make r14-equiv-eco``, run on the same netlist in a scratch
-folder): ``Verdict: EQUIVALENT (exit 0)``, with ``scan_en`` held at 0.
+own checker, by the steps of ``make r14-equiv-eco`` run by hand on a
+byte-identical netlist of a scratch build: ``Verdict: EQUIVALENT (exit
+0)`` in 17 s, with ``scan_en`` held at 0.
 
 .. list-table::
    :header-rows: 1
