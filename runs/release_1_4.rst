@@ -324,9 +324,11 @@ Its bench took 5.79 s of simulation, with 98.6% of branches and every line
 covered, and its default mutant draw caught 30 of 30 and 18 of 20.
 
 The final netlist was also proved against the patched RTL by the project's
-own checker, by the steps of ``make r14-equiv-eco`` run by hand on a
-byte-identical netlist of a scratch build: ``Verdict: EQUIVALENT (exit
-0)`` in 17 s, with ``scan_en`` held at 0.
+own checker: ``make r14-equiv-eco`` in the release build gave ``Verdict:
+EQUIVALENT (exit 0)``, with ``scan_en`` held at 0. On a bad input, release
+1.2's netlist against an RTL with one bit of the head logic changed, the
+same checker ended INCONCLUSIVE (exit 2) after 803 s, which the target
+takes as a failure.
 
 .. list-table::
    :header-rows: 1
