@@ -462,6 +462,8 @@ layout. For the top level:
   into the change took the SLVT flavour of their master in place (same
   footprint, pins and wires). Fillers were removed only where new cells
   stand. The metal changes only on the nets of new cells and of moved pins.
+  No spare cell is used, since no group stands beside the window's logic,
+  so every group keeps what the spare table of Release 1.2 gives.
 * Software reads ``REVISION`` before it trusts a 0 in ``refill_count``:
   releases 1.2 and 1.3 read PARAM as 0x28, release 1.4 as 0x48. A record
   whose *N* differs from the refill rule's count no longer stops the
