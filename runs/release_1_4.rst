@@ -386,3 +386,10 @@ checked again on release 1.4's GDS and the others on release 1.2's, except
 4,4, 0,6, 7,6 and 0,7. The default draw and seed 4 read two windows each
 other than on release 1.2's GDS; the table takes what each draw reached on
 release 1.4's.
+
+CI
+--
+
+``.ci/run`` (``make ci``) passed on clean checkouts: in 25.4 min at 3377f1d
+with 4 threads beside the release run, and in 16.4 min at 47778e5 with 8
+threads (the mutation check 765 s of it).
