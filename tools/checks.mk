@@ -64,9 +64,10 @@ cell-report: $(CELL_DEF)
 
 # power of the table and bank macros in a full sign-off run
 POWER_TABLE ?= build/signoff_full/power/instances.tsv
+MACRO_POWER_MW ?=
 
 macro-power:
-	@timeout $(CHECK_TIMEOUT) tclsh scripts/macro_power.tcl $(POWER_TABLE) $(LANES)
+	@timeout $(CHECK_TIMEOUT) tclsh scripts/macro_power.tcl $(POWER_TABLE) $(LANES) $(MACRO_POWER_MW)
 
 # hand-off views against the final layout, and each timing model against the
 # flat timing of the routed netlist that it was written from, in both modes
