@@ -45,7 +45,7 @@ export LAYOUT_FAST_LIBS = $(FF_LIBS) $(MACRO_LIBS)
 export LAYOUT_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 
 STAMPS = $(BUILD)/stamps
-FLOW_SETTINGS = flow/settings.tcl flow/common.tcl
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so a stage reruns on a change of content, not of dates.
@@ -102,6 +102,15 @@ $(BUILD)/check_floorplan.pass: $(STAMPS)/check_floorplan
 	touch $@
 
 check-floorplan: $(BUILD)/check_floorplan.pass
+
+# the same targets on the final layout, spare flops and repair buffers included
+$(BUILD)/check_floorplan_final.pass: export CHECK_DEF = $(BUILD)/6_final.def
+$(BUILD)/check_floorplan_final.pass: $(BUILD)/6_final.def scripts/check_floorplan.tcl $(FLOW_SETTINGS)
+	$(call run_pnr,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_final.log)
+	touch $@
+
+.PHONY: check-floorplan-final
+check-floorplan-final: $(BUILD)/check_floorplan_final.pass
 place: $(BUILD)/3_place.def $(BUILD)/check_floorplan.pass
 
 # clock trees, then setup and hold repair at both corners
@@ -223,6 +232,17 @@ $(BUILD)/clock_report.pass: $(STAMPS)/clock_report
 	touch $@
 
 clock-report: $(BUILD)/clock_report.pass
+
+# setup slack by path class at the slow corner, for the grade's records
+CLASS_DEF ?= $(BUILD)/3_place.def
+CLASS_OUT ?= $(BUILD)/reports/classes_$(basename $(notdir $(CLASS_DEF))).tsv
+.PHONY: class-report
+class-report: export CLASS_DEF := $(CLASS_DEF)
+class-report: export CLASS_OUT := $(CLASS_OUT)
+class-report:
+	@mkdir -p $(dir $(CLASS_OUT))
+	$(call run_pnr,scripts/class_report.tcl,$(basename $(CLASS_OUT)).log)
+	@sed -n '/^class /,$$p' $(basename $(CLASS_OUT)).log
 
 # the placed design for the early sign-off check
 early-def: $(BUILD)/3_place.def
@@ -855,3 +875,104 @@ doc/images/units.png: $(R14_BUILD)/final.pass scripts/unit_picture.py
 	cp $(UNITS_BUILD)/units.png $@
 
 endif
+
+# Release 1.5: the 1.2 GHz grade, a new layout of release 1.4's RTL closed at
+# 833 ps on release 1.4's die and pins. It builds by the rules of the first
+# section in a folder of its own, with its own constraints and settings, and
+# never touches release 1.4's folders. Its constraints and design file are
+# generated from release 1.4's by make grade-constraints and committed.
+GRADE = 1g2
+GRADE_PERIOD = 833
+G12_BUILD = build/$(DESIGN)_$(GRADE)
+G12_FUNC_SDC = constraints/$(DESIGN)_$(GRADE)_func.sdc
+G12_SHIFT_SDC = constraints/$(DESIGN)_$(GRADE)_shift.sdc
+G12_DESIGN_FILE = eco/design_$(GRADE).json
+G12_CONFIG = signoff/$(DESIGN)_$(GRADE).toml
+G12_SETTINGS = flow/grade_$(GRADE)/settings.tcl
+G12_RTL_FILES = $(addprefix build/eco/src_1_4/,$(RTL_FILES))
+G12_MAKE = GRADE_SETTINGS=$(G12_SETTINGS) $(MAKE) --no-print-directory BUILD=$(G12_BUILD) \
+    FUNC_SDC=$(G12_FUNC_SDC) SHIFT_SDC=$(G12_SHIFT_SDC) RTL_FILES="$(G12_RTL_FILES)"
+
+.PHONY: grade-constraints grade-constraints-check g12-synth g12-place g12-cts g12-route g12-final
+
+grade-constraints:
+	tclsh scripts/grade_constraints.tcl $(GRADE) $(GRADE_PERIOD) build/grade_constraints
+	cp build/grade_constraints/$(DESIGN)_$(GRADE)_func.sdc $(G12_FUNC_SDC)
+	cp build/grade_constraints/$(DESIGN)_$(GRADE)_shift.sdc $(G12_SHIFT_SDC)
+	cp build/grade_constraints/design_$(GRADE).json $(G12_DESIGN_FILE)
+
+# the committed files must be what the generator writes, and differ from
+# release 1.4's only in the period and what follows from it
+grade-constraints-check:
+	@rm -rf build/grade_constraints_check
+	tclsh scripts/grade_constraints.tcl $(GRADE) $(GRADE_PERIOD) build/grade_constraints_check
+	cmp $(G12_FUNC_SDC) build/grade_constraints_check/$(DESIGN)_$(GRADE)_func.sdc
+	cmp $(G12_SHIFT_SDC) build/grade_constraints_check/$(DESIGN)_$(GRADE)_shift.sdc
+	cmp $(G12_DESIGN_FILE) build/grade_constraints_check/design_$(GRADE).json
+	tclsh scripts/check_grade_constraints.tcl $(GRADE) $(GRADE_PERIOD) $(G12_FUNC_SDC) $(G12_SHIFT_SDC) $(G12_DESIGN_FILE)
+
+# the grade's layout, stage by stage
+g12-synth: r14-src
+	$(G12_MAKE) synth
+
+g12-place: r14-src
+	$(G12_MAKE) place
+
+g12-cts: r14-src
+	$(G12_MAKE) cts
+
+g12-route: r14-src
+	$(G12_MAKE) route
+
+g12-final: r14-src
+	$(G12_MAKE) final
+
+g12-gds: r14-src
+	$(G12_MAKE) gds
+
+g12-views: r14-src
+	$(G12_MAKE) gds views
+
+# the grade's abstract must be release 1.0's, which release 1.4 also keeps
+g12-lef: g12-views
+	@released=$$(awk '$$2 ~ /\.lef$$/ { print $$1 }' $(R14_HASHES)); \
+	built=$$(sha256sum $(G12_BUILD)/views/$(DESIGN).lef | cut -d ' ' -f 1); \
+	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
+	    echo "the grade's abstract differs from release 1.0's"; exit 1; fi; \
+	echo "grade abstract: equal to release 1.0's ($$built)"
+
+# setup slack by path class at each stage of the grade
+g12-classes: r14-src
+	$(G12_MAKE) class-report CLASS_DEF=$(G12_BUILD)/3_place.def
+
+# sign-off feed points of the grade's grid; the output is committed
+g12-power-sources: r14-src
+	$(G12_MAKE) final
+	tclsh scripts/power_sources.tcl $(G12_BUILD)/6_final.def signoff/$(DESIGN)_$(GRADE).power.toml
+
+# equivalence of the grade's synthesis and placed netlist to release 1.4's RTL
+g12-equiv: r14-src
+	$(G12_MAKE) equiv
+
+g12-early: r14-src
+	$(G12_MAKE) place
+	signoff run $(G12_CONFIG) --early $(G12_BUILD)/3_place.def --out build/signoff_1g2_early
+
+# Every sign-off check on the grade's final layout, then the project's own
+# checks on it. The frozen check compares it with release 1.4's final layout,
+# which r14-held builds and holds to its hashes.
+G12_SIGNOFF = build/signoff_1g2
+G12_MACRO_MW = 2.26 1.13
+
+.PHONY: g12-gds g12-views g12-lef g12-classes g12-power-sources g12-equiv g12-early g12-signoff
+g12-signoff: g12-lef r14-held
+	@status=0; \
+	$(G12_MAKE) check-floorplan-final || status=1; \
+	signoff run $(G12_CONFIG) -j $(THREADS) --out $(G12_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(G12_MAKE) clock-report || status=1; \
+	$(G12_MAKE) scan-shift SCAN_NETLIST=$(G12_BUILD)/6_final.v || status=1; \
+	$(G12_MAKE) cell-report CELL_DEF=$(G12_BUILD)/6_final.def || status=1; \
+	$(G12_MAKE) macro-power POWER_TABLE=$(G12_SIGNOFF)/power/instances.tsv MACRO_POWER_MW="$(G12_MACRO_MW)" || status=1; \
+	$(G12_MAKE) check-views VIEWS_CHECK_DIR=build/views_check/grade_$(GRADE) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make g12-signoff: a check failed"; fi; \
+	exit $$status

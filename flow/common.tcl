@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# a speed grade's settings, on top of the block's
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
+
 proc read_physical {} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(LAYOUT_LEFS) {

@@ -18,6 +18,11 @@ source [file join [file dirname [info script]] regions.tcl]
 global_placement -timing_driven -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# spare cell groups, where the settings ask for them, on the chains just stitched
+if {[info exists spare_groups]} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
 keep_port_buffers
 check_constraints
 

@@ -118,8 +118,44 @@ foreach {stage third} {first 1 second 2} {
 # half the width away.
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set window_width [expr {round($window_control_width * $dbu)}]
+set window_top [$core yMax]
+
+# Where the settings ask for them, the stream inputs' first registers stand in
+# strips along the north edge under their pins, sized by their flops' area,
+# so that each input is a short hop and the way to the logic is timed between
+# registers. The window's region then ends below the strip.
+if {[info exists boundary_regions]} {
+    foreach {name ports pattern} $boundary_regions {
+        set pin_x {}
+        foreach bterm [$block getBTerms] {
+            if {![regexp $ports [$bterm getName]]} continue
+            foreach pin [$bterm getBPins] {
+                lappend pin_x [[$pin getBBox] xCenter]
+            }
+        }
+        if {![llength $pin_x]} {
+            error "boundary region $name: no pin matches $ports"
+        }
+        set flop_area 0.0
+        foreach inst $registers {
+            if {[regexp $pattern [$inst getName]]} {
+                set master [$inst getMaster]
+                set flop_area [expr {$flop_area + double([$master getWidth]) * [$master getHeight]}]
+            }
+        }
+        set margin [expr {round($boundary_margin * $dbu)}]
+        set x0 [expr {max([$core xMin], [tcl::mathfunc::min {*}$pin_x] - $margin)}]
+        set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$pin_x] + $margin)}]
+        set height [expr {max($row, round($flop_area / $boundary_density / ($x1 - $x0)))}]
+        set y0 [snap_down [expr {[$core yMax] - $height}] $row [$core yMin]]
+        add_region $name [list $x0 $y0 $x1 [$core yMax]] $pattern
+        if {$x1 > $centre - $window_width / 2 && $x0 < $centre + $window_width / 2} {
+            set window_top [expr {min($window_top, $y0 - $channel)}]
+        }
+    }
+}
 add_region window_control [list [expr {$centre - $window_width / 2}] [expr {$macro_top + $halo}] \
-    [expr {$centre + $window_width / 2}] [$core yMax]] $window_control_registers
+    [expr {$centre + $window_width / 2}] $window_top] $window_control_registers
 
 # The placer keeps every cell outside a group out of its region, inclusive or
 # not, so the logic that feeds the registers of one group only joins it too.

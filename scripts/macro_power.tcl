@@ -1,12 +1,16 @@
 # power of each table and bank macro in the sign-off power run, against the
 # figures that the IR drop limit assumes
-if {[llength $argv] != 2} {
-    puts stderr "usage: tclsh macro_power.tcl INSTANCES_TSV LANES"
+# a faster grade scales both figures by its clock
+if {[llength $argv] ni {2 4}} {
+    puts stderr "usage: tclsh macro_power.tcl INSTANCES_TSV LANES \[TABLE_MW BANK_MW\]"
     exit 2
 }
-lassign $argv table lanes
-
-set least_mw {table 2.0 bank 1.0}
+lassign $argv table lanes table_mw bank_mw
+if {[llength $argv] == 2} {
+    set table_mw 2.0
+    set bank_mw 1.0
+}
+set least_mw [dict create table $table_mw bank $bank_mw]
 set expected [dict create table $lanes bank 2]
 
 if {![file readable $table]} {
@@ -55,7 +59,7 @@ foreach kind {table bank} {
         lassign $macro name power
         set least [dict get $least_mw $kind]
         set verdict [expr {$power < $least ? "FAIL" : "ok"}]
-        puts [format "%-4s %-36s %6.3f mW (at least %.1f)" $verdict $name $power $least]
+        puts [format "%-4s %-36s %6.3f mW (at least %.2f)" $verdict $name $power $least]
         if {$power < $least} {
             incr faults
         }

@@ -1,0 +1,67 @@
+include = ["signoff/gemv_engine_1g2.limits.toml", "signoff/gemv_engine_1g2.power.toml"]
+design = "eco/design_1g2.json"
+patience = 2
+
+# release 1.5: release 1.4's RTL laid out anew at 833 ps on release 1.4's
+# die and pins; its bench and power run at the grade's clock
+[files]
+synth = "build/gemv_engine_1g2/synth.v"
+def = "build/gemv_engine_1g2/6_final.def"
+gds = "build/gemv_engine_1g2/6_final.gds"
+
+[frozen]
+start = "build/gemv_engine_1_4/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the grade takes release 1.4's slot at the top level, so it keeps release 1.4's die, core, pin shapes and pin order; the cells, macros and wiring are its own"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemv_engine_1g2_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemv_engine_1g2_shift.sdc"]
+
+# scan ports in functional mode, where only case analysis uses them
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after the floorplan"
+
+# clock-domain crossings of the register node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request_toggle", "u_config.acknowledge_toggle"]
+reason = "toggle handshake of the register commands; each toggle is held until the other side's toggle answers it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.command_snapshot", "u_config.command_clear"]
+reason = "the command bits are held on cfg_clk from the write until the acknowledgement returns, and the core takes them only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.errors_snapshot", "u_config.g_counter[*].snapshot"]
+reason = "snapshots change only when a SNAPSHOT is applied, which clears SNAPPED first; the read select is SNAPPED, taken from the synchronized acknowledgement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin feeds only the first flop of a two-flop synchronizer in each domain, which takes both of its edges"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
