@@ -863,6 +863,16 @@ $(R14_BUILD)/equiv/eco.pass: $(R14_BUILD)/final.pass $(R14_BUILD)/synth.v
 .PHONY: r14-equiv-eco
 r14-equiv-eco: $(R14_BUILD)/equiv/eco.pass
 
+# release 1.4's in-place threshold-voltage swaps of start cells, by region;
+# the list is committed, and r14-vt-swaps-check compares a fresh one with it
+eco/vt_swaps_1_4.tsv: scripts/vt_swaps.py $(METAL_BUILD)/6_final.def $(R14_BUILD)/final.pass
+	$(PYTHON_EXE) scripts/vt_swaps.py $(METAL_BUILD)/6_final.def $(R14_BUILD)/6_final.def $@
+
+.PHONY: r14-vt-swaps-check
+r14-vt-swaps-check: $(METAL_BUILD)/6_final.def $(R14_BUILD)/final.pass
+	$(PYTHON_EXE) scripts/vt_swaps.py $(METAL_BUILD)/6_final.def $(R14_BUILD)/6_final.def $(R14_BUILD)/vt_swaps.tsv
+	cmp $(R14_BUILD)/vt_swaps.tsv eco/vt_swaps_1_4.tsv
+
 # the units of release 1.4 in their own colours, with the spare groups, the
 # table count logic, the spare cells that the revision field uses and the
 # record-length fix, for the README
