@@ -318,7 +318,7 @@ signoff: r14-synth r14-views r14-lef
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
-ci: check-tools model-check ci-bench place equiv early r14-equiv-synth
+ci: check-tools model-check ci-bench place equiv early r14-equiv-synth grade-constraints-check g12-early-synth g12-equiv-synth
 
 # a picture of the final layout
 $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
@@ -940,7 +940,7 @@ g12-final: r14-src
 g12-gds: r14-src
 	$(G12_MAKE) gds
 
-g12-views: r14-src
+g12-views: g12-held
 	$(G12_MAKE) gds views
 
 # the grade's abstract must be release 1.0's, which release 1.4 also keeps
@@ -964,9 +964,17 @@ g12-power-sources: r14-src
 g12-equiv: r14-src
 	$(G12_MAKE) equiv
 
+g12-equiv-synth: r14-src
+	$(G12_MAKE) equiv-synth
+
+# early checks of the grade: on its placed design, and for CI, which does
+# not place the grade, on its synthesized netlist
 g12-early: r14-src
 	$(G12_MAKE) place
-	signoff run $(G12_CONFIG) --early $(G12_BUILD)/3_place.def --out build/signoff_1g2_early
+	signoff run $(G12_CONFIG) --early $(G12_BUILD)/3_place.def
+
+g12-early-synth: g12-synth
+	signoff run $(G12_CONFIG) --early $(G12_BUILD)/synth.v
 
 # Every sign-off check on the grade's final layout, then the project's own
 # checks on it. The frozen check compares it with release 1.4's final layout,
@@ -974,7 +982,7 @@ g12-early: r14-src
 G12_SIGNOFF = build/signoff_1g2
 G12_MACRO_MW = 2.26 1.13
 
-.PHONY: g12-gds g12-views g12-lef g12-classes g12-power-sources g12-equiv g12-early g12-signoff
+.PHONY: g12-gds g12-views g12-lef g12-classes g12-power-sources g12-equiv g12-equiv-synth g12-early g12-early-synth g12-signoff
 g12-signoff: g12-lef r14-held
 	@status=0; \
 	$(G12_MAKE) check-floorplan-final || status=1; \
@@ -986,3 +994,31 @@ g12-signoff: g12-lef r14-held
 	$(G12_MAKE) check-views VIEWS_CHECK_DIR=build/views_check/grade_$(GRADE) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make g12-signoff: a check failed"; fi; \
 	exit $$status
+
+# The grade's final layout, rebuilt, must be the one whose figures and DRC
+# draws are recorded before its views are handed over.
+G12_HASHES = eco/release_1_5.sha256
+
+$(G12_BUILD)/held.pass: $(G12_HASHES) r14-src FORCE
+	$(G12_MAKE) final
+	@grep -E ' $(G12_BUILD)/6_final\.def$$' $(G12_HASHES) | sha256sum -c || \
+	    { echo "the rebuilt grade layout is not release 1.5's"; exit 1; }
+	touch $@
+
+.PHONY: g12-held drc15-coverage
+g12-held: $(G12_BUILD)/held.pass
+
+# DRC over the grade's die: the default draw of g12-signoff and the seeds
+# that reached every reachable window of release 1.2's die (DRC_COVER_SEEDS);
+# the table of windows is committed
+DRC15_SEEDS = $(DRC_COVER_SEEDS)
+DRC15_COVERAGE = runs/release_1_5_windows.rst
+
+build/drc15_seed%/report.json: | g12-held
+	signoff run $(G12_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc15_seed$* > build/drc15_seed$*.log 2>&1 || \
+	    { tail -5 build/drc15_seed$*.log; exit 1; }
+
+drc15-coverage: $(foreach seed,$(DRC15_SEEDS),build/drc15_seed$(seed)/report.json)
+	@test -f $(G12_SIGNOFF)/report.json || { echo "drc15-coverage: run make g12-signoff first, whose draw is the default one"; exit 1; }
+	THREADS=$(THREADS) $(PYTHON_EXE) scripts/drc_coverage.py $(G12_HASHES) $(G12_BUILD)/6_final.def $(DRC15_COVERAGE) \
+	    default=$(G12_SIGNOFF) $(foreach seed,$(DRC15_SEEDS),seed$(seed)=build/drc15_seed$(seed))

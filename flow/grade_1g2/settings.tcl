@@ -27,14 +27,18 @@ set spare_cells {
     buf BUFx2_ASAP7_75t_R 2
 }
 
-# stream boundary registers under their pins, the scale FIFO's first included;
-# boxes span the pins plus the margin and hold the flops at the density
+# Stream boundary registers under their pins, the scale FIFO's first
+# included. Each strip spans its pins and a margin, and is as tall as its
+# flops need at the density, which leaves room for their hold buffers.
 set boundary_regions {
     stream_ingress {^wgt_} {^u_window\.(u_ingress\\?\[[01]\\?\]\.beat_q|ingress_(read|write|count)_q|ready_q)}
     scale_input {^scl_} {^u_scales\.(input_data|input_valid|ready)_q}
 }
-set boundary_margin 1.0
-set boundary_density 0.7
+set boundary_margin 10.0
+set boundary_density 0.45
+
+# the window's region ends below the ingress strip, so it is made wider
+set window_control_width 42.0
 
 # the bar at FF is +12 ps and the top level takes 4 to 6 ps of it
 set eco_hold_margin 18
