@@ -982,17 +982,24 @@ g12-early-synth: g12-synth
 G12_SIGNOFF = build/signoff_1g2
 G12_MACRO_MW = 2.26 1.13
 
-.PHONY: g12-gds g12-views g12-lef g12-classes g12-power-sources g12-equiv g12-equiv-synth g12-early g12-early-synth g12-signoff
+.PHONY: g12-gds g12-views g12-lef g12-classes g12-power-sources g12-equiv g12-equiv-synth g12-early g12-early-synth g12-signoff g12-checks
 g12-signoff: g12-lef r14-held
 	@status=0; \
-	$(G12_MAKE) check-floorplan-final || status=1; \
 	signoff run $(G12_CONFIG) -j $(THREADS) --out $(G12_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory g12-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make g12-signoff: a check failed"; fi; \
+	exit $$status
+
+# the project's own checks on the grade's final layout, after its sign-off run
+g12-checks: g12-lef
+	@status=0; \
+	$(G12_MAKE) check-floorplan-final || status=1; \
 	$(G12_MAKE) clock-report || status=1; \
 	$(G12_MAKE) scan-shift SCAN_NETLIST=$(G12_BUILD)/6_final.v || status=1; \
 	$(G12_MAKE) cell-report CELL_DEF=$(G12_BUILD)/6_final.def || status=1; \
 	$(G12_MAKE) macro-power POWER_TABLE=$(G12_SIGNOFF)/power/instances.tsv MACRO_POWER_MW="$(G12_MACRO_MW)" || status=1; \
 	$(G12_MAKE) check-views VIEWS_CHECK_DIR=build/views_check/grade_$(GRADE) || status=1; \
-	if [ $$status -ne 0 ]; then echo "make g12-signoff: a check failed"; fi; \
+	if [ $$status -ne 0 ]; then echo "make g12-checks: a check failed"; fi; \
 	exit $$status
 
 # The grade's final layout, rebuilt, must be the one whose figures and DRC
@@ -1022,3 +1029,8 @@ drc15-coverage: $(foreach seed,$(DRC15_SEEDS),build/drc15_seed$(seed)/report.jso
 	@test -f $(G12_SIGNOFF)/report.json || { echo "drc15-coverage: run make g12-signoff first, whose draw is the default one"; exit 1; }
 	THREADS=$(THREADS) $(PYTHON_EXE) scripts/drc_coverage.py $(G12_HASHES) $(G12_BUILD)/6_final.def $(DRC15_COVERAGE) \
 	    default=$(G12_SIGNOFF) $(foreach seed,$(DRC15_SEEDS),seed$(seed)=build/drc15_seed$(seed))
+
+# the grade's final layout, for the documents
+doc/images/grade_1g2.png: $(G12_BUILD)/held.pass flow/picture.tcl
+	$(G12_MAKE) $(G12_BUILD)/6_final.png
+	convert $(G12_BUILD)/6_final.png -resize 720x -colors 64 -strip $@

@@ -120,35 +120,49 @@ set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set window_width [expr {round($window_control_width * $dbu)}]
 set window_top [$core yMax]
 
-# Where the settings ask for them, the stream inputs' first registers stand in
-# strips along the north edge under their pins, sized by their flops' area,
-# so that each input is a short hop and the way to the logic is timed between
-# registers. The window's region then ends below the strip.
+# Where the settings ask for them, the stream inputs' first registers and the
+# ports' buffers stand in strips along the north edge under their pins, sized
+# by their area, so that each input is a short hop and the way to the logic
+# is timed between registers. The window's region then ends below the strip.
 if {[info exists boundary_regions]} {
     foreach {name ports pattern} $boundary_regions {
         set pin_x {}
+        set port_buffers {}
         foreach bterm [$block getBTerms] {
             if {![regexp $ports [$bterm getName]]} continue
             foreach pin [$bterm getBPins] {
                 lappend pin_x [[$pin getBBox] xCenter]
             }
+            set loads [[$bterm getNet] getITerms]
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                lappend port_buffers [[lindex $loads 0] getInst]
+            }
         }
         if {![llength $pin_x]} {
             error "boundary region $name: no pin matches $ports"
         }
-        set flop_area 0.0
+
+        # the ports' own buffers stand in the strip too, between pin and register
+        set members $port_buffers
         foreach inst $registers {
             if {[regexp $pattern [$inst getName]]} {
-                set master [$inst getMaster]
-                set flop_area [expr {$flop_area + double([$master getWidth]) * [$master getHeight]}]
+                lappend members $inst
             }
+        }
+        set cell_area 0.0
+        foreach inst $members {
+            set master [$inst getMaster]
+            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
         }
         set margin [expr {round($boundary_margin * $dbu)}]
         set x0 [expr {max([$core xMin], [tcl::mathfunc::min {*}$pin_x] - $margin)}]
         set x1 [expr {min([$core xMax], [tcl::mathfunc::max {*}$pin_x] + $margin)}]
-        set height [expr {max($row, round($flop_area / $boundary_density / ($x1 - $x0)))}]
+        set height [expr {max($row, round($cell_area / $boundary_density / ($x1 - $x0)))}]
         set y0 [snap_down [expr {[$core yMax] - $height}] $row [$core yMin]]
         add_region $name [list $x0 $y0 $x1 [$core yMax]] $pattern
+        foreach inst $port_buffers {
+            [$block findGroup $name] addInst $inst
+        }
         if {$x1 > $centre - $window_width / 2 && $x0 < $centre + $window_width / 2} {
             set window_top [expr {min($window_top, $y0 - $channel)}]
         }
@@ -166,7 +180,9 @@ foreach group [$block getGroups] {
     set name [$group getName]
     set queue {}
     foreach inst [$group getInsts] {
-        set net [[$inst findITerm D] getNet]
+        set data [$inst findITerm D]
+        if {$data eq "NULL"} continue
+        set net [$data getNet]
         if {$net ne "NULL"} {
             lappend queue $net
         }

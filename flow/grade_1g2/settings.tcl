@@ -42,3 +42,8 @@ set window_control_width 42.0
 
 # the bar at FF is +12 ps and the top level takes 4 to 6 ps of it
 set eco_hold_margin 18
+
+# Slew repair aims at 62% of the library limits (about 200 ps). At 90% the
+# reset bypass net to the scale FIFO's ready output crossed 100 um with
+# 230 ps, and the shift models' arc on it read 25 ps apart from the layout.
+set electrical_margin 38
