@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second review of the
 plan added S1 and S2, the review of the release 1.1 plan R11 to R15, and the
 review of the release 1.2 plan R16 to R20, the review of the release 1.3
-plan R21 to R25, and the review of the release 1.4 plan R26 to R30. Each
+plan R21 to R25, the review of the release 1.4 plan R26 to R30, and the
+review of the release 1.5 plan R31 to R34. Each
 finding below has its
 failing case, the fix that the design carries, and the test or run that
 covers it. A run name such as
@@ -394,3 +395,55 @@ runs recorded in runs/.
        is eco/bench_1_4.patch, applied to a copy, whose description lists
        every changed expectation and every new phase.
      - Sign-off's lock check in CI (``make ci``).
+   * - R31
+     - The plan put the grant loop 41 ps to 44 ps short at 833 ps, from
+       trial placement at 941 ps on the old outline. Release 1.4's routed
+       loop registers, with SLVT already on their fan-in, have +88.1 ps and
+       +93.5 ps at 941 ps, so about -20 ps and -15 ps at 833 ps, and the
+       loop missed by 72 ps at placement before the window's region.
+     - high
+     - The timing plan starts from release 1.4's routed figures. The first
+       placed run at 833 ps measures every class (grant loop, stall, table
+       loop, drain, the four port groups, the crossings) before anything is
+       fixed, and a rework of the window's logic comes ahead of floorplan
+       and skew.
+     - Run grade-trial: slack by class at placement, beside release 1.4's
+       layout timed at 833 ps (runs/grade_1g2_trial.rst). Every class of
+       the grade met 833 ps at placement, so no lever was needed.
+   * - R32
+     - A drain patch that misplaces the sticky or rounding bit of the 25-bit
+       product, or a subnormal flush, gives wrong partial sums only for rare
+       scale and sum pairs, which the locked bench and sign-off's random
+       cycles can miss.
+     - high
+     - Every RTL change of the grade is proved equal to release 1.4's module
+       at its outputs, cycle for cycle from reset and with the stall, by
+       sequential equivalence, and an undecided proof means no change.
+     - No RTL change was made: no placed report at 833 ps showed a path that
+       layout could not close (runs/grade_1g2_trial.rst,
+       runs/release_1_5.rst). The grade's RTL is release 1.4's, and no
+       proof was run.
+   * - R33
+     - Through release 1.4's models the ``wgt_`` and ``scl_`` inputs have
+       +102.5 ps at SS, so with 470 ps of external delay kept at 833 ps they
+       are about -5.5 ps, and the capture clock cannot be delayed.
+     - medium
+     - The four port groups of ``core_clk`` are classes of the first placed
+       run. Each stream input's first register, the scale FIFO's included,
+       is held by a region under its pins.
+     - Run grade-trial (port group rows); the boundary strips and their
+       hold repair, the port group slacks at SS and hold at FF in the views
+       check (runs/release_1_5.rst).
+   * - R34
+     - Rewriting ``gemv_engine_func.sdc`` with the period as a parameter
+       changes a hashed input of every stage from synthesis on and stops
+       release 1.4's rebuild at its first hash check; eco/design.json gives
+       0.941 ns to the bench and power runs.
+     - high
+     - Release 1.4's constraints and design file stay byte-identical. The
+       grade's pair and design file are generated from them by
+       scripts/grade_constraints.tcl, with only the period and its derived
+       values changed.
+     - ``make grade-constraints-check`` in CI, seen failing on a changed
+       input delay (runs/release_1_5.rst); release 1.4's hashes held by
+       ``make signoff`` in run release-1.5.

@@ -658,3 +658,131 @@ at placement against 60 ps setup at SS and 12 ps hold at FF in both modes.
 Only the nets of new cells and reconnected pins are routed again, the start's
 fillers are put back wherever no new cell stands, and the final stage times
 every loop and changed endpoint against the same bars.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a speed grade of release 1.4, the level
+``gemv_engine_1g2``: a new layout of release 1.4's RTL closed at 833 ps
+(``core_clk``, 1.2 GHz) at the slow corner, for a top level whose core clock
+runs at 1.2 GHz. It keeps release 1.4's die, core, pins and pin order, so
+that the top level places it in release 1.4's slot. Release 1.4 stays the
+block at 941 ps, and ``make signoff`` still builds it through its chain of
+ECOs, held to its hashes.
+
+What stays equal to release 1.4:
+
+- the RTL (rtl/ with the patches of releases 1.1, 1.2 and 1.4), so ID and
+  PARAM (0x48), every output's value and cycle, and the testbench with its
+  workload figures;
+- the top module ``gemv_engine``, its ports, clocks, modes, reset
+  synchronizers and crossings;
+- the die (198.396 um by 90.180 um), the core, every pin's layer and
+  position, and the pin order, which sign-off's frozen check holds to
+  release 1.4's final layout;
+- the external delays in nanoseconds, the uncertainty and the derates;
+- the power grid, the macro row, and 16 scan chains with lockup latches.
+
+The grade has its own synthesis, floorplan regions, placement, clock trees,
+routing and views. It builds in build/gemv_engine_1g2 by the rules of the
+first flow (``make g12-final``), with the grade's settings
+(flow/grade_1g2/settings.tcl) on top of the block's.
+
+Clock and budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` has a period of 833 ps in ``func``, ``cfg_clk`` keeps 5.0 ns,
+and both run at 10 ns in ``shift``. The grade's constraints
+(constraints/gemv_engine_1g2_func.sdc and gemv_engine_1g2_shift.sdc) and
+design file (eco/design_1g2.json) are generated from release 1.4's by
+scripts/grade_constraints.tcl. Only the period and the values taken from it
+change: the clock, the three bounds of one core period (the reset pins and
+the two crossings) and the test ports' delay at 40% of the period
+(333.2 ps). ``make grade-constraints-check`` holds the files to that
+difference in CI. Release 1.4's constraints and design file stay
+byte-identical, because every stage of its chain hashes them.
+
+A register-to-register path has about 767 ps of underated delay. The lane
+loop starts at the macro's clock-to-output, 240 ps derated, and has about
+538 ps left for the half-word select, the mask, the add and the shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+     - Left inside the block at 833 ps
+   * - ``wgt_*``, ``scl_*``
+     - 470 ps
+     - 335 ps, less setup or clock-to-output
+   * - ``act_*``, ``psum_*``
+     - 376 ps
+     - 429 ps
+   * - ``ring_in``, ``ring_out``
+     - 423 ps
+     - 382 ps
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - 2.25 ns of 5 ns
+     - 2.72 ns
+   * - every port in ``shift``
+     - 4 ns of 10 ns
+     - 6 ns
+
+Each port path thus has 108 ps less inside the block than at 941 ps. The
+bars are release 1.4's: setup met at SS in ``func`` with TNS 0, hold met at
+SS and FF in both modes with at least +12 ps at FF, insertion under 300 ps
+and skew within 30 ps at the port registers, SLVT at most 25% of the cells,
+static IR drop at most 3% per rail and the die at most 17,900 um2. The IR
+analysis takes the macros' power at 1.2 GHz, 2.26 mW per table and 1.13 mW
+per bank, and the project's macro power check holds each macro to those
+figures in the sign-off power run.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trial at 833 ps (run grade-trial, runs/grade_1g2_trial.rst) placed
+release 1.4's RTL on release 1.0's floorplan unchanged and measured every
+path class at placement. Each class met the period with at least 21.9 ps,
+the grant loop with 41.8 ps, and the routed trial passed sign-off's timing.
+No report called for moving a macro, a lane or ring region or the window's
+region, so the grade keeps release 1.0's macro row, its lane and ring
+regions and the window's place at the centre of the ingress band.
+
+Two changes come from the plan. The stream inputs' first registers stand in
+strips along the north edge under their pins, so that each input is a short
+hop from its pin and the way to the logic lies between registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Box (um)
+   * - ``stream_ingress``
+     - the two ingress beats (``u_ingress[0..1].beat_q``, 258 flops) and
+       the ingress pointers, count and ready (263 flops)
+     - 76.52 to 122.04 by 83.16 to 88.02
+   * - ``scale_input``
+     - the scale FIFO's boundary register, valid and ready (34 flops)
+     - 177.71 to 196.24 by 86.40 to 88.02
+   * - ``window_control``
+     - the window's grant, level and select registers (99 flops)
+     - 78.25 to 120.15 by 75.60 to 82.08
+
+Each strip spans its pins and 10 um on each side, and is as tall as its
+flops need at a density of 0.45. The inputs' minimum delay is 0 ps, so a
+register close to its pin needs a hold buffer on almost every input, and
+the first strips, at 0.70 with 1 um and 6 um of margin, left the repair no
+room for them: after the clock tree's repair hold was missed by 26.7 ps and
+19.6 ps, in the second run at 270 boundary registers (runs
+grade-boundary-1 and grade-boundary-2, runs/release_1_5.rst). The
+window's region now ends below the ingress strip and is 42 um wide, so that
+its cells keep a density near 0.54.
+
+The layout has twelve spare cell groups from the start, the groups of
+release 1.1: one in each lane's MAC row, the drain, the stream window's
+words, the register ring node and the ring band, each with four scan flops,
+26 gates and a tie cell (372 cells, about 1% of the placed cells). They are
+created after the scan chains are stitched, each ahead of a region flop near
+the group's centre on that flop's clock, so the spare flops are on the
+region's chain, and they join that flop's placement region.
