@@ -990,7 +990,9 @@ g12-signoff: g12-lef r14-held
 	if [ $$status -ne 0 ]; then echo "make g12-signoff: a check failed"; fi; \
 	exit $$status
 
-# the project's own checks on the grade's final layout, after its sign-off run
+# The project's own checks on the grade's final layout, after its sign-off
+# run. The proof of the final netlist stands in for sign-off's equiv check,
+# which leaves one spare flop undecided (signoff/pending).
 g12-checks: g12-lef
 	@status=0; \
 	$(G12_MAKE) check-floorplan-final || status=1; \
@@ -999,6 +1001,7 @@ g12-checks: g12-lef
 	$(G12_MAKE) cell-report CELL_DEF=$(G12_BUILD)/6_final.def || status=1; \
 	$(G12_MAKE) macro-power POWER_TABLE=$(G12_SIGNOFF)/power/instances.tsv MACRO_POWER_MW="$(G12_MACRO_MW)" || status=1; \
 	$(G12_MAKE) check-views VIEWS_CHECK_DIR=build/views_check/grade_$(GRADE) || status=1; \
+	$(MAKE) --no-print-directory g12-equiv-final || status=1; \
 	if [ $$status -ne 0 ]; then echo "make g12-checks: a check failed"; fi; \
 	exit $$status
 
@@ -1034,3 +1037,17 @@ drc15-coverage: $(foreach seed,$(DRC15_SEEDS),build/drc15_seed$(seed)/report.jso
 doc/images/grade_1g2.png: $(G12_BUILD)/held.pass flow/picture.tcl
 	$(G12_MAKE) $(G12_BUILD)/6_final.png
 	convert $(G12_BUILD)/6_final.png -resize 720x -colors 64 -strip $@
+
+# the grade's final netlist against release 1.4's RTL, by the project's own
+# proof beside sign-off's equiv and rtl checks
+G12_EQ_DIR = $(realpath build)/$(DESIGN)_$(GRADE)/eqcheck
+
+$(G12_BUILD)/equiv/final.pass: $(G12_BUILD)/held.pass
+	@mkdir -p $(@D)
+	rm -rf $(G12_EQ_DIR)/final && mkdir -p $(G12_EQ_DIR)/final
+	$(call eq_reference,$(G12_EQ_DIR)/final,$(G12_RTL_FILES))
+	$(call eq_job,$(G12_EQ_DIR)/final,$(G12_BUILD)/6_final.v,$(G12_BUILD)/synth/stages)
+	touch $@
+
+.PHONY: g12-equiv-final
+g12-equiv-final: $(G12_BUILD)/equiv/final.pass

@@ -484,6 +484,98 @@ layout. For the top level:
   timing). Every other group moved by less than 1 ps (views check of runs
   release-1.3 and release-1.4).
 
+Release 1.5: the 1.2 GHz grade
+------------------------------
+
+``gemv_engine_1g2`` is release 1.4's function laid out anew for a
+``core_clk`` of 833 ps (1.2 GHz) at SS. It fits release 1.4's slot: the
+abstract is byte-identical to release 1.0's (``make g12-lef``), so the die,
+the pins, their order and the supply straps are the same, and the top
+level swaps the grade's views for release 1.4's. ``make g12-views`` builds
+them into ``build/gemv_engine_1g2/views`` under the names of the Views
+table, and ``make g12-held`` first holds the rebuilt layout to
+eco/release_1_5.sha256. The ports behave as release 1.4's (PARAM 0x48).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 grade
+   * - ``core_clk`` in ``func``, ``cfg_clk``, both in ``shift``
+     - 833 ps, 5.0 ns, 10 ns
+   * - External delays
+     - as release 1.4, in nanoseconds (470 ps streams, 376 ps activations
+       and partial sums, 423 ps ring segment, 2.25 ns register ring)
+   * - Reset pins and crossings in ``func``
+     - bounded to 833 ps without clock latency
+   * - Test ports in ``func``
+     - 333.2 ps, 40% of the period
+   * - Scan chains
+     - 16, 486 to 494 flops each, chains 0 and 8 inverting
+   * - Spare cells
+     - twelve groups of 31 (372 cells, 48 flops on the chains), placed
+       with the logic; the same groups as release 1.1's, at the grade's
+       own places
+   * - Stream boundary
+     - every ``wgt_`` and ``scl_`` input's buffer and first register stand
+       in a strip along the north edge under its pins
+
+The port groups' worst slack through the grade's functional models, from the
+views check of run {RUN}:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Weights and scales
+     - 85.0 ps
+     - 62.9 ps
+     - 205.9 ps
+     - 26.6 ps
+   * - Activations
+     - 108.8 ps
+     - 58.2 ps
+     - 257.7 ps
+     - 23.1 ps
+   * - Partial sums
+     - 132.7 ps
+     - 79.2 ps
+     - 269.7 ps
+     - 39.9 ps
+   * - Reduction ring
+     - 120.8 ps
+     - 33.7 ps
+     - 256.6 ps
+     - 18.0 ps
+   * - Register ring
+     - 1,913.0 ps
+     - 43.6 ps
+     - 2,315.8 ps
+     - 18.0 ps
+   * - Reset pins (setup under the bound)
+     - 559.3 ps
+     - \-
+     - 678.0 ps
+     - \-
+
+Release 1.4's layout, timed at 833 ps, misses the weight inputs by 49.3 ps
+(run grade-trial); the grade keeps 85.0 ps there. As for release 1.4, the
+models'
+arcs carry no on-chip-variation derate, and the top level derates them as
+it derates any cell.
+
+The grade's shift models read the scale ports pessimistically. The arc from
+``core_rst_n`` to ``scl_ready``, which only ``shift`` times, gives 15.1 ps
+less setup slack and 16.4 ps less hold slack at SS than the layout, and
+``scl_valid`` and ``scl_ready`` up to 9.5 ps less at FF. Every other port of
+the shift models agrees with the layout within 0.9 ps. A top level that
+times scan shift through these models sees less margin there than the
+block has (runs/release_1_5.rst, Views).
+
 Measured figures
 ----------------
 

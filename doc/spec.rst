@@ -779,6 +779,16 @@ grade-boundary-1 and grade-boundary-2, runs/release_1_5.rst). The
 window's region now ends below the ingress strip and is 42 um wide, so that
 its cells keep a density near 0.54.
 
+Each strip also holds its ports' buffers, so that an input runs from its
+pin through its buffer to its register inside the strip.
+
+The grade's repair differs from the block's in two settings. Slew repair
+aims at 62% of the library limit (about 200 ps) in place of 90%, because a
+reset bypass net of 103 um to the scale FIFO's ready logic reached 230 ps
+(run grade-1). The last hold repair, on the extracted routes, aims at
++18 ps in place of +12 ps, since the trial's sign-off read +12.6 ps at FF
+against the bar of +12 ps.
+
 The layout has twelve spare cell groups from the start, the groups of
 release 1.1: one in each lane's MAC row, the drain, the stream window's
 words, the register ring node and the ring band, each with four scan flops,

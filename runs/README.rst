@@ -370,3 +370,69 @@ does not give the figure.
      - 0
      - 6,014.8
      - release_1_4.rst
+   * - grade-trial
+     - 1f1c72c
+     - 1.2 GHz grade at 833 ps with the block's settings: synthesis to the
+       final layout, sign-off's timing group
+     - +66.5
+     - 0
+     - +12.6 (FF)
+     - 2 tracks
+     - \-
+     - \-
+     - grade_1g2_trial.rst
+   * - grade-spares
+     - before 1f1c72c
+     - as the trial with twelve spare groups, routed; figures after global
+       routing's repair
+     - +31.2
+     - 0
+     - +20.0 (FF)
+     - 1 track
+     - \-
+     - \-
+     - release_1_5.rst
+   * - grade-boundary-1
+     - before de24c9e
+     - boundary strips at 0.70, 1 um beyond the pins, routed; figures
+       after global routing's repair
+     - +29.7
+     - 0
+     - -27.3 (FF)
+     - \-
+     - \-
+     - \-
+     - release_1_5.rst
+   * - grade-boundary-2
+     - before de24c9e
+     - strips 6 um beyond the pins, routed; figures after global routing's
+       repair
+     - +29.5
+     - 0
+     - -14.7 (FF)
+     - \-
+     - \-
+     - \-
+     - release_1_5.rst
+   * - grade-1
+     - de24c9e
+     - strips at 0.45 and 10 um; final layout, views, sign-off's timing
+       group; views check failed
+     - +60.6
+     - 0
+     - +17.3 (FF)
+     - 3 tracks
+     - \-
+     - 6,088.2
+     - release_1_5.rst
+   * - grade-wire-80
+     - before f63e568
+     - as grade-2 with wires bounded to 80 um; final layout by the flow's
+       timer, shift model at SS; not kept
+     - +58.5
+     - 0
+     - +18.4 (FF)
+     - \-
+     - \-
+     - \-
+     - release_1_5.rst

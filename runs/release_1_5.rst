@@ -1,0 +1,225 @@
+Release 1.5
+===========
+
+Release 1.5 adds ``gemv_engine_1g2``, a 1.2 GHz grade of release 1.4: the
+same RTL laid out anew and closed at 833 ps on release 1.4's die and pins
+(specification, Release 1.5). Release 1.4 stays as it is. The runs are named
+in runs/README.rst.
+
+Constraints
+-----------
+
+scripts/grade_constraints.tcl writes the grade's SDC pair and design file
+from release 1.4's. Each rule must change an exact number of lines, or the
+script stops. The functional file changes in six lines (the clock, the three
+bounds of one core period, and the test ports' delay, 376 ps to 333.2 ps),
+the shift file not at all, and the design file in three (the period, the
+target and the name of the constraints). Both SDC files begin with a line
+that names the generator.
+
+scripts/check_grade_constraints.tcl undoes the grade's changes on the lines
+where they belong and requires release 1.4's files byte for byte, with each
+change present as often as expected. ``make grade-constraints-check`` also
+requires the committed files to equal a fresh output of the generator, and
+runs in CI. Seen failing on a copy whose stream input delay was 460 ps::
+
+    FAIL build/grade_bad/gemv_engine_1g2_func.sdc line 34 differs beyond the period: set_input_delay {*}$core_edge -max 460 $stream_inputs
+    grade constraints: FAIL, 1 differences
+
+Trial
+-----
+
+The trial (run grade-trial, runs/grade_1g2_trial.rst) placed release 1.4's
+RTL, synthesized at 833 ps, on release 1.0's floorplan with the block's
+settings. Every class met the period at placement: the grant loop by
+41.8 ps, the table loop by 23.7 ps, the drain by 21.9 ps, the stall by
+94.7 ps and the weight and scale inputs by 108.8 ps. Carried on to a final
+layout, it passed sign-off's timing group with +66.5 ps of setup at SS and
++12.6 ps of hold at FF. Release 1.4's own layout, timed at 833 ps, misses in
+every loop, the drain and the weight inputs, so the deficit that the plan
+took from it belongs to a layout made for 941 ps.
+
+So none of the plan's four levers was needed for a class: the window's
+logic keeps release 1.4's RTL, synthesis and repair choose the sizes and
+threshold voltages (SLVT 6.5% of the cells in the end), and the floorplan
+keeps release 1.0's macro row, lane and ring regions and window region.
+No clock skew is scheduled. No RTL change was made, so there is no patch
+and no sequential equivalence proof for this release.
+
+Layout
+------
+
+The grade's own settings (flow/grade_1g2/settings.tcl) came in one at a
+time, each judged at placement and after the clock tree's repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 13 13 14
+
+   * - Run
+     - Settings
+     - Placed WNS (ps)
+     - After tree repair, setup / hold (ps)
+     - Outcome
+   * - grade-trial
+     - the block's
+     - +21.9
+     - +36.8 / +19.4
+     - all classes met
+   * - grade-spares
+     - twelve spare groups (372 cells) on the region chains
+     - +3.3
+     - +33.3 / +20.0
+     - kept
+   * - grade-boundary-1
+     - boundary strips at 0.70 density, 1 um beyond the pins; window
+       region 30 um wide below them (density 0.78)
+     - +22.4
+     - +36.7 / -26.7
+     - hold repair found no room
+   * - grade-boundary-2
+     - strips 6 um beyond the pins, window 36 um wide
+     - +38.1
+     - +35.7 / -19.6
+     - 270 boundary registers missed hold
+   * - grade-1
+     - strips at 0.45, 10 um beyond the pins, window 42 um wide; hold aim
+       of the last repair +18 ps
+     - +17.8
+     - +28.2 / +20.0
+     - routed; views check failed
+   * - grade-2
+     - the ports' buffers in the strips, slew repair at about 200 ps
+     - +3.3
+     - +17.2 / +20.0
+     - the released layout
+
+Boundary strips. The inputs' minimum delay is 0 ps, so a register close to
+its pin needs a hold buffer on almost every input. At 0.70 the strips held
+the flops and nothing more, and the repair stopped with ``No room was found
+in the rows for more hold cells``. In grade-boundary-2 the failing hold
+endpoints after the tree's repair were both ingress beats (128 each) and 14
+of the scale FIFO's boundary register, the first in the list at -19.6 ps::
+
+    u_scales.input_data_q[19]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  250.4  230.7  -19.6 (VIOLATED)
+
+At 0.45 and 10 um of margin the repair placed them. In grade-1 the ports'
+buffers, which belonged to no region, were kept out of the strips and stood
+below them, 100 of them in the row under the ingress strip and the
+``core_rst_n`` buffer 15 um from its pin. In grade-2 each strip takes its
+ports' buffers, so every stream input is pin, buffer and register within
+the strip.
+
+Slew. The views check of grade-1 failed on the shift models' arc from
+``core_rst_n`` to ``scl_ready`` (model 24.7 ps below the flat setup slack at
+SS). On that path the reset bypass gate (AND2x2) drove a 103 um net to the
+scale FIFO's ready logic with 213 ps to 230 ps of slew, and 36 pins of the
+block were above 200 ps, most of them ``cfg_out_data`` outputs. The grade's
+slew repair now aims at 62% of the library limit (about 200 ps) in place
+of 90%. That left the arc 15.1 ps apart (Views below). A further trial
+(run grade-wire-80) bounded wires to 80 um as well: the arc's rise moved to
+6.3 ps above the flat timing at the table's corner, so the bound was not
+kept.
+
+The placed classes of grade-2 (``make g12-classes``, ideal clocks)::
+
+    streams_in        +73.6  wgt_tvalid -> u_window.ready_q
+    table_loop        +41.4  u_lane[5].u_decode.u_table.u_sram -> u_lane[5].u_decode.address_q[5]
+    grant_loop        +30.1  u_window.head_q[0] -> u_window.load_cut_q[5]
+    stall             +88.9  u_window.ingress_count_q[0] -> u_lane[7].u_mac.advance_q
+    drain             +36.3  u_drain.in_sum_q[16] -> u_drain.u_multiply.s1_magnitude[17]
+    other              +3.3  u_results.read_index_q[0] -> u_results.data_q[19]
+
+After routing, the ECO stage on the extracted layout resized or added 1,192
+cells, 605 of them hold buffers, and rerouted 1,257 nets. The router left
+no violation, and global routing ended with an overflow of 7 tracks on 7
+gcell edges before detailed routing. The flow's timer read +59.5 ps of setup
+at SS and +17.9 ps of hold at FF on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (grade-2)
+     - Value
+   * - Cells (without taps); taps; macros
+     - 39,633 (6,095.1 um2); 2,501; 10
+   * - Utilization (cells, taps and macros over the core)
+     - 58.1%
+   * - LVT, RVT, SLVT
+     - 13.7%, 79.8%, 6.5%
+   * - Spare cells
+     - 372 in twelve groups, 48 spare flops on the chains
+   * - Scan chains
+     - 16 of 486 to 494 flops, chains 0 and 8 inverting
+   * - Hold buffers (tree, routing, ECO stages)
+     - 4,418, 687, 605
+   * - ``core_clk`` at the 964 port registers, SS and FF
+     - insertion 225.8 ps and 134.6 ps, skew 17.4 ps and 11.2 ps
+   * - ``cfg_clk`` at the 86 port registers, SS and FF
+     - insertion 104.2 ps and 63.8 ps, skew 5.2 ps and 3.8 ps
+
+Views
+-----
+
+The abstract is byte-identical to release 1.0's (``make g12-lef``,
+fcd4c44a...). The views check compares every port group of the functional
+models with flat timing within 0.9 ps at SS and FF, the reset pins' setup
+included (559.3 ps at SS, 678.0 ps at FF). In ``shift`` it fails on the
+scale ports::
+
+    FAIL setup shift SS     weights and scales: scl_ready flat 1621.2 ps, model 1606.1 ps, difference -15.1 ps, over 2.0 ps, 2 of 165 ports
+    FAIL hold shift SS      weights and scales: scl_ready flat 134.9 ps, model 118.5 ps, difference -16.4 ps, over 2.0 ps, 2 of 165 ports
+    FAIL setup shift SS     resets: core_rst_n flat 1621.2 ps, model 1606.1 ps, difference -15.1 ps, over 2.0 ps, 1 of 2 ports
+    FAIL setup shift FF     weights and scales: scl_valid flat 5864.9 ps, model 5859.7 ps, difference -5.1 ps, over 2.0 ps, 2 of 165 ports
+    FAIL hold shift FF      weights and scales: scl_ready flat 63.0 ps, model 53.5 ps, difference -9.5 ps, over 2.0 ps, 1 of 165 ports
+    FAIL setup shift FF     resets: core_rst_n flat 1797.2 ps, model 1792.5 ps, difference -4.7 ps, over 2.0 ps, 1 of 2 ports
+
+Every difference is pessimistic: the model reads less slack than the
+layout. The worst is the combinational arc from ``core_rst_n`` to
+``scl_ready``, which only ``shift`` times (``test_mode`` takes the pin
+around the synchronizer to the ready gate). Probes on the grade-2 layout,
+in the layout tool's timer with the views' parasitics and the shift model's
+constraints, without derates, timed that path at the model's table points
+and compared it with the model's tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input slew, output load
+     - Flat, rise
+     - Model, rise
+     - Flat, fall
+     - Model, fall
+   * - 0 ps, 1.34 fF
+     - 310.58 ps
+     - 321.05 ps
+     - 301.39 ps
+     - 301.56 ps
+   * - 0 ps, 5.76 fF
+     - 322.74 ps
+     - 333.70 ps
+     - \-
+     - \-
+   * - 0 ps, 46.08 fF
+     - 429.47 ps
+     - 440.49 ps
+     - \-
+     - \-
+
+The model's rising arc stands about 10.5 ps above the flat path at every
+load, and the falling arc agrees within 0.2 ps. The flat path does not move
+with the slew of the other inputs (0 ps to 318 ps), and freeing
+``test_mode`` from its case value moved it by 2.3 ps, so neither explains
+the offset. Its cause is not found, and the grade's shift models stay
+outside the 2 ps bar on these ports; they are listed in signoff/pending.
+Release 1.4's models, from the same flow, pass.
+
+Sign-off
+--------
+
+Not run yet in this record.
+
+DRC
+---
+
+Not run yet in this record.
