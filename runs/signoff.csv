@@ -16,3 +16,20 @@ gemv_engine,setup_slack_ns,0.07141
 gemv_engine,synth_cells,29312
 gemv_engine,timed_endpoints,33094
 gemv_engine,wire_length_um,327996
+gemv_engine_1g2,bench_bits_per_weight,2.5403
+gemv_engine_1g2,bench_lane_advance_pct,99.05
+gemv_engine_1g2,bench_stream_bits_per_cycle,20.126
+gemv_engine_1g2,bench_workload_cycles,46523
+gemv_engine_1g2,cell_area_um2,6095.08
+gemv_engine_1g2,core_area_um2,16663.4
+gemv_engine_1g2,die_area_um2,17891.4
+gemv_engine_1g2,excepted_endpoints,2024
+gemv_engine_1g2,exceptions,14
+gemv_engine_1g2,hold_slack_ns,0.017698
+gemv_engine_1g2,max_delays_ns,10.833
+gemv_engine_1g2,period_ns,0.833
+gemv_engine_1g2,power_mw,53.7302
+gemv_engine_1g2,setup_slack_ns,0.0652
+gemv_engine_1g2,synth_cells,29847
+gemv_engine_1g2,timed_endpoints,33094
+gemv_engine_1g2,wire_length_um,333782
