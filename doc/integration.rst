@@ -521,7 +521,7 @@ eco/release_1_5.sha256. The ports behave as release 1.4's (PARAM 0x48).
        in a strip along the north edge under its pins
 
 The port groups' worst slack through the grade's functional models, from the
-views check of run {RUN}:
+views check of run release-1.5:
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +567,16 @@ Release 1.4's layout, timed at 833 ps, misses the weight inputs by 49.3 ps
 models'
 arcs carry no on-chip-variation derate, and the top level derates them as
 it derates any cell.
+
+Power and supply figures of the grade, from run release-1.5 (estimates,
+since the SRAM has a typical view only): 53.7 mW in the sustained workload
+at the typical corner and 1.2 GHz, 30.1 mW of it in the macros and 1.33 mW
+leakage; static IR drop 1.14% on VDD and 0.98% on VSS with the macros'
+power taken at 1.2 GHz (3.32 mW per table, 2.03 mW and 1.48 mW for the
+banks, ``make macro-power`` against 2.26 mW and 1.13 mW). ``core_clk``
+reaches the 964 port registers at 225.8 ps at SS and 134.6 ps at FF, within
+17.4 ps and 11.2 ps, and its mean arrival at the registers is 202 ps at SS
+and 121 ps at FF (sign-off's clocks check).
 
 The grade's shift models read the scale ports pessimistically. The arc from
 ``core_rst_n`` to ``scl_ready``, which only ``shift`` times, gives 15.1 ps

@@ -436,3 +436,14 @@ does not give the figure.
      - \-
      - \-
      - release_1_5.rst
+   * - release-1.5
+     - 936e906
+     - make signoff (release 1.4: PASS) and make g12-signoff (grade: FAIL
+       on equiv alone, a spare flop undecided) from a clean checkout
+     - +65.2
+     - 0
+     - +17.7 (FF)
+     - 7 tracks
+     - 0
+     - 6,095.1
+     - release_1_5.rst

@@ -217,7 +217,79 @@ Release 1.4's models, from the same flow, pass.
 Sign-off
 --------
 
-Not run yet in this record.
+Run release-1.5 cloned commit 936e906 into an empty build folder and ran
+``make signoff`` (release 1.4) and then ``make g12-signoff`` (the grade),
+both with ``--record``. Release 1.4 gave SIGNOFF PASS, every own check
+passed, and its rows of runs/signoff.csv came out unchanged, so its chain
+still reaches the hashes of releases 1.0, 1.1, 1.2 and 1.4 with the shared
+flow files of this release. The grade's rebuilt final DEF equalled
+eco/release_1_5.sha256 (``make g12-held``), and its abstract release 1.0's.
+Its sign-off run::
+
+    PASS  frozen       3 of 3 items passed, 300 s
+    PASS  slack        36 of 36 items passed, 394 s
+    ERROR equiv        5 of 6 items passed, 917 s
+            error registers: 1 of 7805 registers' next states are undecided: spare_drain_flop3
+    PASS  clocks       16 of 16 items passed, 1643 s
+    PASS  bench        16 of 16 items passed, 2353 s
+    PASS  drc          3 of 3 items passed, 2548 s
+    PASS  mutants      2 of 2 items passed, 2636 s
+    PASS  ir           2 of 2 items passed, 2651 s
+    figures: ... cell_area_um2=6095.1 wire_length_um=3.3378e+05 power_mw=53.73 period_ns=0.833 setup_slack_ns=0.0652 hold_slack_ns=0.017698 ...
+    SIGNOFF FAIL gemv_engine_1g2 (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+The bench ran release 1.4's locked testbench at 833 ps with release 1.4's
+workload figures (99.05% lane advance, 46,523 cycles, 2.54 bits a weight),
+and the power run took the workload at 833 ps. Slack from the timing
+reports: setup +65.2 ps at SS and +192.0 ps at FF in ``func``, hold
++36.7 ps at SS and +17.7 ps at FF in both modes, setup +1,601.1 ps at SS in
+``shift``. The frozen check found pins, pin order and outline unchanged
+against release 1.4's final layout.
+
+The equiv check leaves one register undecided: ``spare_drain_flop3``, a
+spare scan flop whose D is a tie-low cell and whose SE is ``scan_en``
+through buffers and inverters of even parity, so with ``scan_en`` at 0 it
+loads 0, and whose output reaches only the next flop's scan input. No
+other register, spare flops included, is undecided. The result did not
+change with patience 4 in a separate run of the check, and the proof run in
+its folder
+(``abc.rest.aig``) keeps no unproved output. The project's own proof of the
+final netlist against release 1.4's RTL, with ``scan_en`` held at 0, stands
+in (``make g12-equiv-final``)::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+
+The own checks of ``make g12-checks`` passed (floorplan and scan targets on
+the final layout, clock report, scan shift through 16 chains, cell report,
+macro power at 2.26 mW and 1.13 mW) except the views check (Views above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade (run release-1.5)
+     - Release 1.4 (run release-1.4)
+   * - Synthesized standard cells
+     - 29,847
+     - 29,312
+   * - Placed cells; cell area
+     - 39,633; 6,095.1 um2
+     - 38,592; 6,014.8 um2
+   * - Utilization; SLVT share
+     - 58.1%; 6.5%
+     - 57.6%; 6.7%
+   * - Setup at SS; hold at FF
+     - +65.2 ps at 833 ps; +17.7 ps
+     - +71.4 ps at 941 ps; +16.2 ps
+   * - Wire length
+     - 333,782 um
+     - 327,996 um
+   * - Power in the workload, TT; macros; leakage
+     - 53.7 mW; 30.1 mW; 1.33 mW
+     - 47.4 mW; 26.8 mW; 1.33 mW
+   * - Static IR drop, VDD and VSS
+     - 1.14%, 0.98%
+     - 1.08%, 0.78%
 
 DRC
 ---
