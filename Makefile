@@ -1040,7 +1040,7 @@ doc/images/grade_1g2.png: $(G12_BUILD)/held.pass flow/picture.tcl
 
 # the grade's final netlist against release 1.4's RTL, by the project's own
 # proof beside sign-off's equiv and rtl checks
-G12_EQ_DIR = $(realpath build)/$(DESIGN)_$(GRADE)/eqcheck
+G12_EQ_DIR = $(realpath build)/$(DESIGN)_$(GRADE)/equivalence
 
 $(G12_BUILD)/equiv/final.pass: $(G12_BUILD)/held.pass
 	@mkdir -p $(@D)

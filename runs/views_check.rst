@@ -530,7 +530,7 @@ the synchronizers. It then read exactly the model's figures: 9.2 ps and
 
 The run was made on release 1.2's final DEF and views, copied to
 build/views13/gemv_engine_1_2, with the sessions that the views rules run
-(``laypnr -exit flow/views.tcl`` with ``VIEW_MODE`` and ``VIEW_CORNER``
+(the layout tool on ``flow/views.tcl`` with ``VIEW_MODE`` and ``VIEW_CORNER``
 set, as make sets them) and then the check script as ``make check-views``
 calls it::
 
