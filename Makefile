@@ -1028,10 +1028,12 @@ build/drc15_seed%/report.json: | g12-held
 	signoff run $(G12_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc15_seed$* > build/drc15_seed$*.log 2>&1 || \
 	    { tail -5 build/drc15_seed$*.log; exit 1; }
 
+DRC15_DEFAULT ?= $(G12_SIGNOFF)
+
 drc15-coverage: $(foreach seed,$(DRC15_SEEDS),build/drc15_seed$(seed)/report.json)
-	@test -f $(G12_SIGNOFF)/report.json || { echo "drc15-coverage: run make g12-signoff first, whose draw is the default one"; exit 1; }
+	@test -f $(DRC15_DEFAULT)/report.json || { echo "drc15-coverage: run make g12-signoff first, whose draw is the default one"; exit 1; }
 	THREADS=$(THREADS) $(PYTHON_EXE) scripts/drc_coverage.py $(G12_HASHES) $(G12_BUILD)/6_final.def $(DRC15_COVERAGE) \
-	    default=$(G12_SIGNOFF) $(foreach seed,$(DRC15_SEEDS),seed$(seed)=build/drc15_seed$(seed))
+	    default=$(DRC15_DEFAULT) $(foreach seed,$(DRC15_SEEDS),seed$(seed)=build/drc15_seed$(seed))
 
 # the grade's final layout, for the documents
 doc/images/grade_1g2.png: $(G12_BUILD)/held.pass flow/picture.tcl
