@@ -447,3 +447,14 @@ does not give the figure.
      - 0
      - 6,095.1
      - release_1_5.rst
+   * - drc-draws-1-5
+     - 936e906
+     - DRC draws with 30 seeds on the grade's GDS, all clean, 193 of 200
+       windows with the default draw
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - release_1_5_windows.rst

@@ -259,6 +259,19 @@ in (``make g12-equiv-final``)::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
 
+The release bars then ran in the same build at d4c2787, whose changes since
+936e906 are the committed records and the pending rows (``signoff run
+signoff/gemv_engine.toml --release`` and ``signoff run
+signoff/gemv_engine_1g2.toml --release``, side by side)::
+
+    SIGNOFF PASS gemv_engine: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL gemv_engine_1g2 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+The grade's record check passes too (19 of 19 items); its only failure is
+the equiv item, which the pending list names with its
+``tool:`` reason, and the release bars allow no open item.
+
 The own checks of ``make g12-checks`` passed (floorplan and scan targets on
 the final layout, clock report, scan shift through 16 chains, cell report,
 macro power at 2.26 mW and 1.13 mW) except the views check (Views above).
@@ -294,4 +307,25 @@ macro power at 2.26 mW and 1.13 mW) except the views check (Views above).
 DRC
 ---
 
-Not run yet in this record.
+The default draw of run release-1.5 and the 30 seeds that reached every
+reachable window of release 1.2's die (``DRC_COVER_SEEDS``) were drawn on
+the grade's GDS (``make drc15-coverage``, run drc-draws-1-5), all clean.
+Together they checked 193 of the die's 200 windows
+(runs/release_1_5_windows.rst). Windows 4,4, 0,6, 7,6, 0,7 and 7,7, over
+SRAMs, are reached by no seed from 2 to 239 on release 1.2's die. Windows
+16,5 and 15,7 were reached on release 1.2's GDS but by none of the 31 draws
+here: a seed draws nearly the same windows on any layout, and these two
+moved. {PROBE}
+
+CI
+--
+
+``.ci/run`` (``make ci``) passed on a clean checkout of d94b97d in 18.2 min
+with 8 threads, beside three DRC draws (the mutation check 778 s of it). It
+now also holds the grade's constraints to the generator and to release
+1.4's files, synthesizes the grade, runs the grade's early check on that
+netlist and proves it equal to release 1.4's RTL::
+
+    grade constraints: PASS
+    signoff run signoff/gemv_engine_1g2.toml --early build/gemv_engine_1g2/synth.v
+    SIGNOFF PARTIAL gemv_engine_1g2 (not signed off): 4 passed; not applicable: placement; ...
