@@ -42,7 +42,9 @@ took from it belongs to a layout made for 941 ps.
 So none of the plan's four levers was needed for a class: the window's
 logic keeps release 1.4's RTL, synthesis and repair choose the sizes and
 threshold voltages (SLVT 6.5% of the cells in the end), and the floorplan
-keeps release 1.0's macro row, lane and ring regions and window region.
+keeps release 1.0's macro row, lane and ring regions and the window's region
+at the centre of the ingress band, which only grows wider below the
+boundary strips (Layout).
 No clock skew is scheduled. No RTL change was made, so there is no patch
 and no sequential equivalence proof for this release.
 
@@ -97,9 +99,10 @@ time, each judged at placement and after the clock tree's repair:
 Boundary strips. The inputs' minimum delay is 0 ps, so a register close to
 its pin needs a hold buffer on almost every input. At 0.70 the strips held
 the flops and nothing more, and the repair stopped with ``No room was found
-in the rows for more hold cells``. In grade-boundary-2 the failing hold
-endpoints after the tree's repair were both ingress beats (128 each) and 14
-of the scale FIFO's boundary register, the first in the list at -19.6 ps::
+in the rows for more hold cells``. In grade-boundary-2, 270 of the
+endpoints that failed hold after the tree's repair were the two ingress
+beats (128 each) and 14 bits of the scale FIFO's boundary register, the
+worst at -19.6 ps::
 
     u_scales.input_data_q[19]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  250.4  230.7  -19.6 (VIOLATED)
 
