@@ -1018,10 +1018,12 @@ $(G12_BUILD)/held.pass: $(G12_HASHES) r14-src FORCE
 .PHONY: g12-held drc15-coverage
 g12-held: $(G12_BUILD)/held.pass
 
-# DRC over the grade's die: the default draw of g12-signoff and the seeds
-# that reached every reachable window of release 1.2's die (DRC_COVER_SEEDS);
-# the table of windows is committed
-DRC15_SEEDS = $(DRC_COVER_SEEDS)
+# DRC over the grade's die: the default draw of g12-signoff, the seeds that
+# reached every reachable window of release 1.2's die (DRC_COVER_SEEDS), and
+# seeds 81 and 152, which reach windows 16,5 and 15,7 on the grade's GDS
+# (found among seeds 12 to 161 by draws stopped once their window layouts
+# were cut); the table of windows is committed
+DRC15_SEEDS = $(DRC_COVER_SEEDS) 81 152
 DRC15_COVERAGE = runs/release_1_5_windows.rst
 
 build/drc15_seed%/report.json: | g12-held

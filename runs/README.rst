@@ -449,7 +449,7 @@ does not give the figure.
      - release_1_5.rst
    * - drc-draws-1-5
      - 936e906
-     - DRC draws with 30 seeds on the grade's GDS, all clean, 193 of 200
+     - DRC draws with 32 seeds on the grade's GDS, all clean, 195 of 200
        windows with the default draw
      - \-
      - \-

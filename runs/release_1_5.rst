@@ -312,13 +312,18 @@ DRC
 
 The default draw of run release-1.5 and the 30 seeds that reached every
 reachable window of release 1.2's die (``DRC_COVER_SEEDS``) were drawn on
-the grade's GDS (``make drc15-coverage``, run drc-draws-1-5), all clean.
-Together they checked 193 of the die's 200 windows
-(runs/release_1_5_windows.rst). Windows 4,4, 0,6, 7,6, 0,7 and 7,7, over
-SRAMs, are reached by no seed from 2 to 239 on release 1.2's die. Windows
-16,5 and 15,7 were reached on release 1.2's GDS but by none of the 31 draws
-here: a seed draws nearly the same windows on any layout, and these two
-moved. {PROBE}
+the grade's GDS (run drc-draws-1-5), all clean, and checked 193 of the
+die's 200 windows. Windows 16,5 and 15,7, which those seeds reached on
+release 1.2's GDS, were not among them: a seed draws nearly the same
+windows on any layout, and these two moved. Seeds 12 to 161 were then
+started and stopped once their window layouts were cut, to read the windows
+each would check. Seeds 81 and 146 reach 16,5 and seed 152 reaches 15,7, and
+full draws of 81 and 152 were clean. With them the draws checked 195 of the
+200 windows (``make drc15-coverage``, runs/release_1_5_windows.rst; the
+target still fails, as it must while a window is unchecked).
+Windows 4,4, 0,6, 7,6, 0,7 and 7,7, over SRAMs, are reached by no seed
+from 2 to 239 on release 1.2's die and by none of the seeds drawn or probed
+here, so the deck did not check them.
 
 CI
 --
