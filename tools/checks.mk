@@ -84,3 +84,12 @@ check-views:
 	    cat $(VIEWS_CHECK_DIR)/check.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^views check: PASS' $(VIEWS_CHECK_DIR)/check.log; then \
 	        echo "views check: failed, exit $$status"; exit 1; fi
+
+# the workload test on a release's RTL with a monitor bound into the
+# testbench: $(1) the patched sources, $(2) the monitor, $(3) the log
+define workload_sim
+	@echo "workload simulation: $(3)"
+	@timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim --timescale 1ns/1ps $(ICG_MODELS) $(addprefix $(1)/,$(RTL_FILES)) tb/fakeram7_256x32.v \
+	    -I$(1)/tb $(1)/tb/gemv_engine_tb.sv $(2) --top gemv_engine_tb --seed 1 --threads $(THREADS) +test=workload +period_ns=0.941 \
+	    > $(3) 2>&1 || { tail -20 $(3); echo "workload simulation failed"; exit 1; }
+endef
