@@ -337,3 +337,113 @@ netlist and proves it equal to release 1.4's RTL::
     grade constraints: PASS
     signoff run signoff/gemv_engine_1g2.toml --early build/gemv_engine_1g2/synth.v
     SIGNOFF PARTIAL gemv_engine_1g2 (not signed off): 4 passed; not applicable: placement; ...
+
+Open items, followed up
+-----------------------
+
+The grade's two open items were looked into again on its own database
+(held final DEF ade5d12f..., and the folders of run release-1.5) before
+release 1.6 laid out a level with the same flow. The grade's layout was not
+rebuilt or changed.
+
+Spare flop ``spare_drain_flop3``. The flow joined the drain's spare group
+to chain 5 ahead of ``u_drain.u_partial[11].sum_q[13]`` and hung its four
+flops on that register's clock leaf, behind ``u_drain.u_partial[11].u_gate``.
+That gate opens only on a write of partial sum 11, and its enable stays low
+through reset, because ``advance_q`` resets to 0. The spare has no reset, so
+it keeps its power-up state until partial sum 11 is first written. Sign-off's
+equivalence check takes a register that only the final netlist has as
+constant only where its reset simulation sets it, so it leaves this one
+undecided, although its ABC run proves every point it is given. The
+structure is otherwise that of the decided spares. Every spare has its own
+tie-low cell, every SE pin reaches ``scan_en`` through an even number of
+inverters, and the last spare of each group drives one functional flop's SI.
+The clocks differ. The lane spares sit behind ``u_lane[k].u_mac.u_gate``,
+which the reset holds open, and the ingress, ring band and register node
+spares on ungated clocks. Release 1.4's drain spares sit behind
+``u_drain.u_gate``, which is open in reset. Copies of the grade's final DEF
+were run through the same check, with only spare clock pins moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare clocks in the copy
+     - Registers item
+   * - as laid out
+     - 1 of 7,805 undecided (``spare_drain_flop3``)
+   * - drain spares on the write gate's own input clock
+     - 7,805 of 7,805 proved
+   * - drain spares on a leaf of ``u_drain.u_gate``, as in release 1.4
+     - 7,805 of 7,805 proved
+   * - lane 0's spares moved onto the write-gated leaf
+     - 2 undecided, ``spare_lane0_flop3`` added
+
+The check was also run again with the installed command
+(``signoff run signoff/gemv_engine_1g2.toml --only equiv``) and still
+leaves ``spare_drain_flop3`` undecided. The fault is the layout's, not the
+check's, so the row in signoff/pending no longer starts with 'tool:'. The
+grade's held layout stays as released, and the row stays. Release 1.6's flow
+connects every spare flop to its domain's clock ahead of any clock gate
+(``spare_free_clock``, flow/spares.tcl).
+
+Shift models. The earlier probe, in the Views section above, set the table's
+index value on the port as the load. That index already includes the pin's
+own 1.34 fF, so its 10.5 ps rising and 0.2 ps falling offsets are wrong.
+Measured again, model minus flat timing for ``core_rst_n`` to
+``scl_ready`` without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - FF
+   * - late rise
+     - +14.3 to +14.6 ps
+     - +7.4 to +7.7 ps
+   * - late fall
+     - +3.6 to +3.8 ps
+     - +1.8 to +2.0 ps
+   * - early rise
+     - -0.3 ps
+     - -0.15 ps
+   * - early fall
+     - -17.1 ps
+     - -9.8 ps
+
+The path ends at an OA21 that drives ``scl_ready``. Its A2 input carries
+``core_rst_n`` through a repair buffer, and its B input carries it through an
+inverter, an AND and a NOR whose other input is the live flop ``ready_q``.
+The layout tool's model writer times the two inputs as switching together,
+while its own timer, in the same session, does not. It also applies this to
+other arcs that enter those pins, the clock arc of ``ready_q`` (hold of
+``scl_ready``) and a second such gate on the way to ``scl_valid``. A model
+written with the writer's handling of joint inputs turned off agrees with
+the flat timing within 0.37 ps on these ports, and flat timing itself does
+not move with that setting. Turned off for the whole shift session, it makes
+ten other ports optimistic by up to 15.2 ps (``cfg_in_valid``, ``cfg_rst_n``,
+``wgt_tready`` among them), where the timer does treat the gates as joint.
+No setting of the flow therefore fixes it, and the cause is the model
+writer's. A seven-cell netlist reproduces it (tools/joint_inputs), and the
+views row in signoff/pending now starts with 'tool:'. Release 1.4's
+synthesis of the same RTL has no such gate, and its shift model agrees with
+flat timing within 0.58 ps.
+
+Plain sign-off with the pending rows in place. Run grade-plain cloned commit
+fa17c97 and ran ``make g12-signoff`` on the build of run release-1.5, whose
+held layout rebuilt to its hash. Both pending rows were in place, the equiv
+row still with its earlier 'tool:' wording::
+
+    OPEN  equiv        5 of 6 items passed, 224 s
+            error registers: 1 of 7805 registers' next states are undecided: spare_drain_flop3 [open: tool: ...]
+    PASS  slack        36 of 36 items passed, 899 s
+    PASS  clocks       16 of 16 items passed, 2575 s
+    PASS  power        4 of 4 items passed, 3255 s
+    PASS  drc          3 of 3 items passed, 3604 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN gemv_engine_1g2 (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Its own checks then passed, scan shift included (16 chains, 1,514 shift
+cycles), except the views check, which failed on the six shift-model items
+above. So the grade is not signed off: the verdict is SIGNOFF OPEN, not
+PASS, and ``make g12-signoff`` exits with a failure.
