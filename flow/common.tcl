@@ -17,6 +17,9 @@ proc read_libraries {} {
         read_liberty $lib
     }
     set_dont_use $::dont_use_cells
+    if {[llength $::freed_cells]} {
+        unset_dont_use $::freed_cells
+    }
 }
 
 # A repair that merges a port's buffer into the logic leaves the port

@@ -10,6 +10,9 @@ proc read_corner_libraries {} {
         read_liberty -corner FF $lib
     }
     set_dont_use $::dont_use_cells
+    if {[llength $::freed_cells]} {
+        unset_dont_use $::freed_cells
+    }
 }
 
 proc load_corners {def} {

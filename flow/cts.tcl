@@ -47,7 +47,7 @@ foreach macro [$block getInsts] {
 detailed_placement
 
 # trees for both clocks, bounded in skew
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$clock_tree_options
 connect_supplies
 
 # every macro keeps a gate of its own

@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 
 # libraries
 set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+set freed_cells {}
 set macro_master fakeram7_256x32
 set site_name asap7sc7p5t
 set row_height 0.270
@@ -83,6 +84,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
+set clock_tree_options {}
 set macro_gate_offset 1.0
 
 # repair after the tree
@@ -98,6 +100,9 @@ set route_adjustment 0.25
 # repair on the extracted routes
 set eco_setup_margin 60
 set eco_hold_margin 12
+set eco_rounds 1
+set eco_hold_floor 0
+set eco_hold_cell {}
 # fillers of each threshold voltage, since a row's implant follows its cells
 set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -70,3 +70,38 @@ foreach entry $spare_table {
     }
 }
 puts "spare cells: [llength $new_cells] in [llength $spare_table] groups, $joined of them in placement regions"
+
+# the clock gate that drives a net, or nothing for a clock port
+proc gate_ahead {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match ICG* [[$driver getMaster] getName]]} {
+            error "spare clock [$net getName] comes from [$driver getName], neither a clock port nor a clock gate"
+        }
+        return $driver
+    }
+    return ""
+}
+
+# Spare flops take the clock ahead of any clock gate, where the settings ask
+# for it. A storage gate that only a write opens stays shut through reset,
+# and a spare behind it keeps its power-up state, which sign-off's
+# equivalence check cannot take as constant.
+if {[info exists spare_free_clock] && $spare_free_clock} {
+    set freed 0
+    foreach inst $new_cells {
+        if {![[$inst getMaster] isSequential]} continue
+        set clock_pin [$inst findITerm CLK]
+        set clock [$clock_pin getNet]
+        while {[set gate [gate_ahead $clock]] ne ""} {
+            set clock [net_of $gate CLK]
+        }
+        if {$clock ne [$clock_pin getNet]} {
+            $clock_pin disconnect
+            $clock_pin connect $clock
+            incr freed
+        }
+    }
+    puts "spare flops moved ahead of their clock gates: $freed"
+}

@@ -107,13 +107,18 @@ foreach {clock patterns} $port_groups {
         lassign [lindex $arrivals 0] earliest first
         lassign [lindex $arrivals end] latest last
         set skew [expr {$latest - $earliest}]
+        set sum 0.0
+        foreach arrival $arrivals {
+            set sum [expr {$sum + [lindex $arrival 0]}]
+        }
+        set mean [expr {$sum / [llength $arrivals]}]
         set verdict pass
         if {$latest >= $insertion_limit || $skew > $skew_limit} {
             set verdict FAIL
             incr failures
         }
-        puts [format "%-8s %-3s %4d port registers: insertion %6.1f ps, skew %5.1f ps (%s %.1f, %s %.1f) %s" \
-            $clock $corner [llength $registers] $latest $skew $first $earliest $last $latest $verdict]
+        puts [format "%-8s %-3s %4d port registers: insertion %6.1f ps, skew %5.1f ps, mean %6.1f ps (%s %.1f, %s %.1f) %s" \
+            $clock $corner [llength $registers] $latest $skew $mean $first $earliest $last $latest $verdict]
     }
 }
 
