@@ -318,7 +318,13 @@ signoff: r14-synth r14-views r14-lef
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
-ci: check-tools model-check ci-bench place equiv early r14-equiv-synth grade-constraints-check g12-early-synth g12-equiv-synth
+ci: check-tools model-check lp-design-check ci-benches place equiv early r14-equiv-synth grade-constraints-check g12-early-synth g12-equiv-synth \
+    lp-proofs lp-early-synth lp-equiv-synth
+
+# release 1.4's bench and the level's side by side, each with coverage and mutants
+.PHONY: ci-benches
+ci-benches: r14-src lp-src
+	$(MAKE) --no-print-directory -j2 ci-bench lp-ci-bench
 
 # a picture of the final layout
 $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
@@ -1055,3 +1061,202 @@ $(G12_BUILD)/equiv/final.pass: $(G12_BUILD)/held.pass
 
 .PHONY: g12-equiv-final
 g12-equiv-final: $(G12_BUILD)/equiv/final.pass
+
+# Release 1.6: the power-recovery level gemv_engine_lp, a new layout of
+# release 1.4's function at 941 ps on release 1.4's die and pins, with
+# release 1.4's constraints. Its RTL is release 1.4's with the patches of
+# release 1.6, each proved equal to release 1.4's module (make lp-proofs),
+# and it builds by the rules of the first section in folders of its own.
+LEVEL = lp
+LP_BUILD = build/$(DESIGN)_$(LEVEL)
+LP_SRC = build/eco/src_$(LEVEL)
+LP_PATCHES = eco/rtl_lp_counters.patch eco/rtl_lp_window.patch eco/rtl_lp_banks.patch eco/rtl_lp_lanes.patch eco/rtl_lp_mac.patch
+LP_DESIGN_FILE = eco/design_$(LEVEL).json
+LP_CONFIG = signoff/$(DESIGN)_$(LEVEL).toml
+LP_SETTINGS = flow/$(LEVEL)/settings.tcl
+LP_RTL_FILES = $(addprefix $(LP_SRC)/,$(RTL_FILES))
+LP_MAKE = GRADE_SETTINGS=$(LP_SETTINGS) $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)"
+LP_SIGNOFF = build/signoff_$(LEVEL)
+
+.PHONY: lp-src lp-design lp-design-check lp-synth lp-place lp-cts lp-route lp-final lp-gds lp-views lp-lef lp-held
+.PHONY: lp-equiv-synth lp-equiv-final lp-early lp-early-synth lp-ci-bench lp-power-sources lp-signoff lp-checks
+
+# release 1.4's sources and testbench with the level's patches on top
+$(LP_BUILD)/stamps/src: FORCE
+	$(call stamp,$(RTL_FILES) $(sort $(wildcard tb/*)) eco/rtl.patch eco/rtl_1_2.patch eco/rtl_1_4.patch eco/bench_1_4.patch $(LP_PATCHES),)
+
+$(LP_SRC)/patched: $(LP_BUILD)/stamps/src
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r rtl tb $(LP_SRC)/
+	for patch in eco/rtl.patch eco/rtl_1_2.patch eco/rtl_1_4.patch eco/bench_1_4.patch $(LP_PATCHES); do \
+	    patch -s -d $(LP_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+lp-src: $(LP_SRC)/patched
+
+# The level's design file is release 1.4's with the level's sources; the
+# committed file must be what the generator writes.
+lp-design:
+	$(PYTHON_EXE) scripts/level_design.py eco/design.json build/eco/src_1_4 $(LP_SRC) $(LP_DESIGN_FILE)
+
+lp-design-check:
+	@mkdir -p build/level_design
+	$(PYTHON_EXE) scripts/level_design.py eco/design.json build/eco/src_1_4 $(LP_SRC) build/level_design/design_$(LEVEL).json
+	cmp $(LP_DESIGN_FILE) build/level_design/design_$(LEVEL).json
+	$(PYTHON_EXE) scripts/level_design.py --check eco/design.json build/eco/src_1_4 $(LP_SRC) $(LP_DESIGN_FILE)
+
+# the locked testbench, coverage and mutants on the level's RTL
+lp-ci-bench: lp-src
+	signoff run $(LP_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff_ci_$(LEVEL)
+
+# the level's layout, stage by stage
+lp-synth: lp-src
+	$(LP_MAKE) synth
+
+lp-place: lp-src
+	$(LP_MAKE) place
+
+lp-cts: lp-src
+	$(LP_MAKE) cts
+
+lp-route: lp-src
+	$(LP_MAKE) route
+
+lp-final: lp-src
+	$(LP_MAKE) final
+
+lp-gds: lp-src
+	$(LP_MAKE) gds
+
+lp-views: lp-held
+	$(LP_MAKE) gds views
+
+# the level's abstract must be release 1.0's, which release 1.4 also keeps
+lp-lef: lp-views
+	@released=$$(awk '$$2 ~ /\.lef$$/ { print $$1 }' $(R14_HASHES)); \
+	built=$$(sha256sum $(LP_BUILD)/views/$(DESIGN).lef | cut -d ' ' -f 1); \
+	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
+	    echo "the level's abstract differs from release 1.0's"; exit 1; fi; \
+	echo "level abstract: equal to release 1.0's ($$built)"
+
+# equivalence of the level's synthesis to its RTL
+lp-equiv-synth: lp-src
+	$(LP_MAKE) equiv-synth
+
+# early checks: on the placed design, and for CI on the synthesized netlist
+lp-early: lp-src
+	$(LP_MAKE) place
+	signoff run $(LP_CONFIG) --early $(LP_BUILD)/3_place.def
+
+lp-early-synth: lp-synth
+	signoff run $(LP_CONFIG) --early $(LP_BUILD)/synth.v
+
+# sign-off feed points of the level's grid; the output is committed
+lp-power-sources: lp-src
+	$(LP_MAKE) final
+	tclsh scripts/power_sources.tcl $(LP_BUILD)/6_final.def signoff/$(DESIGN)_$(LEVEL).power.toml
+
+# Every sign-off check on the level's final layout, then the project's own
+# checks on it. The frozen check compares it with release 1.4's final
+# layout, which r14-held builds and holds to its hashes.
+LP_MACRO_MW = 2.0 1.0
+
+lp-signoff: lp-lef r14-held
+	@status=0; \
+	signoff run $(LP_CONFIG) -j $(THREADS) --out $(LP_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make lp-signoff: a check failed"; fi; \
+	exit $$status
+
+# the project's own checks on the level's final layout, after its sign-off run
+lp-checks: lp-lef
+	@status=0; \
+	$(LP_MAKE) check-floorplan-final || status=1; \
+	$(LP_MAKE) clock-report || status=1; \
+	$(LP_MAKE) scan-shift SCAN_NETLIST=$(LP_BUILD)/6_final.v || status=1; \
+	$(LP_MAKE) xcheck XCHECK_RTL="$(LP_RTL_FILES)" || status=1; \
+	$(LP_MAKE) cell-report CELL_DEF=$(LP_BUILD)/6_final.def || status=1; \
+	$(LP_MAKE) macro-power POWER_TABLE=$(LP_SIGNOFF)/power/instances.tsv MACRO_POWER_MW="$(LP_MACRO_MW)" || status=1; \
+	$(LP_MAKE) check-views VIEWS_CHECK_DIR=build/views_check/level_$(LEVEL) || status=1; \
+	$(MAKE) --no-print-directory lp-equiv-final || status=1; \
+	if [ $$status -ne 0 ]; then echo "make lp-checks: a check failed"; fi; \
+	exit $$status
+
+# The level's final layout, rebuilt, must be the one whose figures and DRC
+# draws are recorded before its views are handed over.
+LP_HASHES = eco/release_1_6.sha256
+
+$(LP_BUILD)/held.pass: $(LP_HASHES) lp-src FORCE
+	$(LP_MAKE) final
+	@grep -E ' $(LP_BUILD)/6_final\.def$$' $(LP_HASHES) | sha256sum -c || \
+	    { echo "the rebuilt level layout is not release 1.6's"; exit 1; }
+	touch $@
+
+lp-held: $(LP_BUILD)/held.pass
+
+# the level's final netlist against its RTL, by the project's own proof
+# beside sign-off's equiv and rtl checks
+LP_EQ_DIR = $(realpath build)/$(DESIGN)_$(LEVEL)/equivalence
+
+$(LP_BUILD)/equiv/final.pass: $(LP_BUILD)/held.pass
+	@mkdir -p $(@D)
+	rm -rf $(LP_EQ_DIR)/final && mkdir -p $(LP_EQ_DIR)/final
+	$(call eq_reference,$(LP_EQ_DIR)/final,$(LP_RTL_FILES))
+	$(call eq_job,$(LP_EQ_DIR)/final,$(LP_BUILD)/6_final.v,$(LP_BUILD)/synth/stages)
+	touch $@
+
+lp-equiv-final: $(LP_BUILD)/equiv/final.pass
+
+# DRC over the level's die: the default draw of lp-signoff and further seeds
+DRC16_SEEDS = $(DRC_COVER_SEEDS) 81 152
+DRC16_COVERAGE = runs/release_1_6_windows.rst
+DRC16_DEFAULT ?= $(LP_SIGNOFF)
+
+build/drc16_seed%/report.json: | lp-held
+	signoff run $(LP_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc16_seed$* > build/drc16_seed$*.log 2>&1 || \
+	    { tail -5 build/drc16_seed$*.log; exit 1; }
+
+.PHONY: drc16-coverage
+drc16-coverage: $(foreach seed,$(DRC16_SEEDS),build/drc16_seed$(seed)/report.json)
+	@test -f $(DRC16_DEFAULT)/report.json || { echo "drc16-coverage: run make lp-signoff first, whose draw is the default one"; exit 1; }
+	THREADS=$(THREADS) $(PYTHON_EXE) scripts/drc_coverage.py $(LP_HASHES) $(LP_BUILD)/6_final.def $(DRC16_COVERAGE) \
+	    default=$(DRC16_DEFAULT) $(foreach seed,$(DRC16_SEEDS),seed$(seed)=build/drc16_seed$(seed))
+
+# the level's final layout, for the documents
+doc/images/level_lp.png: $(LP_BUILD)/held.pass flow/picture.tcl
+	$(LP_MAKE) $(LP_BUILD)/6_final.png
+	convert $(LP_BUILD)/6_final.png -resize 720x -colors 64 -strip $@
+
+# Workload power of a signed-off layout by the power check's groups, by
+# unit, by clock tree level and by register group, with the cycles in which
+# each register group is clocked and holds its value (runs/power_1_4.rst).
+# $(1) the sign-off folder, $(2) the layout's folder, $(3) the patched
+# sources, $(4) the output folder
+define power_breakdown
+	@test -f $(1)/report.json || { echo "power breakdown: no sign-off run in $(1)"; exit 1; }
+	@mkdir -p $(4)
+	PNR_TOOL=$(PNR_TOOL) THREADS=$(THREADS) $(PYTHON_EXE) scripts/power_breakdown.py $(1) $(2)/6_final.v $(2)/6_final.def $(4)
+	$(PYTHON_EXE) scripts/register_idle.py monitor $(4)/registers.tsv $(4)/register_idle_monitor.sv
+	$(call workload_sim,$(3),$(4)/register_idle_monitor.sv,$(4)/idle_sim.log)
+	$(PYTHON_EXE) scripts/register_idle.py table $(4)/registers.tsv $(1)/activity/activity.tcl $(4)/idle_sim.log $(4)
+endef
+
+.PHONY: r14-power-breakdown lp-power-breakdown
+r14-power-breakdown: r14-src
+	$(call power_breakdown,build/signoff_full,$(R14_BUILD),build/eco/src_1_4,build/power_1_4)
+
+lp-power-breakdown: lp-src
+	$(call power_breakdown,$(LP_SIGNOFF),$(LP_BUILD),$(LP_SRC),build/power_$(LEVEL))
+
+# The layout tool's own workload power of a layout of any stage, with the
+# activity of release 1.4's sign-off run carried over by name
+# (flow/power_report.tcl); it reads the flow's libraries at TT.
+POWER_ACTIVITY ?= build/signoff_full/activity/activity.tcl
+
+.PHONY: power-estimate
+power-estimate: export POWER_ACTIVITY := $(POWER_ACTIVITY)
+power-estimate: export POWER_TSV = $(basename $(POWER_DEF))_power.tsv
+power-estimate:
+	@test -n "$(POWER_DEF)" || { echo "power-estimate: POWER_DEF names no layout"; exit 1; }
+	$(call run_pnr,flow/power_report.tcl,$(basename $(POWER_DEF))_power.log)
+	@grep -E "^(clock|sequential|combinational|macro|total) " $(basename $(POWER_DEF))_power.log
