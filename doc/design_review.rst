@@ -5,8 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second review of the
 plan added S1 and S2, the review of the release 1.1 plan R11 to R15, and the
 review of the release 1.2 plan R16 to R20, the review of the release 1.3
-plan R21 to R25, the review of the release 1.4 plan R26 to R30, and the
-review of the release 1.5 plan R31 to R34. Each
+plan R21 to R25, the review of the release 1.4 plan R26 to R30, the
+review of the release 1.5 plan R31 to R34, and the review of the release
+1.6 plan R35 to R39. Each
 finding below has its
 failing case, the fix that the design carries, and the test or run that
 covers it. A run name such as
@@ -447,3 +448,58 @@ runs recorded in runs/.
      - ``make grade-constraints-check`` in CI, seen failing on a changed
        input delay (runs/release_1_5.rst); release 1.4's hashes held by
        ``make signoff`` in run release-1.5.
+   * - R35
+     - With release 1.4's design file the bench, coverage and mutants would
+       run on release 1.4's sources, not the level's. A patch that gives a
+       register the next state ``e ? d : q`` where release 1.4 has ``d``
+       fails sign-off's RTL check wherever ``e`` is 0 and ``d`` differs from
+       ``q``, and patching release 1.4's sources moves its synthesis off its
+       held hashes.
+     - high
+     - The level has its own design file, eco/design_lp.json, generated from
+       release 1.4's with the level's sources (build/eco/src_lp) and held to
+       that difference. Each patch is proved equal to release 1.4's module
+       by sequential equivalence, and the bench, coverage and mutants run
+       on the level's RTL in CI.
+     - ``make lp-design-check`` in CI, seen failing on a changed bench time
+       and on a source left in release 1.4's folder; ``make lp-proofs``;
+       ``make lp-ci-bench`` (runs/release_1_6.rst).
+   * - R36
+     - Release 1.5's flow left one spare flop undecided in sign-off's
+       equivalence check and shift models up to 16.4 ps off the layout's
+       timing, and a new layout from the same flow meets both again.
+     - high
+     - The causes were found on the grade's database: the spare hung behind
+       a write gate shut in reset (the layout's fault; the level's spare
+       flops take the clock ahead of every gate), and the layout tool's
+       model writer timing two reconvergent reset inputs of one gate as
+       joint (a tool fault, reproduced on seven cells in tools/joint_inputs).
+       Slew repair keeps release 1.5's target, and the level's sign-off
+       bounds every slew at 200 ps.
+     - runs/release_1_5.rst (Open items, followed up); the level's equiv
+       check and views check (runs/release_1_6.rst).
+   * - R37
+     - A new tree moves the mean clock arrival that the top level balances
+       against; release 1.5's arrived 12 ps later at SS and 5 ps at FF, and
+       the inputs' hold at the top level has about 6 ps to spare.
+     - high
+     - The level's tree is chosen for arrival as well as power, and its
+       sign-off configuration holds each clock's mean arrival at SS and FF
+       within 5 ps of release 1.4's as goals.
+     - Run lp-tree (arrival of each tree tried); the goals in the level's
+       sign-off run.
+   * - R38
+     - The level's limits were release 1.4's, so a layout that saves nothing
+       would sign off.
+     - high
+     - The locked limits carry a goal on ``power_mw`` of at most 45.3 mW.
+     - The level's power check and goals check (runs/release_1_6.rst).
+   * - R39
+     - The plan counted the macros' 1.29 mW of leakage in the standard
+       cells, which would have made raising Vt look like a lever.
+     - medium
+     - The split puts 26.8 mW in the macros with their leakage and 20.6 mW
+       in the standard cells, of which 0.04 mW is leakage at TT; Vt is not
+       raised, and the standard cells' leakage at SS and 100 C is recorded
+       (0.32 mW for release 1.4).
+     - runs/power_1_4.rst (Groups, Leakage at SS).

@@ -1,0 +1,163 @@
+Release 1.6
+===========
+
+Release 1.6 adds ``gemv_engine_lp``, a new layout of release 1.4's function
+at 941 ps on release 1.4's die and pins that draws less power in the
+sustained workload (specification, Release 1.6). Its goal is at most
+45.3 mW at TT, against release 1.4's 47.36 mW. The breakdown that ranked the
+fixes is runs/power_1_4.rst. Every power figure below is sign-off's power
+check (``signoff run ... --only power``) on the final layout of the run
+named, in the workload of the locked testbench at TT, and rests on the
+SRAM's single typical Liberty, so each is an estimate.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL patches
+     - Layout settings beyond the block's
+     - Power (mW)
+     - Clock, sequential, combinational, macro (mW)
+   * - release-1.4
+     - \-
+     - \-
+     - 47.362
+     - 4.678, 9.237, 6.676, 26.771
+   * - lp-1
+     - counters, window
+     - spares from the start on free clocks, tree slew 60 ps, slew repair
+       at 62%, ECO hold margin 18 ps
+     - 45.762
+     - 3.918, 8.406, 6.660, 26.778
+   * - lp-2
+     - counters, window
+     - lp-1 and the kit's delay cells for hold
+     - 45.537
+     - 3.916, 8.486, 6.359, 26.776
+   * - lp-3
+     - and banks, lanes
+     - lp-2 and a double-spacing rule on every clock net
+     - 45.656
+     - 4.097, 8.291, 6.494, 26.774
+   * - lp-4
+     - and MAC
+     - as lp-3
+     - 45.119
+     - \-
+   * - lp-5
+     - all five
+     - as lp-2
+     - 45.133
+     - \-
+
+The register node's counters and snapshots and the window's states (lp-1)
+took 0.51 mW and 0.21 mW off their flops, and the tree 0.77 mW off its
+buffers against release 1.4's, for 1.60 mW in all. The delay cells (lp-2)
+took 0.24 mW off the hold buffers and 0.09 mW off the port buffers. The
+spacing rule (lp-3) made the tree builder use 708 buffers in place of 412,
+and the clock group rose by 0.18 mW, so it was dropped; the banks' and
+lanes' gates of the same run took 0.17 mW off their flops. The MAC's gates
+(lp-4) took 0.43 mW off the lanes' flops. lp-5 is the layout of the level,
+and the release run rebuilt it (Sign-off, below).
+
+Clock tree
+----------
+
+The tree was judged after the clock tree stage of lp-1's placement, with
+the layout tool's own power report (flow/power_report.tcl, release 1.4's
+workload activity, estimated parasitics) and the project's clock report for
+the mean arrival at the port registers (run lp-tree). Release 1.5's grade
+read 229.2 ps (SS) and 135.5 ps (FF) in the same way at its clock tree
+stage and 202 ps and 121 ps at sign-off, so a tree aimed at release 1.4's
+190.7 ps and 116.1 ps at sign-off reads about 218 ps and 131 ps here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Latency, skew (SS, builder)
+     - Slew at registers (SS)
+     - Clock group (mW)
+     - Mean arrival SS, FF
+   * - A: the block's (BUFx4, x8, x12f)
+     - 220.1 to 249.3, 29.2 ps
+     - 45.0 ps
+     - 4.256
+     - 240.9, 145.5 ps
+   * - B: BUFx4 and x8 only
+     - 242.6 to 270.2, 27.6 ps
+     - 38.6 ps
+     - 4.299
+     - 268.5, 153.8 ps
+   * - C: clusters of 32 within 40 um
+     - 226.4 to 247.2, 20.8 ps
+     - 44.6 ps
+     - 4.670
+     - 250.1, 148.0 ps
+   * - D: slew aim 60 ps
+     - 199.9 to 222.8, 22.9 ps
+     - 58.9 ps
+     - 3.934
+     - 220.4, 130.4 ps
+   * - E: B, C and D together
+     - 235.4 to 263.3, 27.9 ps
+     - 59.2 ps
+     - 3.614
+     - 257.4, 147.4 ps
+   * - F: slew aim 70 ps
+     - 198.8 to 217.3, 18.5 ps
+     - 66.6 ps
+     - 4.141
+     - 216.3, 131.5 ps
+   * - G: D and clusters of 24
+     - 203.3 to 236.9, 33.5 ps
+     - 62.3 ps
+     - 3.885
+     - 228.2, 137.2 ps
+   * - H: slew aim 80 ps
+     - 200.4 to 224.4, 24.1 ps
+     - 75.4 ps
+     - 3.812
+     - 218.3, 130.9 ps
+
+E drew least but arrived about 40 ps late, which the top level would see as
+a 40 ps early input at its registers. D arrives where release 1.4's tree
+does and its slew stays well under sign-off's 60 ps at TT, so the level's
+tree aims at 60 ps (flow/lp/settings.tcl). F and H differ from D by less
+than the spread between layouts (0.2 mW from one placement to the next) and
+were not kept.
+
+Levers not kept
+---------------
+
+- Clock gates inferred by synthesis (release 1.4's RTL, gates of ICGx2):
+  53 gates for 617 bits, none for the register node's counters, whose
+  enables lie on paths under a timing exception, and with the gates' test
+  enable tied low, which would have needed the flow to join them to
+  ``scan_en``. The RTL gates of the patches do the same work in the
+  project's own wrapper.
+- Power-weighted synthesis with the workload's port dump: 30,354 cells
+  against 29,593, run once and not laid out. The synthesis runs the design
+  from its ports, and how it models the SRAMs' read data was not
+  established, so its choice of gates was not trusted.
+- Downsizing for power (``repair_timing -recover_power``) after lp-1's clock
+  tree: no cell changed with a 60 ps setup margin, and 0.02 mW at 40 ps.
+  The setup bar keeps 60 ps for later ECOs, so sizing is not a lever here.
+- A double-spacing rule on every clock net (lp-3, above).
+- Raising Vt: not a lever at TT (runs/power_1_4.rst, Leakage at SS).
+
+Hold
+----
+
+The delay cells left one end short in lp-5: ``ring_in[6]`` to
+``u_ring.stage_first[6]`` at +6.8 ps at FF after the ECO's detailed route,
+the next at +17.8 ps. A second repair round on the extracted routes with
+the repair's own hold command inserted 559 delay cells to mend that end, so
+the ECO stage now puts one delay cell (HB2xp67) before each end under a
+floor of 15 ps and routes it, and repeats while any end is under the floor
+(flow/eco.tcl, ``eco_rounds``). In the level's layout one cell was added,
+and the worst hold at FF after routing is +17.8 ps in the flow's own
+extraction.
