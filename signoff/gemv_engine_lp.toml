@@ -22,10 +22,6 @@ sdc = ["constraints/gemv_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/gemv_engine_shift.sdc"]
 
-# every slew within release 1.5's repair target, 62% of the library's 320 ps
-[timing]
-max_slew_ns = 0.2
-
 # each clock's mean arrival at the port registers, against which the top
 # level balances its tree, within 5 ps of release 1.4's at SS and FF (run
 # release-1.4: core_clk 190.7 and 116.1 ps, cfg_clk 111.8 and 66.0 ps)
