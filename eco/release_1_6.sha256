@@ -1,1 +1,1 @@
-d711a54d514698e43ecf6009eb365940f6a2863b99cef440e67f1a8e838cf2e3  build/gemv_engine_lp/6_final.def
+8fe1d6bd2c19f7e641c5013576b55724ff37855a41a471537149a6ceda5fc15a  build/gemv_engine_lp/6_final.def

@@ -50,6 +50,19 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$clock_tree_options
 connect_supplies
 
+# A clock whose mean arrival must meet the top level's gets the settings'
+# buffers after its root buffer, each driving the next.
+foreach {clock cells} $clock_root_delay {
+    set port_net [[$block findBTerm $clock] getNet]
+    set root [[lindex [$port_net getITerms] 0] getInst]
+    set root_net [[$root findITerm Y] getNet]
+    foreach cell $cells {
+        set delay [insert_buffer -net [$root_net getName] -buffer_cell $cell -buffer_name ${clock}_delay -net_name ${clock}_delay]
+        set_dont_touch $delay
+    }
+}
+connect_supplies
+
 # every macro keeps a gate of its own
 set gates {}
 foreach macro [$block getInsts] {

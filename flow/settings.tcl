@@ -85,6 +85,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_tree_options {}
+set clock_root_delay {}
 set macro_gate_offset 1.0
 
 # repair after the tree

@@ -33,6 +33,12 @@ set spare_cells {
 # arrival at the port registers stays at release 1.4's (run lp-tree).
 set clock_tree_options {-max_slew 60}
 
+# The tree reaches the register node's port registers about 20 ps earlier
+# at SS than release 1.4's (run lp-5, sign-off's clocks check: cfg_clk 92.2 ps
+# against 111.8 ps), and a BUFx16f after the root adds 19.7 ps at SS and
+# 12.1 ps at FF in the layout tool's estimate (run lp-cfg-delay).
+set clock_root_delay {cfg_clk BUFx16f_ASAP7_75t_L}
+
 # Hold repair may use the kit's delay cells, which the block's bar on the
 # weakest cells leaves out. One gives the delay of two to four buffers, so
 # the chains on the inputs, ring_in's 288 bits among them, switch fewer cells.
