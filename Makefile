@@ -37,6 +37,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 include tools/checks.mk
+include formal/formal.mk
 
 # the layout scripts read these
 export DESIGN LANES BUILD PLATFORM_DIR FUNC_SDC SHIFT_SDC TECH_LEF
@@ -1078,7 +1079,7 @@ LP_RTL_FILES = $(addprefix $(LP_SRC)/,$(RTL_FILES))
 LP_MAKE = GRADE_SETTINGS=$(LP_SETTINGS) $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)"
 LP_SIGNOFF = build/signoff_$(LEVEL)
 
-.PHONY: lp-src lp-design lp-design-check lp-synth lp-place lp-cts lp-route lp-final lp-gds lp-views lp-lef lp-held
+.PHONY: lp-proofs lp-src lp-design lp-design-check lp-synth lp-place lp-cts lp-route lp-final lp-gds lp-views lp-lef lp-held
 .PHONY: lp-equiv-synth lp-equiv-final lp-early lp-early-synth lp-ci-bench lp-power-sources lp-signoff lp-checks
 
 # release 1.4's sources and testbench with the level's patches on top
@@ -1093,6 +1094,12 @@ $(LP_SRC)/patched: $(LP_BUILD)/stamps/src
 	touch $@
 
 lp-src: $(LP_SRC)/patched
+
+# each patch proved equal to release 1.4's module by sequential equivalence
+# (formal/formal.mk); make formal-broken and formal-broken-units show every
+# proof failing on a broken copy
+lp-proofs: r14-src lp-src
+	$(MAKE) --no-print-directory formal
 
 # The level's design file is release 1.4's with the level's sources; the
 # committed file must be what the generator writes.

@@ -60,8 +60,10 @@ took 0.24 mW off the hold buffers and 0.09 mW off the port buffers. The
 spacing rule (lp-3) made the tree builder use 708 buffers in place of 412,
 and the clock group rose by 0.18 mW, so it was dropped; the banks' and
 lanes' gates of the same run took 0.17 mW off their flops. The MAC's gates
-(lp-4) took 0.43 mW off the lanes' flops. lp-5 is the layout of the level,
-and the release run rebuilt it (Sign-off, below).
+(lp-4) took 0.43 mW off the lanes' flops. lp-5 carried every patch and the
+settings of lp-2, and lp-6, the level's layout, is lp-5 with one more delay
+cell from the ECO's hold round (Hold, below) and a buffer at ``cfg_clk``'s
+root (Clock arrival, below).
 
 Clock tree
 ----------
@@ -161,3 +163,63 @@ floor of 15 ps and routes it, and repeats while any end is under the floor
 (flow/eco.tcl, ``eco_rounds``). In the level's layout one cell was added,
 and the worst hold at FF after routing is +17.8 ps in the flow's own
 extraction.
+
+Clock arrival
+-------------
+
+Sign-off's full run of lp-5 passed every check but the goals on
+``cfg_clk``'s mean arrival at the register node's 86 port registers
+(``make lp-signoff`` without the buffer below)::
+
+    FAIL  goals        12 of 14 items passed, 0 s
+            fail clock_arrival_cfg_clk_func_SS_ns/min: 0.092207 (at least 0.1068)
+            fail clock_arrival_cfg_clk_func_FF_ns/min: 0.055225 (at least 0.061)
+
+The level's ``cfg_clk`` tree is two levels deep (97 sinks, 95.1 ps to
+103.2 ps in the builder's estimate) and arrives 19.6 ps earlier at SS than
+release 1.4's, whose tree came from release 1.0's layout. The grade's tree
+from the same flow arrived at 95.8 ps (run grade-plain), so this is the
+flow's tree, not the level's settings. ``core_clk`` met its goals at 194.3 ps
+and 117.4 ps. The project's clock report is no guide here: it read
+``cfg_clk`` at 115.3 ps on lp-5, 23 ps above sign-off, against 7.8 ps above
+on release 1.4. On lp-5's clock tree stage, a buffer after the root buffer
+added, in the layout tool's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer after ``clkbuf_0_cfg_clk``
+     - Added at SS
+     - Added at FF
+   * - BUFx16f
+     - 19.7 ps
+     - 12.1 ps
+   * - BUFx12f
+     - 19.7 ps
+     - 11.3 ps
+   * - BUFx8
+     - 33.4 ps
+     - 17.8 ps
+   * - BUFx4
+     - 52.9 ps
+     - 26.1 ps
+
+A BUFx16f, which drives the root's five loads as the root did, went in
+after the tree (``clock_root_delay``, flow/cts.tcl). Sign-off's clocks check
+on lp-6 (``--only clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival at the port registers
+     - Release 1.4
+     - lp-5
+     - lp-6
+   * - ``core_clk`` SS, FF
+     - 190.7, 116.1 ps
+     - 194.3, 117.4 ps
+     - 193.9, 117.4 ps
+   * - ``cfg_clk`` SS, FF
+     - 111.8, 66.0 ps
+     - 92.2, 55.2 ps
+     - 109.9, 66.1 ps
