@@ -1,1 +1,1 @@
-8fe1d6bd2c19f7e641c5013576b55724ff37855a41a471537149a6ceda5fc15a  build/gemv_engine_lp/6_final.def
+481465807f6195dd5b0f5e84eed5cefda90106fbf30f56d5bc920c8a6e9375d4  build/gemv_engine_lp/6_final.def

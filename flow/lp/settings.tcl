@@ -45,12 +45,12 @@ set clock_root_delay {cfg_clk BUFx16f_ASAP7_75t_L}
 set freed_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # The bar at FF is +12 ps and the top level takes 4 to 6 ps of it. Further
-# ECO rounds run while an end is under 15 ps after routing, which leaves
-# 3 ps for sign-off's own extraction, and put a delay cell before each such
-# end (about 10 ps at FF).
+# ECO rounds put a delay cell before each end still under 18 ps after
+# routing, because sign-off's extraction read a ring input 4.3 ps below the
+# flow's (run release-1.6a: 12.0 ps against 16.3 ps).
 set eco_hold_margin 18
 set eco_rounds 3
-set eco_hold_floor 15
+set eco_hold_floor 18
 set eco_hold_cell HB2xp67_ASAP7_75t_R
 
 # slew repair at release 1.5's target, 62% of the library limits (about 200 ps)
