@@ -892,10 +892,19 @@ Clock tree. The tree aims at 60 ps of slew at the clock pins at SS (about
 from the libraries this leaves out a level of buffers on most branches, and
 the mean arrival at the port registers comes out at release 1.4's, which a
 tree of smaller buffers (BUFx4 and BUFx8 only) missed by about 40 ps
-(run lp-tree, runs/release_1_6.rst). Hold repair may use the kit's delay
-cells HB1xp67 to HB4xp67, so the hold chains on the inputs, ``ring_in``'s
-288 bits among them, switch fewer cells. Further ECO rounds on the routed
-block run while an end is under 15 ps of hold at FF.
+(run lp-tree, runs/release_1_6.rst). The flow's ``cfg_clk`` tree is two levels
+deep and reached the register node's port registers 19.6 ps earlier at SS
+than release 1.4's, so a BUFx16f follows its root buffer (run lp-6: 109.9 ps
+at SS and 66.1 ps at FF against 111.8 ps and 66.0 ps).
+
+Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, so the hold
+chains on the inputs, ``ring_in``'s 288 bits among them, switch fewer cells.
+These cells switch slowly by design, and the worst slew at SS, at a ring
+flop's D pin behind one, is above release 1.5's target of about 200 ps
+while within the library's 320 ps (runs/release_1_6.rst, Slew). Later ECO
+rounds on the routed block put one delay cell before each end under 18 ps of
+hold at FF, because sign-off's extraction read a ring input 4.3 ps below the
+flow's.
 
 Levers that were tried and not kept are listed in runs/release_1_6.rst:
 clock gates inferred by synthesis, power-weighted synthesis, downsizing for

@@ -223,3 +223,46 @@ on lp-6 (``--only clocks``):
      - 111.8, 66.0 ps
      - 92.2, 55.2 ps
      - 109.9, 66.1 ps
+
+Views
+-----
+
+The views check of lp-5, in the working build, failed on one item::
+
+    FAIL hold shift SS      partial sums: psum_tready flat 108.5 ps, model 102.6 ps, difference -5.8 ps, over 2.0 ps, 1 of 40 ports
+
+A shift model at SS written with the model writer's joint-input handling off
+gave 108.5 ps there, and was optimistic by up to 15.4 ps on six other port
+groups (``cfg_in_data``, ``cfg_rst_n``, ``act_tvalid``, ``act_tlast``,
+``scl_valid``), which is the fault of the grade's shift models
+(runs/release_1_5.rst). The views check of lp-6 in run release-1.6a passed
+every item in both modes at SS and FF, so the level's layout does not meet
+that fault.
+
+Sign-off
+--------
+
+Run release-1.6a cloned commit cb4ce9b into an empty build folder and ran
+``make signoff`` (release 1.4) and, once release 1.4's layout was held,
+``make g12-held`` and ``make lp-signoff``, both sign-off runs with
+``--record``. Release 1.4 gave SIGNOFF PASS with every own check passing and
+its rows of runs/signoff.csv unchanged; the grade's final DEF rebuilt to
+eco/release_1_5.sha256; the level's layout rebuilt to its hash and gave::
+
+    PASS  equiv        6 of 6 items passed, 338 s
+    PASS  clocks       16 of 16 items passed, 835 s
+    PASS  power        4 of 4 items passed, 1757 s
+    PASS  mutants      2 of 2 items passed, 2487 s
+    PASS  goals        14 of 14 items passed, 0 s
+    SIGNOFF PASS gemv_engine_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with every own check passing (scan shift through 16 chains of 485 to 494
+flops, the four-state check, clock report, floorplan targets, macro power,
+views check, and the proof of the final netlist). Its hold at FF was
++11.96 ps, one end (``ring_in[3]`` to ``u_ring.stage_first[3]``), against
+the bar of +12 ps; the next end had +16.1 ps. The flow's own extraction had
+read the routed block's worst end at +16.3 ps, so the ECO's later rounds now
+pad every end under 18 ps (flow/lp/settings.tcl), and lp-7 is lp-6 with one
+more delay cell from that round. Run release-1.6b pulled that commit into
+the same checkout and ran ``make lp-signoff`` again; release 1.4's layout
+and everything else it reads were unchanged.
