@@ -586,6 +586,126 @@ the shift models agrees with the layout within 0.9 ps. A top level that
 times scan shift through these models sees less margin there than the
 block has (runs/release_1_5.rst, Views).
 
+Release 1.6: the power level
+----------------------------
+
+``gemv_engine_lp`` is release 1.4's function at 941 ps, laid out anew with
+clock gates on its idle register groups, for a top level that wants less
+power in release 1.4's slot. The abstract is byte-identical to release
+1.0's (``make lp-lef``), the constraints are release 1.4's pair unchanged,
+and the ports behave as release 1.4's, cycle for cycle (PARAM 0x48). ``make
+lp-views`` builds its views into ``build/gemv_engine_lp/views`` under the
+names of the Views table, after ``make lp-held`` has held the rebuilt
+layout to eco/release_1_6.sha256.
+
+The top level balances its tree against each clock's mean arrival at the
+block's port registers, and the level keeps release 1.4's within 5 ps
+(sign-off's clocks check, run release-1.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival at the port registers
+     - Release 1.4
+     - Release 1.6 level
+   * - ``core_clk``, 995 registers, SS and FF
+     - 190.7 ps, 116.1 ps
+     - 193.9 ps, 117.4 ps
+   * - ``cfg_clk``, 86 registers, SS and FF
+     - 111.8 ps, 66.0 ps
+     - 109.9 ps, 66.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6 level
+   * - Scan chains
+     - 16, 486 to 494 flops each, chains 0 and 8 inverting
+   * - Spare cells
+     - twelve groups of 31 (372 cells, 48 flops on the chains), placed
+       with the logic; every spare flop on its domain's clock ahead of any
+       clock gate
+   * - Clock gates
+     - 160 (release 1.4: 125); the RTL's wrapper, test enable ``scan_en``
+   * - ``cfg_clk`` tree
+     - a BUFx16f after the root buffer, for the mean arrival above
+
+Power in the sustained workload at TT (sign-off's power check, run
+release-1.6; estimates, since the SRAM has a typical view only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.4
+     - Release 1.6 level
+   * - clock (tree and clock gates)
+     - 4.68 mW
+     - 4.01 mW
+   * - sequential
+     - 9.24 mW
+     - 7.93 mW
+   * - combinational
+     - 6.68 mW
+     - 6.42 mW
+   * - macros, their leakage included
+     - 26.77 mW
+     - 26.78 mW
+   * - all, of which leakage
+     - 47.36 mW, 1.33 mW
+     - 45.14 mW, 1.33 mW
+
+The port groups' worst slack through the level's functional models, from the
+views check of run release-1.6, beside release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Weights and scales
+     - 103.8 ps (102.5)
+     - 76.2 ps (58.1)
+     - 258.1 ps (263.8)
+     - 30.3 ps (28.2)
+   * - Activations
+     - 164.7 ps (177.1)
+     - 70.8 ps (48.7)
+     - 322.7 ps (343.9)
+     - 31.0 ps (23.1)
+   * - Partial sums
+     - 180.3 ps (205.7)
+     - 97.8 ps (92.0)
+     - 359.8 ps (368.1)
+     - 40.6 ps (40.7)
+   * - Reduction ring
+     - 139.1 ps (156.2)
+     - 43.1 ps (35.8)
+     - 320.4 ps (336.1)
+     - 19.9 ps (19.1)
+   * - Register ring
+     - 1,783.1 ps (1,581.2)
+     - 42.1 ps (41.2)
+     - 2,282.5 ps (2,180.4)
+     - 15.3 ps (16.1)
+   * - Reset pins (setup under the bound)
+     - 713.2 ps (676.2)
+     - \-
+     - 800.9 ps (790.6)
+     - \-
+
+Release 1.4's figures, its layout's own timing from its views check in run
+release-1.6a, which its models meet within 0.7 ps, are in parentheses.
+
+Every port of the level's functional and shift models agrees with the
+layout's own timing within 1.0 ps at SS and FF (the views check of run
+release-1.6b). The level's worst slew at SS is 245.6 ps, at a ring flop's
+D pin behind a hold delay cell (runs/release_1_6.rst, Slew).
+
 Measured figures
 ----------------
 

@@ -458,3 +458,123 @@ does not give the figure.
      - 0
      - \-
      - release_1_5_windows.rst
+   * - power-1-4
+     - cb4ce9b
+     - power breakdown of release 1.4's sign-off run: groups, units, tree levels, idle clocking, leakage at SS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,014.8
+     - power_1_4.rst
+   * - grade-plain
+     - fa17c97
+     - make g12-signoff on run release-1.5's build with both pending rows in place: SIGNOFF OPEN (equiv)
+     - +65.2
+     - 0
+     - +17.7 (FF)
+     - \-
+     - 0
+     - 6,095.1
+     - release_1_5.rst
+   * - lp-tree
+     - working tree
+     - eight clock trees on lp-1's placement, judged by the layout tool's power and the mean arrival
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_6.rst
+   * - lp-1
+     - working tree
+     - power level with the counters' and window's gates, final; sign-off 45.762 mW
+     - +61.0
+     - 0
+     - +18.0 (FF, flow)
+     - \-
+     - 0
+     - \-
+     - release_1_6.rst
+   * - lp-2
+     - working tree
+     - lp-1 with the kit's delay cells for hold; sign-off 45.537 mW
+     - +61.2
+     - 0
+     - +16.9 (FF, flow)
+     - \-
+     - 0
+     - \-
+     - release_1_6.rst
+   * - lp-3
+     - working tree
+     - with the banks' and lanes' gates and a double-spacing rule on the clock nets; 45.656 mW, not kept
+     - +107.5
+     - 0
+     - +18.1 (FF, flow)
+     - \-
+     - 0
+     - \-
+     - release_1_6.rst
+   * - lp-4
+     - working tree
+     - with the MAC's gates, spacing rule kept; 45.119 mW
+     - +61.4
+     - 0
+     - +15.9 (FF, flow)
+     - \-
+     - 0
+     - \-
+     - release_1_6.rst
+   * - lp-5
+     - working tree
+     - every patch, lp-2's settings; 45.133 mW; full sign-off FAIL on the cfg_clk arrival goals
+     - +65.4
+     - 0
+     - +18.6 (FF)
+     - \-
+     - 0
+     - \-
+     - release_1_6.rst
+   * - lp-cfg-delay
+     - working tree
+     - buffers after cfg_clk's root on lp-5's tree stage, arrival in the layout tool's estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_6.rst
+   * - release-1.6a
+     - cb4ce9b
+     - make signoff (release 1.4: PASS), g12-held and make lp-signoff (lp-6: PASS, 45.14 mW, hold +11.96 ps at FF) from a clean checkout
+     - +67.2
+     - 0
+     - +11.96 (FF)
+     - \-
+     - 0
+     - 6,009.1
+     - release_1_6.rst
+   * - release-1.6b
+     - 1a61fdb
+     - make lp-signoff on lp-7 in the same checkout
+     - @B_SETUP@
+     - 0
+     - @B_HOLD@
+     - \-
+     - 0
+     - @B_AREA@
+     - release_1_6.rst
+   * - drc-draws-1-6
+     - 1a61fdb
+     - DRC draws on the level's GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - @B_DRC@
+     - \-
+     - release_1_6_windows.rst

@@ -266,3 +266,157 @@ pad every end under 18 ps (flow/lp/settings.tcl), and lp-7 is lp-6 with one
 more delay cell from that round. Run release-1.6b pulled that commit into
 the same checkout and ran ``make lp-signoff`` again; release 1.4's layout
 and everything else it reads were unchanged.
+
+Slew
+----
+
+Sign-off's electrical check passes with every slew under the library's
+320 ps, but the worst slew at SS is above release 1.5's repair target of
+about 200 ps (R36): 245.6 ps at ``u_ring.stage_first[15]``'s D pin in run
+release-1.6a, where the grade had 212.3 ps at an output buffer. The flow's
+own extraction of lp-7, with a 200 ps bound set in a scratch session, finds
+the slews over 200 ps at the output buffers of ``ring_out`` and
+``cfg_out_data`` (with the ports' 10 fF load, as on the grade), at input
+buffers that the hold repair resized to HB1xp67, and at ring flops' D pins
+behind delay cells. The delay cells switch slowly by design, and slew repair
+runs before the ECO's hold repair puts them in. Taking the delay cells out
+again would give back about 0.2 mW (lp-1 against lp-2), more than the
+level's margin to its power goal, so the item stays open with its figure
+(signoff/pending, ``slew_lp``). Slew was the concern of R36 because of the
+shift models' arcs, and the level's views check passes.
+
+CI
+--
+
+``.ci/run`` (``make ci``) passed on a clean checkout of f3624e9 in 26.2 min
+with 8 threads, beside two sign-off runs and two DRC draws. It now also
+holds the level's design file to release 1.4's, runs the locked testbench,
+coverage and mutants on the level's RTL beside release 1.4's (the two runs
+side by side), proves the five patches (the window's proof took 128 s of it),
+synthesizes the level, runs its early check on that netlist and proves it
+equal to the level's RTL::
+
+    level design file: eco/design_lp.json differs from eco/design.json only in its sources, under build/eco/src_lp
+    SIGNOFF PARTIAL gemv_engine_lp (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+    stream_window: sby exit 0 after 128 s
+    mac_lane: sby exit 0 after 6 s
+
+Run release-1.6b gave::
+
+    PASS  frozen       3 of 3 items passed
+    PASS  equiv        6 of 6 items passed, 531 s
+    PASS  clocks       16 of 16 items passed, 807 s
+    PASS  power        4 of 4 items passed, 1924 s
+    PASS  mutants      2 of 2 items passed, 2020 s
+    PASS  goals        14 of 14 items passed, 0 s
+    SIGNOFF PASS gemv_engine_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and every own check of ``make lp-checks`` passed: the floorplan and scan
+targets on the final layout, the clock report, scan shift through 16
+chains (1,514 shift cycles), the four-state check after reset on the
+level's RTL (four-state and three random two-state starts, 0 unknown
+samples), the cell report (57.6%, SLVT 5.9%), the macro power (2.95 mW
+per table, 1.81 mW and 1.33 mW for the banks, against 2.0 mW and 1.0 mW),
+the views check (every port within 1.0 ps) and the proof of the final
+netlist against the level's RTL. ``--record`` added the level's 17 rows to
+runs/signoff.csv.
+
+Against release 1.4
+-------------------
+
+Sign-off's figures of run release-1.6b for the level and of run
+release-1.6a for release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level (lp-7)
+     - Release 1.4
+   * - Workload power at TT
+     - 45.14 mW
+     - 47.36 mW
+   * - Clock, sequential, combinational, macro
+     - 4.01, 7.93, 6.42, 26.78 mW
+     - 4.68, 9.24, 6.68, 26.77 mW
+   * - Internal, switching, leakage
+     - 35.83, 7.99, 1.33 mW
+     - 37.85, 8.18, 1.33 mW
+   * - Standard cells' leakage at SS, 100 C
+     - 0.30 mW (SLVT 0.18 mW)
+     - 0.32 mW (SLVT 0.20 mW)
+   * - Setup at SS, func; hold at SS and FF
+     - +67.2 ps; +40.5 ps, +16.1 ps
+     - +71.4 ps; +38.1 ps, +16.2 ps
+   * - Mean arrival, core_clk and cfg_clk, SS
+     - 193.9 ps, 109.9 ps
+     - 190.7 ps, 111.8 ps
+   * - Clock slew at the registers, TT
+     - 39.8 ps
+     - 30.2 ps
+   * - Worst slew, SS
+     - 245.6 ps
+     - 271.5 ps
+   * - Synthesized cells, placed cells
+     - 29,769; 40,076
+     - 29,312; 38,592
+   * - Cell area, utilization
+     - 6,009.2 um2, 57.6%
+     - 6,014.8 um2, 57.6%
+   * - SLVT share
+     - 5.9%
+     - 6.7%
+   * - Wire length
+     - 342,331 um
+     - 327,996 um
+   * - Static IR drop, VDD and VSS
+     - 1.22%, 0.77%
+     - 1.08%, 0.78%
+
+By unit (``make lp-power-breakdown`` and ``make r14-power-breakdown`` on the
+two sign-off runs, standard cells only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level (mW)
+     - Release 1.4 (mW)
+   * - MAC rows (eight)
+     - 4.590
+     - 4.889
+   * - decode rows (eight)
+     - 2.688
+     - 2.835
+   * - clock tree buffers
+     - 3.339
+     - 4.104
+   * - ring segment
+     - 1.939
+     - 1.955
+   * - drain
+     - 1.871
+     - 1.835
+   * - window
+     - 1.446
+     - 1.704
+   * - port buffers
+     - 0.972
+     - 1.096
+   * - result stream
+     - 0.412
+     - 0.413
+   * - bank loader and read
+     - 0.397
+     - 0.432
+   * - hold buffers
+     - 0.311
+     - 0.476
+   * - register node
+     - 0.208
+     - 0.657
+
+The register groups' clock pins take 4.077 mW in the level against
+5.495 mW, and the part spent in cycles in which a group keeps its value
+fell from 2.103 mW to 0.681 mW. The macros' share stays at 26.78 mW against
+26.77 mW.
