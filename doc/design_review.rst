@@ -474,10 +474,11 @@ runs recorded in runs/.
        flops take the clock ahead of every gate), and the layout tool's
        model writer timing two reconvergent reset inputs of one gate as
        joint (a tool fault, reproduced on seven cells in tools/joint_inputs).
-       Slew repair keeps release 1.5's target, and the level's sign-off
-       bounds every slew at 200 ps.
+       Slew repair keeps release 1.5's target; the hold repair's delay cells
+       come after it and leave the level's worst slew at SS at 245.6 ps,
+       which stays open (signoff/pending, ``slew_lp``).
      - runs/release_1_5.rst (Open items, followed up); the level's equiv
-       check and views check (runs/release_1_6.rst).
+       check and views check pass in run release-1.6b (runs/release_1_6.rst).
    * - R37
      - A new tree moves the mean clock arrival that the top level balances
        against; release 1.5's arrived 12 ps later at SS and 5 ps at FF, and

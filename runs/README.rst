@@ -560,13 +560,13 @@ does not give the figure.
      - release_1_6.rst
    * - release-1.6b
      - 1a61fdb
-     - make lp-signoff on lp-7 in the same checkout
-     - @B_SETUP@
+     - make lp-signoff on lp-7 in the same checkout: SIGNOFF PASS, 45.14 mW, every own check
+     - +67.2
      - 0
-     - @B_HOLD@
+     - +16.1 (FF)
      - \-
      - 0
-     - @B_AREA@
+     - 6,009.2
      - release_1_6.rst
    * - drc-draws-1-6
      - 1a61fdb
