@@ -46,12 +46,22 @@ Runs
      - and MAC
      - as lp-3
      - 45.119
-     - \-
+     - 3.991, 7.937, 6.414, 26.778
    * - lp-5
      - all five
      - as lp-2
      - 45.133
-     - \-
+     - 4.013, 7.922, 6.420, 26.778
+   * - lp-6
+     - all five
+     - lp-5 and a BUFx16f after ``cfg_clk``'s root
+     - 45.144
+     - 4.013, 7.932, 6.423, 26.777
+   * - lp-7
+     - all five
+     - lp-6 and the ECO's later rounds padding ends under 18 ps
+     - 45.145
+     - 4.013, 7.932, 6.423, 26.777
 
 The register node's counters and snapshots and the window's states (lp-1)
 took 0.51 mW and 0.21 mW off their flops, and the tree 0.77 mW off its
@@ -61,9 +71,10 @@ spacing rule (lp-3) made the tree builder use 708 buffers in place of 412,
 and the clock group rose by 0.18 mW, so it was dropped; the banks' and
 lanes' gates of the same run took 0.17 mW off their flops. The MAC's gates
 (lp-4) took 0.43 mW off the lanes' flops. lp-5 carried every patch and the
-settings of lp-2, and lp-6, the level's layout, is lp-5 with one more delay
-cell from the ECO's hold round (Hold, below) and a buffer at ``cfg_clk``'s
-root (Clock arrival, below).
+settings of lp-2, lp-6 added a buffer at ``cfg_clk``'s root (Clock arrival,
+below), and lp-7, the level's layout, is lp-6 with one more delay cell from
+the ECO's later hold round (Sign-off, below). lp-6's and lp-7's figures are
+those of runs release-1.6a and release-1.6b.
 
 Clock tree
 ----------
@@ -159,10 +170,11 @@ The delay cells left one end short in lp-5: ``ring_in[6]`` to
 the next at +17.8 ps. A second repair round on the extracted routes with
 the repair's own hold command inserted 559 delay cells to mend that end, so
 the ECO stage now puts one delay cell (HB2xp67) before each end under a
-floor of 15 ps and routes it, and repeats while any end is under the floor
-(flow/eco.tcl, ``eco_rounds``). In the level's layout one cell was added,
-and the worst hold at FF after routing is +17.8 ps in the flow's own
-extraction.
+floor and routes it, and repeats while any end is under the floor
+(flow/eco.tcl, ``eco_rounds``). With a floor of 15 ps lp-5 took one cell and
+lp-6 none; sign-off then read lp-6's worst end 4.3 ps below the flow's
+extraction (Sign-off, below), so the floor is 18 ps, and lp-7 took one cell
+(the flow's worst end after routing +18.1 ps, sign-off's +16.1 ps).
 
 Clock arrival
 -------------
