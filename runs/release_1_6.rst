@@ -432,3 +432,14 @@ The register groups' clock pins take 4.077 mW in the level against
 5.495 mW, and the part spent in cycles in which a group keeps its value
 fell from 2.103 mW to 0.681 mW. The macros' share stays at 26.78 mW against
 26.77 mW.
+
+The release bars then ran at 544ad4c in the same checkout, after the rows
+were committed (``signoff run signoff/gemv_engine_lp.toml --release``)::
+
+    PASS  goals        14 of 14 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gemv_engine_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+signoff/pending holds no row of the level's sign-off. It still holds the
+grade's two rows (its layout is not rebuilt) and the level's own ``slew_lp``
+(Slew, above).
