@@ -570,11 +570,12 @@ does not give the figure.
      - release_1_6.rst
    * - drc-draws-1-6
      - 1a61fdb
-     - DRC draws on the level's GDS
+     - DRC draws with 21 seeds on the level's GDS, all clean, 182 of 200
+       windows with the default draw
      - \-
      - \-
      - \-
      - \-
-     - @B_DRC@
+     - 0
      - \-
      - release_1_6_windows.rst

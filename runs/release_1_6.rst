@@ -443,3 +443,17 @@ were committed (``signoff run signoff/gemv_engine_lp.toml --release``)::
 signoff/pending holds no row of the level's sign-off. It still holds the
 grade's two rows (its layout is not rebuilt) and the level's own ``slew_lp``
 (Slew, above).
+
+DRC
+---
+
+The default draw of run release-1.6b and 21 seeds of the coverage set
+(seeds 2 to 11, 23, 33, 68, 80, 118, 125, 128, 129, 141 and 151) were drawn on the level's GDS (run drc-draws-1-6),
+all clean, and checked 182 of the die's 200 windows (runs/release_1_6_windows.rst,
+written by scripts/drc_coverage.py, which exits 1 while a window is
+unchecked). The coverage set's other seeds (157, 159, 162, 171, 178, 187, 195, 214, 216, 234, 81 and 152) were not drawn
+before the release: two earlier layouts' GDS (lp-6 and the one before its
+``cfg_clk`` buffer) took the first draws, which no longer count. So windows
+4,4, 7,4, 8,4, 0,5, 15,5, 19,5, 0,6, 4,6, 7,6, 11,6, 12,6, 14,6, 16,6, 19,6, 0,7, 4,7, 7,7 and 12,7 are unchecked. On release 1.5's die no seed reached 4,4, 0,6,
+7,6, 0,7 and 7,7; which of the others the seeds not drawn would reach on
+this die is not known.
