@@ -319,7 +319,7 @@ signoff: r14-synth r14-views r14-lef
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
-ci: check-tools model-check lp-design-check ci-benches place equiv early r14-equiv-synth grade-constraints-check g12-early-synth g12-equiv-synth \
+ci: check-tools model-check lp-design-check ci-benches place equiv early r14-equiv-synth grade-constraints-check level-constraints-check g12-early-synth g12-equiv-synth \
     lp-proofs lp-early-synth lp-equiv-synth
 
 # release 1.4's bench and the level's side by side, each with coverage and mutants
@@ -1267,3 +1267,27 @@ power-estimate:
 	@test -n "$(POWER_DEF)" || { echo "power-estimate: POWER_DEF names no layout"; exit 1; }
 	$(call run_pnr,flow/power_report.tcl,$(basename $(POWER_DEF))_power.log)
 	@grep -E "^(clock|sequential|combinational|macro|total) " $(basename $(POWER_DEF))_power.log
+
+# Release 1.7: the level's constraints for its ECO are release 1.4's pair with
+# one transition bound, generated and committed; the check holds the
+# committed pair to that difference
+LP17_BOUND = 200
+LP17_FUNC_SDC = constraints/$(DESIGN)_$(LEVEL)_func.sdc
+LP17_SHIFT_SDC = constraints/$(DESIGN)_$(LEVEL)_shift.sdc
+
+.PHONY: level-constraints level-constraints-check
+level-constraints:
+	tclsh scripts/level_constraints.tcl $(LEVEL) $(LP17_BOUND) build/level_constraints
+	cp build/level_constraints/$(DESIGN)_$(LEVEL)_func.sdc $(LP17_FUNC_SDC)
+	cp build/level_constraints/$(DESIGN)_$(LEVEL)_shift.sdc $(LP17_SHIFT_SDC)
+
+level-constraints-check:
+	@rm -rf build/level_constraints_check
+	tclsh scripts/level_constraints.tcl $(LEVEL) $(LP17_BOUND) build/level_constraints_check
+	cmp $(LP17_FUNC_SDC) build/level_constraints_check/$(DESIGN)_$(LEVEL)_func.sdc
+	cmp $(LP17_SHIFT_SDC) build/level_constraints_check/$(DESIGN)_$(LEVEL)_shift.sdc
+	tclsh scripts/level_constraints.tcl --check $(LEVEL) $(LP17_BOUND) $(LP17_FUNC_SDC) $(LP17_SHIFT_SDC)
+
+# the ECO stages of release 1.7 on the grade's and the level's held layouts
+include flow/release_1_7/grade.mk
+include flow/release_1_7/level.mk
