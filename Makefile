@@ -223,13 +223,21 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_shift_SS.lib $(VIEWS)/$(DESIGN)_shift_FF.lib \
     $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).gds
 
-# insertion delay and skew at the port registers, on the final layout
+# insertion delay and skew at the port registers, on the final layout, with
+# the SPEF of a sign-off run of it where CLOCK_SPEF_DIR names its folder
+CLOCK_SPEF_DIR ?=
+CLOCK_INSERTION_LIMIT ?=
+CLOCK_SKEW_LIMIT ?=
 $(STAMPS)/clock_report: $(BUILD)/6_final.def FORCE
-	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl scripts/clock_report.tcl $(FUNC_SDC),$(DESIGN))
+	$(call stamp,$< $(FLOW_SETTINGS) flow/corners.tcl scripts/clock_report.tcl $(FUNC_SDC) $(addprefix $(CLOCK_SPEF_DIR)/,$(if $(CLOCK_SPEF_DIR),SS.spef FF.spef)),$(DESIGN) $(CLOCK_INSERTION_LIMIT) $(CLOCK_SKEW_LIMIT))
 
+$(BUILD)/clock_report.pass: export CLOCK_SPEF_DIR := $(CLOCK_SPEF_DIR)
+$(BUILD)/clock_report.pass: export CLOCK_INSERTION_LIMIT := $(CLOCK_INSERTION_LIMIT)
+$(BUILD)/clock_report.pass: export CLOCK_SKEW_LIMIT := $(CLOCK_SKEW_LIMIT)
 $(BUILD)/clock_report.pass: $(STAMPS)/clock_report
+	@rm -f $@
 	$(call run_pnr,scripts/clock_report.tcl,$(BUILD)/clock_report.log)
-	@grep -E "port registers|clock report" $(BUILD)/clock_report.log
+	@grep -E "^parasitics|port registers|clock report" $(BUILD)/clock_report.log
 	touch $@
 
 clock-report: $(BUILD)/clock_report.pass
@@ -310,7 +318,7 @@ signoff: r14-synth r14-views r14-lef
 	@status=0; \
 	$(MAKE) --no-print-directory r14-check-floorplan || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
-	$(R14_MAKE) clock-report || status=1; \
+	$(R14_MAKE) clock-report CLOCK_SPEF_DIR=build/signoff_full/parasitics || status=1; \
 	$(R14_MAKE) scan-shift SCAN_NETLIST=$(R14_BUILD)/6_final.v || status=1; \
 	$(R14_MAKE) xcheck XCHECK_RTL="$(R14_RTL_FILES)" || status=1; \
 	$(R14_MAKE) cell-report CELL_DEF=$(R14_BUILD)/6_final.def || status=1; \
@@ -1003,7 +1011,7 @@ g12-signoff: g12-lef r14-held
 g12-checks: g12-lef
 	@status=0; \
 	$(G12_MAKE) check-floorplan-final || status=1; \
-	$(G12_MAKE) clock-report || status=1; \
+	$(G12_MAKE) clock-report CLOCK_SPEF_DIR=$(G12_SIGNOFF)/parasitics || status=1; \
 	$(G12_MAKE) scan-shift SCAN_NETLIST=$(G12_BUILD)/6_final.v || status=1; \
 	$(G12_MAKE) cell-report CELL_DEF=$(G12_BUILD)/6_final.def || status=1; \
 	$(G12_MAKE) macro-power POWER_TABLE=$(G12_SIGNOFF)/power/instances.tsv MACRO_POWER_MW="$(G12_MACRO_MW)" || status=1; \
@@ -1179,7 +1187,7 @@ lp-signoff: lp-lef r14-held
 lp-checks: lp-lef
 	@status=0; \
 	$(LP_MAKE) check-floorplan-final || status=1; \
-	$(LP_MAKE) clock-report || status=1; \
+	$(LP_MAKE) clock-report CLOCK_SPEF_DIR=$(LP_SIGNOFF)/parasitics || status=1; \
 	$(LP_MAKE) scan-shift SCAN_NETLIST=$(LP_BUILD)/6_final.v || status=1; \
 	$(LP_MAKE) xcheck XCHECK_RTL="$(LP_RTL_FILES)" || status=1; \
 	$(LP_MAKE) cell-report CELL_DEF=$(LP_BUILD)/6_final.def || status=1; \

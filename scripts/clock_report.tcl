@@ -1,5 +1,4 @@
-# insertion delay and skew of each clock at the registers of its data ports,
-# at the slow and fast corners
+# clock arrival at the registers, at the slow and fast corners
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
 set def [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$build/6_final.def"}]
@@ -9,116 +8,149 @@ read_constraints $::env(FUNC_SDC)
 
 set insertion_limit 300.0
 set skew_limit 30.0
-
-# data ports of each clock; scan, test and reset ports are left out
-set port_groups {
-    core_clk {wgt_* scl_* act_* psum_* ring_in* ring_out*}
-    cfg_clk {cfg_in_* cfg_out_*}
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)] && $::env(CLOCK_INSERTION_LIMIT) ne ""} {
+    set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+}
+if {[info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CLOCK_SKEW_LIMIT) ne ""} {
+    set skew_limit $::env(CLOCK_SKEW_LIMIT)
 }
 
+# parasitics
+# The router's extraction reads the mean clock arrival up to 1.4 ps under
+# sign-off's, also with sign-off's cut resistances set, so the SPEF of a
+# sign-off run of the same layout is read for each corner where one is named.
 set block [ord::get_db_block]
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+    foreach corner $corners {
+        set spef [file join $::env(CLOCK_SPEF_DIR) $corner.spef]
+        if {![file exists $spef]} {
+            error "no parasitics for corner $corner: $spef"
+        }
+        read_spef -corner $corner $spef
+    }
+    set parasitics "sign-off's SPEF in $::env(CLOCK_SPEF_DIR)"
+} else {
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {!$routed} {
+        error "the layout is not routed, so its clock arrivals mean nothing"
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    set parasitics "own extraction"
+}
+puts "parasitics: $parasitics"
 
-# routed wires are extracted, a placement is estimated
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
+# register clock pins
+# As in sign-off, every register and latch counts with its active edge, and
+# macros and clock gates are left out because they are no sinks of the tree.
+set macros {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} {
+            lappend macros [$master getName]
+        }
     }
 }
-if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-} else {
-    estimate_parasitics -placement
-}
 
-proc is_register {inst} {
-    set master [$inst getMaster]
-    expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
-}
-
-# registers reached from a port's net through logic, forwards from an input
-# or backwards from an output
-proc port_registers {bterm} {
+proc sinks {clock} {
     set found {}
-    set seen {}
-    set queue [list [$bterm getNet]]
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    while {[llength $queue]} {
-        set net [lindex $queue end]
-        set queue [lrange $queue 0 end-1]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_register $inst]} {
-                dict set found [$inst getName] 1
-                continue
-            }
-            if {[[$inst getMaster] isBlock]} continue
-            foreach other [$inst getITerms] {
-                set next [$other getNet]
-                if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
-                if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-                    lappend queue $next
+    foreach {edge option} {rise -rise_clock fall -fall_clock} {
+        foreach pin [all_registers $option $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell ref_name] in $::macros} continue
+            set gate 0
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                if {[sta::is_clock $out]} {
+                    set gate 1
                 }
+            }
+            if {!$gate} {
+                dict set found [get_full_name $pin] $edge
             }
         }
     }
-    dict keys $found
+    return $found
 }
 
-# late arrival of the rising clock edge at a register's clock pin
-proc clock_arrival {register clock corner} {
-    set pin [get_pins "[string map {\\ \\\\} $register]/CLK"]
+# Latency of the active edge, midway between the early and the late
+# arrival as sign-off takes it, so that the derate counts on neither side.
+# A clock that reaches the pin inverted gives no such arrival and stops the
+# report.
+proc latency {pin clock edge corner} {
+    set mark [expr {$edge eq "rise" ? {\^\) r} : {v\) r \S+ f}}]
+    set waveform [[lindex [get_clocks $clock] 0] waveform]
+    set start [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
     with_output_to_variable text {
-        report_arrival -scene $corner -digits 3 $pin
+        report_arrival -scene $corner -digits 6 [get_pins [string map {\\ \\\\ [ \\[ ] \\]} $pin]]
     }
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-        error "no arrival of $clock at $register/CLK in corner $corner"
+    if {![regexp "\\($clock $mark (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
+        error "no $edge arrival of $clock at $pin in corner $corner"
     }
-    return $late
+    expr {($early + $late) / 2.0 - $start}
+}
+
+# port registers
+# Every data port counts, scan ports too. The resets are bounded by
+# set_max_delay and not timed to an edge, so their synchronizers' first
+# flops are no port registers, as in sign-off.
+set unclocked_ports {core_rst_n cfg_rst_n}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni [concat $clock_ports $unclocked_ports]} {
+        lappend inputs $port
+    }
+}
+set at_ports {}
+foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+    dict set at_ports [get_full_name $cell] 1
 }
 
 set failures 0
-foreach {clock patterns} $port_groups {
-    set registers {}
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                foreach register [port_registers $bterm] {
-                    dict set registers $register 1
-                }
-            }
-        }
+foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
+    set pins [sinks $clock]
+    if {![dict size $pins]} {
+        error "$clock reaches no register"
     }
-    set registers [dict keys $registers]
-    if {![llength $registers]} {
+    set ported [dict filter $pins script {pin edge} {
+        dict exists $at_ports [string range $pin 0 [string last / $pin]-1]
+    }]
+    if {![dict size $ported]} {
         error "no port registers found for $clock"
     }
     foreach corner $corners {
+        set sum 0.0
         set arrivals {}
-        foreach register $registers {
-            lappend arrivals [list [clock_arrival $register $clock $corner] $register]
+        dict for {pin edge} $pins {
+            set time [latency $pin $clock $edge $corner]
+            set sum [expr {$sum + $time}]
+            if {[dict exists $ported $pin]} {
+                lappend arrivals [list $time $pin]
+            }
         }
+        set mean [expr {$sum / [dict size $pins]}]
         set arrivals [lsort -real -index 0 $arrivals]
         lassign [lindex $arrivals 0] earliest first
         lassign [lindex $arrivals end] latest last
         set skew [expr {$latest - $earliest}]
-        set sum 0.0
-        foreach arrival $arrivals {
-            set sum [expr {$sum + [lindex $arrival 0]}]
-        }
-        set mean [expr {$sum / [llength $arrivals]}]
+        set offset [expr {max($latest - $mean, $mean - $earliest)}]
         set verdict pass
         if {$latest >= $insertion_limit || $skew > $skew_limit} {
             set verdict FAIL
             incr failures
         }
-        puts [format "%-8s %-3s %4d port registers: insertion %6.1f ps, skew %5.1f ps, mean %6.1f ps (%s %.1f, %s %.1f) %s" \
-            $clock $corner [llength $registers] $latest $skew $mean $first $earliest $last $latest $verdict]
+        puts [format "%-8s %-3s %5d sinks, mean %7.2f ps; %4d port registers: insertion %6.1f ps, skew %5.1f ps, off mean %5.1f ps (%s %.1f, %s %.1f) %s" \
+            $clock $corner [dict size $pins] $mean [llength $arrivals] $latest $skew $offset $first $earliest $last $latest $verdict]
     }
 }
 
