@@ -724,24 +724,26 @@ the figure.
    * - Figure
      - Value
      - Source
-   * - ``core_clk``, latest arrival at the 964 port registers, SS and FF
-     - 216.2 ps, 130.7 ps
-     - ``make clock-report``
+   * - ``core_clk``, latest arrival at the 992 port registers, SS and FF
+     - 201.8 ps, 123.1 ps
+     - ``make clock-report``, run clock-report-1-7
    * - ``core_clk``, skew at the port registers, SS and FF
-     - 22.4 ps, 15.4 ps
-     - ``make clock-report``
+     - 22.0 ps, 15.7 ps
+     - ``make clock-report``, run clock-report-1-7
    * - ``cfg_clk``, latest arrival at the 86 port registers, SS and FF
-     - 122.0 ps, 73.2 ps
-     - ``make clock-report``
+     - 114.2 ps, 69.7 ps
+     - ``make clock-report``, run clock-report-1-7
    * - ``cfg_clk``, skew at the port registers, SS and FF
-     - 3.8 ps, 5.0 ps
-     - ``make clock-report``
+     - 3.9 ps, 5.7 ps
+     - ``make clock-report``, run clock-report-1-7
    * - ``core_clk``, mean arrival at the registers, SS and FF
-     - 190 ps, 116 ps
-     - ``signoff run``, clocks check
+     - 190.7 ps, 116.1 ps
+     - ``signoff run``, clocks check; ``make clock-report`` 190.71 ps and
+       116.12 ps
    * - ``cfg_clk``, mean arrival at the registers, SS and FF
-     - 112 ps, 66 ps
-     - ``signoff run``, clocks check
+     - 111.8 ps, 66.0 ps
+     - ``signoff run``, clocks check; ``make clock-report`` 111.73 ps and
+       66.01 ps
    * - Static IR drop at the typical corner, VDD and VSS (estimate)
      - 1.08%, 0.78%
      - ``signoff run``, ir check

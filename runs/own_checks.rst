@@ -25,8 +25,12 @@ committed.
      - a placed DEF with one bank macro turned to R180
      - "macro u_banks.u_bank1 is R180, not R0 or MY"
    * - ``scripts/clock_report.tcl``
-     - the placed DEF, which has no clock tree
-     - core_clk at SS: 3,240 ps of insertion and 1,709 ps of skew; exit 1
+     - the level's final layout with ``CLOCK_SKEW_LIMIT=5`` and with
+       ``CLOCK_INSERTION_LIMIT=150``; a missing SPEF folder; the placed DEF
+       (run clock-report-1-7)
+     - every row over 5 ps of skew, and ``core_clk`` at SS at 207.3 ps of
+       insertion, each "over its limit"; "no parasitics for corner SS";
+       "the layout is not routed"; exit 2 each
    * - scan shift
      - a netlist with one chain's SI tied low; one flop's SE tied low; one
        lockup latch on the wrong clock
@@ -44,3 +48,9 @@ committed.
        row; no table
      - "FAIL u_lane[3].u_decode.u_table.u_sram 1.900 mW (at least 2.0)";
        "line 501 is not a row of the table"; "no power table"
+   * - ``scripts/level_constraints.tcl --check``
+     - the level's ``func`` file with the ``ring_in`` maximum input delay at
+       400 ps; the ``shift`` file with the transition bound at 250 ps
+     - "without the generator line and the bound it differs from release
+       1.4's gemv_engine_func.sdc"; "1 transition bounds, expected one
+       'set_max_transition 200 [current_design]'"; exit 1 each
