@@ -2,17 +2,19 @@ include = ["signoff/gemv_engine_1g2.limits.toml", "signoff/gemv_engine_1g2.power
 design = "eco/design_1g2.json"
 patience = 2
 
-# release 1.5: release 1.4's RTL laid out anew at 833 ps on release 1.4's
-# die and pins; its bench and power run at the grade's clock
+# release 1.7: release 1.5's layout of release 1.4's RTL at 833 ps, with the
+# drain's spare flops moved to a clock that runs in reset by a metal-only
+# change; its bench and power run at the grade's clock
 [files]
 synth = "build/gemv_engine_1g2/synth.v"
-def = "build/gemv_engine_1g2/6_final.def"
-gds = "build/gemv_engine_1g2/6_final.gds"
+def = "build/gemv_engine_1g2_1_7/6_final.def"
+gds = "build/gemv_engine_1g2_1_7/6_final.gds"
 
 [frozen]
-start = "build/gemv_engine_1_4/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the grade takes release 1.4's slot at the top level, so it keeps release 1.4's die, core, pin shapes and pin order; the cells, macros and wiring are its own"
+start = "build/gemv_engine_1g2/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
+reason = "release 1.7 is a metal-only change on release 1.5's held layout: the drain's spare flops move to the write gate's input clock and the last one's scan connection passes two spare buffers, all on M1 to M4 and V1 to V3"
 
 [[mode]]
 name = "func"
@@ -65,3 +67,73 @@ reason = "each reset pin feeds only the first flop of a two-flop synchronizer in
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# each clock's mean arrival within 2 ps of release 1.5's
+[[goal]]
+figure = "clock_arrival_core_clk_func_SS_ns"
+min = 0.199681
+max = 0.203681
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_TT_ns"
+min = 0.147398
+max = 0.151398
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_FF_ns"
+min = 0.118599
+max = 0.122599
+
+[[goal]]
+figure = "clock_arrival_core_clk_shift_SS_ns"
+min = 0.199681
+max = 0.203681
+
+[[goal]]
+figure = "clock_arrival_core_clk_shift_TT_ns"
+min = 0.147398
+max = 0.151398
+
+[[goal]]
+figure = "clock_arrival_core_clk_shift_FF_ns"
+min = 0.118599
+max = 0.122599
+
+[[goal]]
+figure = "clock_arrival_cfg_clk_func_SS_ns"
+min = 0.093833
+max = 0.097833
+
+[[goal]]
+figure = "clock_arrival_cfg_clk_func_TT_ns"
+min = 0.069842
+max = 0.073842
+
+[[goal]]
+figure = "clock_arrival_cfg_clk_func_FF_ns"
+min = 0.056455
+max = 0.060455
+
+[[goal]]
+figure = "clock_arrival_cfg_clk_shift_SS_ns"
+min = 0.093833
+max = 0.097833
+
+[[goal]]
+figure = "clock_arrival_cfg_clk_shift_TT_ns"
+min = 0.069842
+max = 0.073842
+
+[[goal]]
+figure = "clock_arrival_cfg_clk_shift_FF_ns"
+min = 0.056455
+max = 0.060455
+
+# hold at the fast corner keeps release 1.5's bar, since the top level takes 4 to 6 ps of it
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.012
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.012
