@@ -2,25 +2,25 @@ include = ["signoff/gemv_engine_lp.limits.toml", "signoff/gemv_engine_lp.power.t
 design = "eco/design_lp.json"
 patience = 2
 
-# release 1.6: release 1.4's function with the level's RTL patches, laid out
-# anew at 941 ps on release 1.4's die and pins, with release 1.4's constraints
+# release 1.7: release 1.6's held layout with the base-layer ECO that brings
+# every slew at SS under 200 ps, with the level's pair of constraints
 [files]
 synth = "build/gemv_engine_lp/synth.v"
-def = "build/gemv_engine_lp/6_final.def"
-gds = "build/gemv_engine_lp/6_final.gds"
+def = "build/gemv_engine_lp_1_7/6_final.def"
+gds = "build/gemv_engine_lp_1_7/6_final.gds"
 
 [frozen]
-start = "build/gemv_engine_1_4/6_final.def"
+start = "build/gemv_engine_lp/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the level takes release 1.4's slot at the top level, so it keeps release 1.4's die, core, pin shapes and pin order; the cells, macros and wiring are its own"
+reason = "the ECO grows and adds cells on release 1.6's held layout and keeps its die, core, pin shapes and pin order, which are release 1.4's, so the level still takes release 1.4's slot at the top level"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/gemv_engine_func.sdc"]
+sdc = ["constraints/gemv_engine_lp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/gemv_engine_shift.sdc"]
+sdc = ["constraints/gemv_engine_lp_shift.sdc"]
 
 # each clock's mean arrival at the port registers, against which the top
 # level balances its tree, within 5 ps of release 1.4's at SS and FF (run
