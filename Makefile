@@ -991,34 +991,24 @@ g12-early: r14-src
 g12-early-synth: g12-synth
 	signoff run $(G12_CONFIG) --early $(G12_BUILD)/synth.v
 
-# Every sign-off check on the grade's final layout, then the project's own
-# checks on it. The frozen check compares it with release 1.4's final layout,
-# which r14-held builds and holds to its hashes.
+# Every sign-off check on the grade's final layout, which is release 1.7's
+# change on release 1.5's held layout (flow/release_1_7/grade.mk), then the
+# project's own checks on it. The frozen check compares it with release
+# 1.5's final layout, which g12-held builds and holds to its hash.
 G12_SIGNOFF = build/signoff_1g2
 G12_MACRO_MW = 2.26 1.13
 
 .PHONY: g12-gds g12-views g12-lef g12-classes g12-power-sources g12-equiv g12-equiv-synth g12-early g12-early-synth g12-signoff g12-checks
-g12-signoff: g12-lef r14-held
+g12-signoff: g17-lef
 	@status=0; \
 	signoff run $(G12_CONFIG) -j $(THREADS) --out $(G12_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory g12-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make g12-signoff: a check failed"; fi; \
 	exit $$status
 
-# The project's own checks on the grade's final layout, after its sign-off
-# run. The proof of the final netlist stands in for sign-off's equiv check,
-# which leaves one spare flop undecided (signoff/pending).
-g12-checks: g12-lef
-	@status=0; \
-	$(G12_MAKE) check-floorplan-final || status=1; \
-	$(G12_MAKE) clock-report CLOCK_SPEF_DIR=$(G12_SIGNOFF)/parasitics || status=1; \
-	$(G12_MAKE) scan-shift SCAN_NETLIST=$(G12_BUILD)/6_final.v || status=1; \
-	$(G12_MAKE) cell-report CELL_DEF=$(G12_BUILD)/6_final.def || status=1; \
-	$(G12_MAKE) macro-power POWER_TABLE=$(G12_SIGNOFF)/power/instances.tsv MACRO_POWER_MW="$(G12_MACRO_MW)" || status=1; \
-	$(G12_MAKE) check-views VIEWS_CHECK_DIR=build/views_check/grade_$(GRADE) || status=1; \
-	$(MAKE) --no-print-directory g12-equiv-final || status=1; \
-	if [ $$status -ne 0 ]; then echo "make g12-checks: a check failed"; fi; \
-	exit $$status
+# the project's own checks on the grade's final layout, after its sign-off run
+g12-checks: g17-lef
+	$(MAKE) --no-print-directory g17-checks G17_SIGNOFF=$(G12_SIGNOFF)
 
 # The grade's final layout, rebuilt, must be the one whose figures and DRC
 # draws are recorded before its views are handed over.
@@ -1171,12 +1161,13 @@ lp-power-sources: lp-src
 	$(LP_MAKE) final
 	tclsh scripts/power_sources.tcl $(LP_BUILD)/6_final.def signoff/$(DESIGN)_$(LEVEL).power.toml
 
-# Every sign-off check on the level's final layout, then the project's own
-# checks on it. The frozen check compares it with release 1.4's final
-# layout, which r14-held builds and holds to its hashes.
+# Every sign-off check on the level's final layout, which is release 1.7's
+# ECO on release 1.6's held layout (flow/release_1_7/level.mk), then the
+# project's own checks on it. The frozen check compares it with release
+# 1.6's final layout, which lp-held builds and holds to its hash.
 LP_MACRO_MW = 2.0 1.0
 
-lp-signoff: lp-lef r14-held
+lp-signoff: lp17-lef
 	@status=0; \
 	signoff run $(LP_CONFIG) -j $(THREADS) --out $(LP_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
@@ -1184,18 +1175,8 @@ lp-signoff: lp-lef r14-held
 	exit $$status
 
 # the project's own checks on the level's final layout, after its sign-off run
-lp-checks: lp-lef
-	@status=0; \
-	$(LP_MAKE) check-floorplan-final || status=1; \
-	$(LP_MAKE) clock-report CLOCK_SPEF_DIR=$(LP_SIGNOFF)/parasitics || status=1; \
-	$(LP_MAKE) scan-shift SCAN_NETLIST=$(LP_BUILD)/6_final.v || status=1; \
-	$(LP_MAKE) xcheck XCHECK_RTL="$(LP_RTL_FILES)" || status=1; \
-	$(LP_MAKE) cell-report CELL_DEF=$(LP_BUILD)/6_final.def || status=1; \
-	$(LP_MAKE) macro-power POWER_TABLE=$(LP_SIGNOFF)/power/instances.tsv MACRO_POWER_MW="$(LP_MACRO_MW)" || status=1; \
-	$(LP_MAKE) check-views VIEWS_CHECK_DIR=build/views_check/level_$(LEVEL) || status=1; \
-	$(MAKE) --no-print-directory lp-equiv-final || status=1; \
-	if [ $$status -ne 0 ]; then echo "make lp-checks: a check failed"; fi; \
-	exit $$status
+lp-checks: lp17-lef
+	$(MAKE) --no-print-directory lp17-checks LP17_SIGNOFF=$(LP_SIGNOFF)
 
 # The level's final layout, rebuilt, must be the one whose figures and DRC
 # draws are recorded before its views are handed over.

@@ -6,8 +6,9 @@ requirements and working concrete cases through it. A second review of the
 plan added S1 and S2, the review of the release 1.1 plan R11 to R15, and the
 review of the release 1.2 plan R16 to R20, the review of the release 1.3
 plan R21 to R25, the review of the release 1.4 plan R26 to R30, the
-review of the release 1.5 plan R31 to R34, and the review of the release
-1.6 plan R35 to R39. Each
+review of the release 1.5 plan R31 to R34, the review of the release
+1.6 plan R35 to R39, and the review of the release 1.7 plan R40 to R44.
+Each
 finding below has its
 failing case, the fix that the design carries, and the test or run that
 covers it. A run name such as
@@ -504,3 +505,73 @@ runs recorded in runs/.
        raised, and the standard cells' leakage at SS and 100 C is recorded
        (0.32 mW for release 1.4).
      - runs/power_1_4.rst (Groups, Leakage at SS).
+   * - R40
+     - A slew step or a new hold floor inside release 1.6's ECO stage
+       changes flow/eco.tcl or the level's settings, which are inputs of the
+       level's stamps (flow/eco.tcl also of release 1.0's), so the level's
+       final DEF leaves eco/release_1_6.sha256 and release 1.4's chain
+       reruns.
+     - high
+     - Each ECO is a stage of its own (flow/release_1_7/grade.mk and
+       level.mk, scripts in flow/release_1_7/) that reads its level's held
+       final DEF only after its hash check, writes its own folder and is
+       held by a hash of its own (eco/release_1_7_1g2.sha256,
+       eco/release_1_7_lp.sha256). No file that an earlier stage hashes is
+       edited.
+     - ``make signoff``, ``make g12-held`` and ``make lp-held`` at their held
+       hashes from the clean checkout of run release-1.7
+       (runs/release_1_7.rst).
+   * - R41
+     - The grade's frozen table started from release 1.4's DEF with pins,
+       pin order and outline only, so a moved cell would pass, and its files
+       named release 1.5's layout, whose equiv check fails. Neither
+       configuration held the grade's arrival or the level's 200 ps slew.
+     - high
+     - Each configuration points at its ECO's result. The grade's frozen
+       table starts from release 1.5's final DEF with base layers, pins,
+       pin order, outline and the layers M5 to M7 and V4 to V6, fixed from
+       the change's route before its sign-off run, and holds each clock's
+       mean arrival within 2 ps of release 1.5's as goals. The level's
+       frozen table starts from release 1.6's final DEF, and its modes read
+       a generated pair with ``set_max_transition 200 [current_design]``
+       (ps), held to release 1.4's pair by a check in CI.
+     - The grade's frozen check in runs grade-1-7 and release-1.7;
+       ``make level-constraints-check`` in CI, seen failing on a changed
+       input delay and a changed bound (runs/own_checks.rst).
+   * - R42
+     - Moved ahead of the write gate, the drain's spare flops launch before
+       the flop whose SI the last one drives, and a metal-only change can
+       add no delay cell.
+     - high
+     - Both candidate points were timed by sign-off on routed copies. The
+       write gate's input clock left +1.6 ps of hold at FF on the path into
+       ``u_drain.u_partial[11].sum_q[13]/SI`` and a leaf of
+       ``u_drain.u_gate`` -2.9 ps on the path into the group's first spare,
+       so the input clock was taken and the last spare's scan connection
+       passes the group's two spare buffers (+52.5 ps at FF).
+     - Run grade-candidates and the grade's sign-off (runs/release_1_7.rst,
+       Grade).
+   * - R43
+     - The kit's delay cells switch in about 250 ps at SS whatever their
+       size, the ``ring_in`` input buffers are the first cell after the
+       port, and no hold round follows a slew mend.
+     - high
+     - Every end over 200 ps is mended at its driver: the ``cfg_out_data``
+       and ``ring_out`` output buffers and the ``ring_in`` input buffers are
+       grown or given a repeater, and the delay that hold needs is an
+       HB1xp67 beside the sink, driving only the sink's pin. A final hold
+       round at FF in both modes follows, with a floor of 20.9 ps, the bar
+       plus the largest amount by which the flow's timer read any end above
+       sign-off (8.9 ps, run hold-correlation-1-7).
+     - The level's sign-off in run release-1.7 with slew at SS and hold at
+       FF (runs/release_1_7.rst, Level).
+   * - R44
+     - The mends' power was not measured against the level's 0.16 mW
+       margin to its power goal.
+     - high
+     - The ends over 200 ps were counted by cause and each mend's cost
+       estimated with the workload's activity on a scratch copy before the
+       ECO; sign-off's power check judges the result, and an end whose mend
+       would break the goal would stay in signoff/pending.
+     - The count and cost table (runs/release_1_7.rst, Level) and the
+       level's power check in run release-1.7.

@@ -910,3 +910,86 @@ Levers that were tried and not kept are listed in runs/release_1_6.rst:
 clock gates inferred by synthesis, power-weighted synthesis, downsizing for
 power at the +60 ps setup margin, and a wider spacing rule on the clock nets.
 Raising Vt is not a lever at TT, where the standard cells leak 0.04 mW.
+
+Release 1.7
+-----------
+
+Release 1.7 closes the open items of the grade and the level by ECO on
+their held layouts and keeps every other figure. Release 1.4 stays the
+released block, untouched. Each ECO is a stage of its own
+(flow/release_1_7/) that reads its level's final DEF only after make has
+rebuilt it to its held hash (eco/release_1_5.sha256, eco/release_1_6.sha256),
+writes a folder of its own and is held by a hash of its own
+(eco/release_1_7_1g2.sha256, eco/release_1_7_lp.sha256). No file that an
+earlier stage hashes is changed, so releases 1.0 to 1.6 still rebuild to
+their hashes. The levels keep their names, locked limits, pins, pin order
+and outline, and their configurations point at the ECOs' results.
+
+The grade
+~~~~~~~~~
+
+Release 1.5's layout hung the drain's four spare flops on a leaf behind
+``u_drain.u_partial[11].u_gate``, a write gate that stays shut through
+reset, so the flops keep their power-up state and sign-off's equivalence
+check could not take ``spare_drain_flop3`` as constant. Of the grade's 48
+spare flops only these four pass a gate that can be shut in reset. The lane
+gates and ``u_drain.u_gate`` are held open in reset, and the other spares
+have no gate.
+
+Release 1.7 is a metal-only change. The four flops take the write gate's
+own input clock (``clknet_leaf_29_core_clk``). Clocked ahead of the gate,
+the last spare launches about 44 ps before ``u_drain.u_partial[11].sum_q[13]``,
+whose SI it drives, and that path would keep only +1.6 ps of hold at FF, so
+its scan connection passes the group's two spare buffers
+(``spare_drain_buf0`` and ``spare_drain_buf1``, no inversion). The other
+candidate, a leaf of ``u_drain.u_gate``, missed hold on the path into the
+group's first spare. Every cell keeps its place, orientation and master. The
+new wiring is routed in a scratch database with every other net held and
+spliced into release 1.5's DEF on M1 to M4 and V1 to V3. The frozen check
+holds base layers, pins, pin order, outline and M5 to M7 with V4 to V6 to
+release 1.5's final DEF, and each clock's mean arrival is held within 2 ps of
+release 1.5's as goals. doc/spares_1g2.rst lists the cells and wiring used.
+
+The level
+~~~~~~~~~
+
+The level's constraints for release 1.7 are release 1.4's pair with one
+line after the loads, ``set_max_transition 200 [current_design]`` (ps, that
+is 0.200 ns), so that sign-off measures every slew against the target.
+scripts/level_constraints.tcl writes them and ``make
+level-constraints-check`` holds them to that difference. On release 1.6's
+layout 167 pins at SS were over 200 ps, on the nets of three kinds of
+drivers: the ``cfg_out_data`` and ``ring_out`` output buffers, which drive a
+long wire and the port's 10 fF, and the ``ring_in`` input buffers, which
+release 1.6's hold repair had shrunk to HB1xp67 delay cells.
+
+The ECO is a base-layer change. Each such driver takes the smallest buffer
+that brings its net under 165 ps on the start's extraction, and a net whose
+largest buffer is not enough gets a BUFx6f repeater halfway. The delay that
+hold needs then goes back as HB1xp67 cells beside their sinks, each driving
+only its sink's pin. A final hold round at FF, in both modes and with every
+slew bounded at 200 ps, pads each end that the flow's timer reads under
+20.9 ps. That floor is the 12 ps bar plus 8.9 ps, the most by which the
+flow's timer read any end under 40 ps above sign-off on release 1.6's
+layout: its extraction reads about 10% more capacitance than sign-off's,
+and its choice of reference register for the input delays differs
+(runs/release_1_7.rst, Correlations). New and grown cells are legalized with
+every other cell locked, only their nets are routed again, and the clock
+tree's wiring is held. The power goal of 45.3 mW binds ahead of the slew
+target.
+
+The level's views, its clock report and its floorplan check read release
+1.4's pair. The flow's constraint reader stops on the timer's own lookup of
+the design's name in the transition bound, that reader is an input of every
+earlier stage, and the bound changes no timing arc.
+
+The clock report
+~~~~~~~~~~~~~~~~
+
+``make clock-report`` now measures as sign-off's clocks check does: every
+register of the clock with macros and clock gates left out, each latency
+at the midpoint of its early and late arrival, and sign-off's extraction
+per corner where a sign-off run is given. Before, it averaged the late,
+derated arrival at the port registers only, which read ``cfg_clk`` 7.8 ps
+and ``core_clk`` 11.9 ps above sign-off on release 1.4. Insertion and skew
+are still bounded at the port registers (300 ps and 30 ps).
