@@ -579,3 +579,83 @@ does not give the figure.
      - 0
      - \-
      - release_1_6_windows.rst
+   * - clock-report-1-7
+     - 03688e9
+     - the mended clock report on release 1.4's, the grade's and the level's held layouts with sign-off's SPEF, against sign-off's clocks check (within 0.06 ps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_7.rst
+   * - hold-correlation-1-7
+     - 03688e9
+     - sign-off's slack check run again on release 1.6's held level layout, and the flow's timer with one of sign-off's factors at a time (scripts/hold_correlation.tcl); repeated on the ECO's first result
+     - +67.2
+     - 0
+     - +16.1 (FF)
+     - \-
+     - \-
+     - \-
+     - release_1_7.rst
+   * - grade-candidates
+     - e4ec19f
+     - the drain spares on the write gate's input clock, on a leaf of u_drain.u_gate, and on the input clock with two spare buffers on the scan connection, each routed and timed by sign-off
+     - +65.2
+     - 0
+     - +1.6, -2.9, +17.7 (FF)
+     - \-
+     - \-
+     - \-
+     - release_1_7.rst
+   * - grade-1-7
+     - e4ec19f
+     - sign-off of the grade's metal-only change, all but drc, bench, coverage, mutants and gatesim; equiv 7,805 of 7,805
+     - +65.2
+     - 0
+     - +17.7 (FF)
+     - \-
+     - \-
+     - 6,095.1
+     - release_1_7.rst
+   * - drc-draws-1-7-grade
+     - e4ec19f
+     - DRC draws with seeds 162, 216, 7 and 4 on the grade's new GDS, every changed window reached, all clean
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - release_1_7_grade_windows.rst
+   * - lp17-count
+     - 4c0139d
+     - sign-off's electrical check of release 1.6's held level with the level's new constraints, 167 pins over 200 ps at SS, and the mends' estimated cost
+     - +67.2
+     - 0
+     - +16.1 (FF)
+     - \-
+     - \-
+     - \-
+     - release_1_7.rst
+   * - lp17-floor18
+     - 4c0139d (floor 18 ps)
+     - the level's ECO with an 18 ps hold floor; sign-off all but drc, bench, coverage, mutants and gatesim: every slew at SS under 200 ps, 45.212 mW
+     - +67.9
+     - 0
+     - +17.7 (FF)
+     - \-
+     - \-
+     - 6,017.7
+     - release_1_7.rst
+   * - lp17
+     - 4c0139d
+     - the level's ECO with the 20.9 ps floor (held hash 7d4b38c3); sign-off's electrical, slack, power, clocks, parasitics and corners checks: 45.222 mW
+     - +68.2
+     - 0
+     - +19.9 (FF)
+     - \-
+     - \-
+     - \-
+     - release_1_7.rst

@@ -162,3 +162,22 @@ doc/spares_1g2.rst: $(G17_BUILD)/held.pass scripts/grade_spare_table.py
 
 g17-spare-table: g17-held
 	@$(MAKE) --no-print-directory doc/spares_1g2.rst
+
+# the changed layout, for the documents
+doc/images/grade_1g2_1_7.png: $(G17_BUILD)/held.pass flow/picture.tcl
+	$(G17_MAKE) $(G17_BUILD)/6_final.png
+	convert $(G17_BUILD)/6_final.png -resize 720x -colors 64 -strip $@
+
+# DRC draws on the changed GDS that reach every window holding changed
+# shapes; the other windows keep release 1.5's draws. The table is committed.
+DRC17G_SEEDS = 162 216 7 4
+DRC17G_WINDOWS = runs/release_1_7_grade_windows.rst
+
+build/drc17g_seed%/report.json: | g17-views
+	signoff run $(G12_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc17g_seed$* > build/drc17g_seed$*.log 2>&1 || \
+	    { tail -5 build/drc17g_seed$*.log; exit 1; }
+
+.PHONY: drc17-grade
+drc17-grade: $(foreach seed,$(DRC17G_SEEDS),build/drc17g_seed$(seed)/report.json)
+	$(PYTHON_EXE) scripts/drc_windows.py $(G12_BUILD)/6_final.def $(G17_BUILD)/6_final.def $(DRC17G_WINDOWS) $(DRC_LEFS) \
+	    $(foreach seed,$(DRC17G_SEEDS),seed$(seed)=build/drc17g_seed$(seed))

@@ -132,3 +132,25 @@ lp17-cell-changes-check: lp17-held
 	@cmp $(LP17_BUILD)/cell_changes.tsv $(LP17_CELL_CHANGES) || \
 	    { echo "the cell changes differ from $(LP17_CELL_CHANGES)"; exit 1; }
 	@echo "cell changes: equal to $(LP17_CELL_CHANGES)"
+
+# the changed layout, for the documents
+doc/images/level_lp_1_7.png: lp17-held flow/picture.tcl
+	$(LP17_MAKE) $(LP17_BUILD)/6_final.png
+	convert $(LP17_BUILD)/6_final.png -resize 720x -colors 64 -strip $@
+
+# DRC over the changed GDS: the router rewired nets in nearly every window,
+# so the whole coverage set is drawn again, with the default draw of
+# lp-signoff; the table of windows is committed
+DRC17L_SEEDS = $(DRC16_SEEDS)
+DRC17L_COVERAGE = runs/release_1_7_level_windows.rst
+DRC17L_DEFAULT ?= $(LP_SIGNOFF)
+
+build/drc17l_seed%/report.json: | lp17-views
+	signoff run $(LP_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc17l_seed$* > build/drc17l_seed$*.log 2>&1 || \
+	    { tail -5 build/drc17l_seed$*.log; exit 1; }
+
+.PHONY: drc17-level
+drc17-level: $(foreach seed,$(DRC17L_SEEDS),build/drc17l_seed$(seed)/report.json)
+	@test -f $(DRC17L_DEFAULT)/report.json || { echo "drc17-level: run make lp-signoff first, whose draw is the default one"; exit 1; }
+	THREADS=$(THREADS) $(PYTHON_EXE) scripts/drc_coverage.py $(LP17_HASHES) $(LP17_BUILD)/6_final.def $(DRC17L_COVERAGE) \
+	    default=$(DRC17L_DEFAULT) $(foreach seed,$(DRC17L_SEEDS),seed$(seed)=build/drc17l_seed$(seed))
