@@ -6,6 +6,11 @@ at the slow corner (SS, 0.63 V, 100 C) with derates and uncertainty; before
 the clock tree it is timed with ideal clocks. A dash means that the stage
 does not give the figure.
 
+runs/signoff.csv holds sign-off's record of each configuration's latest
+figures, which ``--record`` renews. Release 1.7 renewed the grade's and the
+level's rows, so their rows of releases 1.5 and 1.6 (runs release-1.5 and
+release-1.6b) are kept, copied unchanged, in runs/signoff_1_5_1_6.csv.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 10 12 9 9 9 9 7 12 7

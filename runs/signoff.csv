@@ -37,16 +37,16 @@ gemv_engine_lp,bench_bits_per_weight,2.5403
 gemv_engine_lp,bench_lane_advance_pct,99.05
 gemv_engine_lp,bench_stream_bits_per_cycle,20.126
 gemv_engine_lp,bench_workload_cycles,46523
-gemv_engine_lp,cell_area_um2,6009.18
+gemv_engine_lp,cell_area_um2,6024.28
 gemv_engine_lp,core_area_um2,16663.4
 gemv_engine_lp,die_area_um2,17891.4
 gemv_engine_lp,excepted_endpoints,2054
 gemv_engine_lp,exceptions,14
-gemv_engine_lp,hold_slack_ns,0.01612
+gemv_engine_lp,hold_slack_ns,0.019878
 gemv_engine_lp,max_delays_ns,10.941
 gemv_engine_lp,period_ns,0.941
-gemv_engine_lp,power_mw,45.1447
-gemv_engine_lp,setup_slack_ns,0.067217
+gemv_engine_lp,power_mw,45.2219
+gemv_engine_lp,setup_slack_ns,0.068153
 gemv_engine_lp,synth_cells,29769
 gemv_engine_lp,timed_endpoints,33163
-gemv_engine_lp,wire_length_um,342331
+gemv_engine_lp,wire_length_um,342645
