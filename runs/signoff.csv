@@ -28,11 +28,11 @@ gemv_engine_1g2,exceptions,14
 gemv_engine_1g2,hold_slack_ns,0.017698
 gemv_engine_1g2,max_delays_ns,10.833
 gemv_engine_1g2,period_ns,0.833
-gemv_engine_1g2,power_mw,53.7302
+gemv_engine_1g2,power_mw,53.7405
 gemv_engine_1g2,setup_slack_ns,0.0652
 gemv_engine_1g2,synth_cells,29847
 gemv_engine_1g2,timed_endpoints,33094
-gemv_engine_1g2,wire_length_um,333782
+gemv_engine_1g2,wire_length_um,333886
 gemv_engine_lp,bench_bits_per_weight,2.5403
 gemv_engine_lp,bench_lane_advance_pct,99.05
 gemv_engine_lp,bench_stream_bits_per_cycle,20.126
