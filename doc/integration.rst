@@ -706,6 +706,81 @@ layout's own timing within 1.0 ps at SS and FF (the views check of run
 release-1.6b). The level's worst slew at SS is 245.6 ps, at a ring flop's
 D pin behind a hold delay cell (runs/release_1_6.rst, Slew).
 
+Release 1.7: the grade's and the level's ECOs
+---------------------------------------------
+
+Both levels keep their names, pins, pin order, outline and abstract
+(byte-identical to release 1.0's, ``make g17-lef`` and ``make lp17-lef``),
+and their ports behave as before. ``make g17-views`` and ``make lp17-views``
+build the views into ``build/gemv_engine_1g2_1_7/views`` and
+``build/gemv_engine_lp_1_7/views`` after the rebuilt layouts are held to
+eco/release_1_7_1g2.sha256 and eco/release_1_7_lp.sha256.
+
+The grade's change is metal only. The drain's four spare flops take
+``clknet_leaf_29_core_clk``, the write gate's input clock, which runs in
+reset, and the last one's scan connection passes two spare buffers
+(doc/spares_1g2.rst). No cell or port changes. In the views check of run
+release-1.7 every port group's slack through the models lies within 0.1 ps
+of release 1.5's, and the scale ports' shift models keep the model writer's
+fault with release 1.5's six figures (signoff/pending, ``views_check_1g2``).
+Each clock's mean arrival stays within 0.05 ps of release 1.5's.
+
+The level's ECO grows the ``cfg_out_data`` and ``ring_out`` output buffers
+and the ``ring_in`` input buffers, adds 17 repeaters on the longest
+outputs, and puts 130 HB1xp67 hold cells beside their sinks
+(eco/cell_changes_1_7_lp.tsv). The clock tree is unchanged. Every slew at
+SS is at most 200 ps (195.9 ps at ``ring_out[245]``), so the top level sees
+faster edges at the ring and register-ring outputs than from release 1.6.
+The port groups' worst slack through the level's functional models, from
+the views check of run release-1.7 (release 1.6's in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Weights and scales
+     - 102.9 ps (103.8)
+     - 76.5 ps (76.2)
+     - 258.7 ps (258.1)
+     - 30.5 ps (30.3)
+   * - Activations
+     - 166.0 ps (164.7)
+     - 71.7 ps (70.8)
+     - 323.5 ps (322.7)
+     - 31.3 ps (31.0)
+   * - Partial sums
+     - 182.6 ps (180.3)
+     - 94.7 ps (97.8)
+     - 361.0 ps (359.8)
+     - 39.6 ps (40.6)
+   * - Reduction ring
+     - 137.3 ps (139.1)
+     - 43.8 ps (43.1)
+     - 319.2 ps (320.4)
+     - 22.1 ps (19.9)
+   * - Register ring
+     - 1,783.2 ps (1,783.1)
+     - 52.4 ps (42.1)
+     - 2,282.5 ps (2,282.5)
+     - 24.0 ps (15.3)
+   * - Reset pins (setup under the bound)
+     - 713.1 ps (713.2)
+     - \-
+     - 801.0 ps (800.9)
+     - \-
+
+Every port of the level's models agrees with the layout's own timing within
+1.0 ps at SS and FF. The level's mean clock arrival at the registers is
+194.2 ps and 117.5 ps for ``core_clk`` and 109.5 ps and 65.8 ps for
+``cfg_clk`` at SS and FF (release 1.4: 190.7, 116.1, 111.8 and 66.0 ps), and
+it draws 45.22 mW in the workload at TT, 26.78 mW of it in the macros.
+Its views are written with release 1.4's pair of constraints, which differ
+from the level's only in the transition bound (runs/release_1_7.rst, Views).
+
 Measured figures
 ----------------
 

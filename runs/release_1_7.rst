@@ -513,3 +513,148 @@ scripts/drc_windows.py finds changed routing elements in 198 of the 200
 windows, so no window keeps release 1.6's draws: the whole coverage set is
 drawn again on the new GDS (``make drc17-level``,
 runs/release_1_7_level_windows.rst).
+
+Sign-off from a clean checkout (run release-1.7)
+------------------------------------------------
+
+A clean clone of e3cef0e with an empty build folder ran ``make signoff``,
+``make g12-signoff SIGNOFF_FLAGS=--record`` and ``make lp-signoff
+SIGNOFF_FLAGS=--record`` side by side (5, 4 and 5 threads). The three
+started together, and ``make signoff`` stopped at once because the grade's
+make rewrote release 1.4's patched sources (build/eco/src_1_4) under it
+("cp: target 'build/eco/src_1_4/': No such file or directory"); it was
+started again in the same checkout two minutes later, once the sources
+stood, and ran through. Every layout was rebuilt from synthesis and held to
+its hash::
+
+    build/gemv_engine/6_final.def: OK              (release 1.0)
+    build/gemv_engine_1_1/6_final.def: OK          (release 1.1)
+    build/gemv_engine_1_2/6_final.def: OK          (release 1.2)
+    build/gemv_engine_1_4/6_final.def: OK          (release 1.4)
+    build/gemv_engine_1g2/6_final.def: OK          (release 1.5)
+    build/gemv_engine_lp/6_final.def: OK           (release 1.6)
+    build/gemv_engine_1g2_1_7/6_final.def: OK      (release 1.7, grade)
+    build/gemv_engine_lp_1_7/6_final.def: OK       (release 1.7, level)
+    release 1.4 abstract: equal to release 1.2's (fcd4c44a...)
+    abstract: equal to release 1.0's (fcd4c44a...)               (grade)
+    level 1.7 abstract: equal to release 1.0's (fcd4c44a...)
+
+Sign-off's verdicts::
+
+    SIGNOFF PASS gemv_engine: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS gemv_engine_1g2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gemv_engine_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make signoff`` exited 0 with every own check passing, and release 1.4's
+figures equal its record (setup +71.4 ps, hold +16.2 ps at FF, 47.36 mW).
+``make lp-signoff`` exited 0: the floorplan and scan targets, the clock
+report (``core_clk`` 194.21 and 117.46 ps, ``cfg_clk`` 109.49 and 65.85 ps
+at SS and FF, the same as sign-off's), scan shift through 16 chains, the
+four-state check after reset, the cell report (SLVT 5.8%), the macro power,
+the views check (every port within 1.0 ps) and the proof of the final
+netlist against the level's RTL. ``make g12-signoff`` exited 2 on one own
+check: the views check fails on the six shift-model items of release 1.5
+(``scl_ready``, ``scl_valid`` and ``core_rst_n``, 15.1, 16.4, 5.1, 9.5,
+15.1 and 4.7 ps), which signoff/pending lists with its 'tool:' reason; every
+other own check passed, the proof of the final netlist against release
+1.4's RTL included.
+
+Level, sign-off's figures against release 1.6's (run release-1.6b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.6
+     - Release 1.7
+   * - worst slew at SS
+     - at most 200 ps
+     - 245.6 ps at a cell pin (ports not judged)
+     - 195.9 ps (``ring_out[245]``), TT 167.1 ps, FF 159.7 ps
+   * - workload power; macros
+     - at most 45.3 mW; no higher
+     - 45.14 mW; 26.78 mW
+     - 45.22 mW; 26.78 mW
+   * - setup at SS, TNS 0
+     - at least +60 ps
+     - +67.2 ps
+     - +68.2 ps
+   * - hold at SS; at FF, func and shift
+     - met; at least +12 ps
+     - +40.5 ps; +16.1 ps
+     - +39.8 ps; +19.9 ps
+   * - shift setup at SS
+     - met
+     - +1,548.2 ps
+     - +1,548.9 ps
+   * - mean arrival, ``core_clk`` SS and FF
+     - within 5 ps of 190.7 and 116.1 ps
+     - 193.9, 117.4 ps
+     - 194.2, 117.5 ps
+   * - mean arrival, ``cfg_clk`` SS and FF
+     - within 5 ps of 111.8 and 66.0 ps
+     - 109.9, 66.1 ps
+     - 109.5, 65.8 ps
+   * - port skew at SS, ``core_clk``
+     - within 47 ps
+     - 17.7 ps
+     - 13.8 ps
+   * - SLVT share
+     - at most 25%
+     - 5.9%
+     - 5.8%
+   * - IR drop, VDD and VSS
+     - at most 3%
+     - 1.22%, 0.77%
+     - 1.22%, 0.75%
+   * - cells, cell area, wire
+     - 
+     - 40,076; 6,009.2 um2; 342,331 um
+     - 40,223; 6,024.3 um2; 342,645 um
+   * - frozen against release 1.6
+     - pins, pin order, outline
+     - 
+     - 0 changes; 147 cells added, 119 resized, 63 moved, 1,619 nets rerouted
+
+Grade, sign-off's figures against release 1.5's (run release-1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.5
+     - Release 1.7
+   * - setup at SS, TNS 0
+     - met
+     - +65.2 ps
+     - +65.2 ps
+   * - hold at SS; at FF, func and shift
+     - met; at least +12 ps
+     - +36.7 ps; +17.7 ps
+     - +35.8 ps; +17.7 ps
+   * - mean arrival, ``core_clk`` SS and FF
+     - within 2 ps of release 1.5's
+     - 201.68, 120.60 ps
+     - 201.73, 120.62 ps
+   * - mean arrival, ``cfg_clk`` SS and FF
+     - within 2 ps of release 1.5's
+     - 95.83, 58.46 ps
+     - 95.83, 58.45 ps
+   * - insertion and skew at the port registers, SS
+     - under 300 ps, within 30 ps
+     - 201.7 ps (mean), 13.2 ps
+     - 201.7 ps (mean), 13.2 ps
+   * - equiv, registers decided
+     - all
+     - 7,804 of 7,805
+     - 7,805 of 7,805
+   * - frozen against release 1.5
+     - base layers, pins, order, outline, M5 to M7, V4 to V6
+     - 
+     - 0 changes each; 6 nets rerouted
+   * - workload power at 1.2 GHz; IR drop
+     - 
+     - 53.7 mW; 1.14%, 0.98%
+     - 53.74 mW; 1.14%, 0.98%
