@@ -664,3 +664,13 @@ release-1.6b) are kept, copied unchanged, in runs/signoff_1_5_1_6.csv.
      - \-
      - \-
      - release_1_7.rst
+   * - release-1.7
+     - e3cef0e
+     - make signoff (release 1.4: PASS), make g12-signoff and make lp-signoff with --record from a clean checkout, then --release of both: SIGNOFF PASS each
+     - +68.2 (level), +65.2 (grade)
+     - 0
+     - +19.9, +17.7 (FF)
+     - \-
+     - 0
+     - 6,024.3, 6,095.1
+     - release_1_7.rst

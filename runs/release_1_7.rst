@@ -559,6 +559,20 @@ check: the views check fails on the six shift-model items of release 1.5
 other own check passed, the proof of the final netlist against release
 1.4's RTL included.
 
+The rows that ``--record`` renewed were committed (66e0bae for the level,
+9709904 for the grade), and the release bars then ran in the same checkout
+with those rows in place::
+
+    signoff run signoff/gemv_engine_lp.toml --release -j 5
+    PASS  goals        14 of 14 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS gemv_engine_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/gemv_engine_1g2.toml --release -j 4
+    PASS  goals        31 of 31 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS gemv_engine_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Level, sign-off's figures against release 1.6's (run release-1.6b):
 
 .. list-table::
