@@ -674,3 +674,23 @@ release-1.6b) are kept, copied unchanged, in runs/signoff_1_5_1_6.csv.
      - 0
      - 6,024.3, 6,095.1
      - release_1_7.rst
+   * - drc-draws-1-7-level
+     - 184ae14
+     - DRC draws with the default draw and 32 seeds on the level's release 1.7 GDS, all clean, 194 of 200 windows
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - release_1_7_level_windows.rst
+   * - ci-1-7
+     - b982ce5
+     - make ci through .ci/run on a clean checkout, 8 threads: passed in 27.1 min (a first run at 9709904 passed in 39.5 min beside two release-bar runs and four DRC draws)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -512,7 +512,16 @@ The ECO's router rewired neighbours of the changed nets, and
 scripts/drc_windows.py finds changed routing elements in 198 of the 200
 windows, so no window keeps release 1.6's draws: the whole coverage set is
 drawn again on the new GDS (``make drc17-level``,
-runs/release_1_7_level_windows.rst).
+runs/release_1_7_level_windows.rst). The default draw and the 32 seeds
+(2 to 11, 23, 33, 68, 80, 118, 125, 128, 129, 141, 151, 157, 159, 162, 171,
+178, 187, 195, 214, 216, 234, 81 and 152), release 1.6's 12 undrawn seeds
+among them, all passed with no violation and reached 194 of the 200
+windows. The 12 seeds alone reached 170. No draw reached windows 4,4, 0,6,
+7,6, 0,7, 7,7 and 12,7, which stay unchecked on the level's GDS, and
+``make drc17-level`` exits 1 for that reason. The default draw of this
+table is the working build's (``DRC17L_DEFAULT=build/drc17l_seeddefault``),
+on the same final DEF as run release-1.7's, whose own default draw passed
+too.
 
 Sign-off from a clean checkout (run release-1.7)
 ------------------------------------------------
