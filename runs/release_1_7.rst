@@ -681,3 +681,22 @@ Grade, sign-off's figures against release 1.5's (run release-1.5):
      - 
      - 53.7 mW; 1.14%, 0.98%
      - 53.74 mW; 1.14%, 0.98%
+
+CI
+--
+
+``make ci`` (through .ci/run, 8 threads, empty build folder) passed on a
+clean checkout of b982ce5 in 27.1 min, beside the grade's release-bar run
+and four DRC draws. A first run at 9709904 passed in 39.5 min while two
+release-bar runs and four DRC draws shared the machine. CI now also runs
+``make level-constraints-check``.
+
+Not checked
+-----------
+
+- DRC windows 4,4, 0,6, 7,6, 0,7 and 7,7 of the grade and 4,4, 0,6, 7,6,
+  0,7, 7,7 and 12,7 of the level: no seed of the coverage set reaches them.
+- The standard cells' leakage at SS of the level's release 1.7 layout was
+  not measured again (release 1.6: 0.30 mW).
+- The level's views were written and checked with release 1.4's pair of
+  constraints (Views, above); sign-off reads the level's own pair.
