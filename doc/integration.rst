@@ -230,7 +230,9 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the pins. Each is
 synchronized inside the block, for assertion and release, by a two-flop
 synchronizer in each of the two clock domains, and the registers then reset
-synchronously. Both clocks must therefore run while either reset is low.
+synchronously. Both clocks must therefore run while either reset is low. While
+both resets are high, either clock may stop and start again. A command then
+waits, with BUSY high, until ``core_clk`` runs.
 
 Each reset must be held low for at least four cycles of each clock, 20 ns
 with the functional clocks. At power-up both clocks are started, both

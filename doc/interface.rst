@@ -123,7 +123,8 @@ for ready, and data is held while valid is high and ready is low.
      - 1 during scan test, 0 in functional mode
 
 Every stream port has a register on the engine's side of the boundary. Ready
-and valid outputs come straight from registers.
+and valid outputs come straight from registers. ``core_clk`` and ``cfg_clk``
+may run at any ratio of periods.
 
 Work unit
 ---------
@@ -149,7 +150,7 @@ Weight stream
 
 The weight stream carries records. Each record starts with a header beat,
 and ``wgt_tlast`` is high on its last beat. Bits 3:0 of the header give the
-record type.
+record type. ``wgt_tready`` is high at idle.
 
 .. list-table::
    :header-rows: 1
@@ -205,12 +206,13 @@ the cycle in which the lanes load its initial states and tensor. Its step 0
 follows in the next cycle unless the stall holds it back. When a tile starts
 with its tensor's flag set, the ``table_count`` error bit is set. The tables
 are still written as received, and the results of such a tile are not
-specified.
+specified, and it can also set ``refill_count``.
 
 A table record is taken only between tiles: its first table word is
 written after the last state update of every tile whose record came before
 it, and the first tile after it starts only after its last word is written.
-The weight stream accepts table beats at one beat every four cycles.
+The weight stream accepts table beats at one beat every four cycles, after
+up to two beats that its ingress register takes at once.
 
 Tile record
 ~~~~~~~~~~~
@@ -283,9 +285,10 @@ words. The reference model's encoder writes records by this rule.
 Throughput
 ~~~~~~~~~~
 
-The lanes take a step only when the refill words received so far cover the
-step's grants and leave at least min(``LANES``, words of the record not yet
-granted) for the next step. Otherwise they wait for more refill beats, so a
+The lanes take step *k* only when the refill words received so far, less
+those granted at earlier steps, number at least min(``LANES``, words of the
+record not yet granted), which covers the step's grants. Step 256 waits for
+no word. Otherwise they wait for more refill beats, so a
 tile whose record has arrived only in part advances up to the first step at
 which this fails. A record whose *N* differs from the number of requests that
 the rule gives is outside the format, and the results of that tile and the
@@ -320,10 +323,9 @@ cycle after the tile's step 256, and the results of the tile and of the
 next tile are not specified. At most ceil(*N*/8) - ceil(*R*/8) beats are
 dropped after step 256 (510 at *N* = 4095). At full rate the engine takes
 one a cycle, the last of them at most that many cycles after step 256, and
-the next record's header in the cycle after. Before step 256 the lanes
-still wait for words beyond word *R* under the rule of Throughput, so a
-host that holds back the extra beats of an over-long record also holds back
-its tile.
+the next record's header in the cycle after. Up to step 255 the lanes
+count words beyond word *R* in the rule of Throughput, so a host that holds
+those words back can hold back its tile there.
 
 When every record holds exactly ceil(*N*/8) refill beats with
 ``wgt_tlast`` on the last, every tile after those two is right. The engine
@@ -332,11 +334,10 @@ with ``wgt_tlast`` on another beat only sets ``wgt_last`` and keeps the
 stream in step. A record whose refill beats are not ceil(*N*/8), so that
 ``wgt_tlast`` ends it elsewhere than *N* does, sets ``wgt_last``, and host
 and engine no longer agree where records start. Later tiles are then not
-specified, and only a core reset brings the stream back. After it, with the
-host starting again at a record boundary, every tile is right whatever
-record was in progress. The tables and their flags are kept through the
-reset (Resets), so only a table record that the reset cut short must be sent
-again.
+specified, and only a core reset brings the stream back. The engine can then
+have written beats of other records into the tables, so after the core reset
+the host starts again at a record boundary and sends a table record, and then
+every tile is right.
 
 Activation stream
 -----------------
@@ -374,7 +375,10 @@ Result stream
 After the last group of a tile, its ``LANES`` x 4 results leave in the order
 row 0 token 0, row 0 token 1, ..., row 0 token 3, row 1 token 0, and so on.
 ``psum_tuser`` gives row and token, and ``psum_tlast`` is high on the last
-result of the tile. Results of one tile leave before any of the next. The
+result of the tile. Results of one tile leave before any of the next. Where a
+tile's results are not specified, only their values are. It still gives
+``LANES`` x 4 results in this order, with ``psum_tuser`` and ``psum_tlast``.
+The
 output buffer holds one tile's results. The engine stalls while the final
 group of a tile would start draining before every result of the previous
 tile has left.
@@ -499,18 +503,20 @@ Registers
      - ``STALL_BANK``
      - RO
      - 0
-     - Snapshot: cycles in which a tile whose record has arrived waits for
-       its bank to be loaded
+     - Snapshot: idle cycles in which the next tile, whose state beat has
+       been taken, waits for its bank to be loaded
    * - 0x15
      - ``STALL_SCALE``
      - RO
      - 0
-     - Snapshot: stalled cycles with the next group's scales missing
+     - Snapshot: stalled cycles in which the drain waits for the scales of
+       the group that it starts next
    * - 0x16
      - ``STALL_OUTPUT``
      - RO
      - 0
-     - Snapshot: stalled cycles with no space for the next results
+     - Snapshot: stalled cycles in which a tile's final group waits for
+       space for its results
    * - 0x17
      - ``ERRORS``
      - RO
@@ -520,8 +526,9 @@ Registers
        ``refill_count``
 
 The counters are 32 bits wide, count in ``core_clk`` cycles and wrap. A cycle
-is busy while a tile is between its step 0 and its step 256, or its group sums
-are still in the drain, or results are in the output buffer. A cycle is
+is busy from the cycle after a tile starts to its step 256, a wait before
+step 0 included, or while its group sums are still in the drain, or results
+are in the output buffer. A cycle is
 advancing when the lanes take a decode step (steps 1 to 256), so a tile adds
 exactly 256 to ``ADVANCE``. A stalled cycle counts in every stall counter
 whose condition holds in it. A tile starts only once its bank is loaded, so
@@ -552,7 +559,8 @@ events are lost too. An error bit is sticky: once set, it stays set until a
 CLEAR is applied or the core is reset. The ``table_count`` event of a tile
 falls in the cycle in which the tile starts, and its ``refill_count`` event
 in the cycle after its step 256. The acknowledgement
-crosses back, BUSY falls, and with SNAPSHOT the bit SNAPPED is set. A
+crosses back, BUSY falls, and with SNAPSHOT the bit SNAPPED is set at the
+same ``cfg_clk`` edge. A
 ``COMMAND`` write while BUSY is high is ignored. The snapshot registers hold
 their values until the next SNAPSHOT is applied, so they can be read at any
 time while SNAPPED is high. The snapshot registers (0x10 to 0x17) read 0
@@ -588,7 +596,8 @@ output falls just after a clock edge, never between edges.
      - both free, and the next load goes to bank 0; contents unspecified
      - no effect
    * - Tables and table flags
-     - contents kept, unspecified if a table record was in progress
+     - contents kept, unspecified if a table record was in progress and
+       after a record whose refill beats were not ceil(*N*/8)
      - no effect
    * - Counters and error bits
      - cleared
@@ -618,9 +627,10 @@ Each reset must be held low for at least four ``cfg_clk`` cycles and four
 ``core_clk`` cycles, whichever is longer: 20 ns with the functional clocks.
 This gives each domain's synchronizer time to assert, clears every register
 with at least one edge, and makes both ends of the command crossing be in
-reset together. A host must send a table record after a core reset that cut
-a table record short. The first transfer after a reset is accepted in the
-first cycle in which ready is high again.
+reset together. A host must send a table record after a core reset that cut a
+table record short or that ended a lost stream. Each ready output rises by the
+fourth ``core_clk`` edge after ``core_rst_n`` rises. The first transfer after
+a reset is accepted in the first cycle in which ready is high again.
 
 After a core reset alone, the ``cfg_clk`` end of the command crossing leaves
 reset two or three ``cfg_clk`` cycles after ``core_rst_n`` rises, through its

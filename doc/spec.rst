@@ -21,7 +21,10 @@ cycle that reads the first table entry, and one cycle that loads the next
 tile's states, so the lanes decode on 256 of every 258 cycles (99.2%) when
 the streams keep up. The required rate is 256 cycles a tile plus at most 8 at
 each chunk start, and the sustained workload must keep the lanes advancing
-on at least 95% of its cycles.
+on at least 95% of its cycles. The workload's figures are ``CYCLES`` and
+``ADVANCE`` over ``CYCLES`` of one run. The weight stream is offered by a
+source that gains 32 bits of credit a cycle, capped at one beat, so a stalled
+source does not catch up.
 
 At the workload's 2.3 to 2.8 bits a weight, a tile record holds about
 5,700 bits, or 22 bits a cycle at full rate, against the 32 bits a cycle
@@ -161,12 +164,12 @@ Global stall
 The stall is decided in one cycle from registered state only, and freezes
 every decoder, MAC, bank read and drain register in the next cycle. While a
 tile is in progress two terms count: the window level after this cycle's
-grants below min(``LANES``, words of the tile record not yet granted), and
-the tile's bank not loaded. Two more count at all times: the scales of the
-group that the drain reaches next not present, and no space in the output
-buffer for the tile that ends next. Between tiles the lanes wait idle with the
-stall low, so the group-sum chain and the drain finish the last group and its
-results leave.
+grants below min(``LANES``, words of the tile record not yet granted), and the
+tile's bank not loaded. Two more count whenever the drain is about to start a
+group, between tiles too: that group's scales not present, and, for a tile's
+final group, no space in the output buffer. With no group waiting, as at idle,
+no term holds. Between tiles the lanes wait idle, so the group-sum chain and
+the drain finish the last group and its results leave.
 
 The decision is replicated. Each region (each lane with its MACs, the bank
 read, the drain) has its own stall register fed by the same few status bits,
