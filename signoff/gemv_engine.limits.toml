@@ -96,3 +96,14 @@ max = 3.0
 [[goal]]
 figure = "bench_stream_bits_per_cycle"
 max = 32.0
+
+# the workload's weight source: the stream offered at 32 bits a cycle, as credit
+# that is capped at one beat, so a stalled source does not catch up
+[[goal]]
+figure = "bench_stream_credit_bits_per_cycle"
+min = 32.0
+max = 32.0
+
+[[goal]]
+figure = "bench_stream_credit_cap_bits"
+max = 128.0
