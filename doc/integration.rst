@@ -142,11 +142,23 @@ and ``act_tready``, and a hold arc at each reset pin. In shift the
 functional models read the setup slack of those ready outputs about
 4048 ps optimistic at FF.
 
+In ``shift`` the two clocks are related. Both come from one tester edge,
+and at the block's pins ``cfg_clk`` may lead or lag ``core_clk`` by at most
+2 ns (specification, Clocks, resets and modes). The top level defines both
+clocks on the same 10 ns waveform and adds the 2 ns offset to the setup and
+hold uncertainty between them, as the block's shift constraints do on top of
+28 ps and 8 ps. The scan chains pass between the clocks only inside the
+block, through lockup latches, and sign-off times those hops with that
+uncertainty.
+
 The model writer leaves out every exception given with ``-to`` or
 ``-through``, so the shift models also time each reset pin against the
-other clock. The top level must therefore constrain ``core_clk`` and
-``cfg_clk`` against each other in shift as the block does, with a 10 ns
-bound and no hold check in each direction.
+other clock. These arcs pass the ``test_mode`` bypass to the register
+node's handshake registers of the other clock and end on D inputs of scan
+flops, which take SI while ``scan_en`` is 1. The top level must therefore
+bound the paths from each reset pin to the other clock by 10 ns, ignoring
+clock latency and without a hold check, as the block does. Every other arc
+of the shift models is on the pin's own clock.
 
 At the reset pins the hold arcs of the shift models are pessimistic. The
 block exempts the first flops of the reset synchronizers from hold, and the
@@ -209,8 +221,9 @@ Clocks
 ------
 
 ``core_clk`` enters at the north centre and ``cfg_clk`` on the west edge.
-The two clocks are asynchronous, and every crossing between them is inside
-the block. Each clock has its own tree inside the block, and the insertion
+In functional mode the two clocks are asynchronous, and in scan shift they
+are related (Scan shift timing). Every crossing between them is inside the
+block. Each clock has its own tree inside the block, and the insertion
 delay, skew and mean arrival that the top level balances against are in
 the table of measured figures.
 

@@ -1,11 +1,12 @@
-# Holds a grade's constraints and design file to release 1.4's: undoing the
-# period's own changes on the grade's lines must give release 1.4's files
-# byte for byte, and every one of those changes must be there.
-# usage: tclsh scripts/check_grade_constraints.tcl GRADE PERIOD_PS FUNC_SDC SHIFT_SDC DESIGN_FILE
+# Holds a grade's constraints and design file to release 1.4's, and its
+# release 1.8 shift constraints to the block's: undoing the period's own
+# changes on the grade's lines must give the block's files byte for byte, and
+# every one of those changes must be there.
+# usage: tclsh scripts/check_grade_constraints.tcl GRADE PERIOD_PS FUNC_SDC SHIFT_SDC DESIGN_FILE [SHIFT_SDC_1_8]
 
-lassign $argv grade period func_sdc shift_sdc design_file
-if {$argc != 5} {
-    error "usage: check_grade_constraints.tcl GRADE PERIOD_PS FUNC_SDC SHIFT_SDC DESIGN_FILE"
+lassign $argv grade period func_sdc shift_sdc design_file shift_sdc_1_8
+if {$argc != 5 && $argc != 6} {
+    error "usage: check_grade_constraints.tcl GRADE PERIOD_PS FUNC_SDC SHIFT_SDC DESIGN_FILE \[SHIFT_SDC_1_8\]"
 }
 set base_test 376
 set test_delay [format %g [expr {$period * 0.4}]]
@@ -36,7 +37,7 @@ proc compare {base_path grade_path header rules} {
     }
     set base [split [read_file $base_path] \n]
     if {[llength $base] != [llength $grade]} {
-        fail "$grade_path: [llength $grade] lines, release 1.4 has [llength $base]"
+        fail "$grade_path: [llength $grade] lines, $base_path has [llength $base]"
         return
     }
     foreach {pattern from to count} $rules {
@@ -69,6 +70,9 @@ compare constraints/gemv_engine_func.sdc $func_sdc 1 [list \
     "^set_(input|output)_delay \\{\\*\\}\\\$core_edge -max $test_delay (\\\$test_inputs|\\\[get_ports \\{scan_out\\\[\\*\\\]\\}\\\])\$" \
         "-max $test_delay " "-max $base_test " 2]
 compare constraints/gemv_engine_shift.sdc $shift_sdc 1 {}
+if {$shift_sdc_1_8 ne ""} {
+    compare constraints/gemv_engine_shift_1_8.sdc $shift_sdc_1_8 1 {}
+}
 compare eco/design.json $design_file 0 [list \
     "^      \"period_ns\": $period_ns,\$" $period_ns 0.941 1 \
     "^      \"target_ns\": $period_ns\$" $period_ns 0.941 1 \

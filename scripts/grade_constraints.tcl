@@ -1,6 +1,7 @@
-# Writes a speed grade's constraints and design file from release 1.4's. Only
-# the core_clk period and the values taken from it change: the clock, the
-# bounds of one core period and the test ports at 40% of the period.
+# Writes a speed grade's constraints and design file from release 1.4's, and
+# its shift constraints of release 1.8 from the block's. Only the core_clk
+# period and the values taken from it change: the clock, the bounds of one
+# core period and the test ports at 40% of the period.
 # usage: tclsh scripts/grade_constraints.tcl GRADE PERIOD_PS OUT_DIR
 
 lassign $argv grade period out_dir
@@ -61,9 +62,11 @@ set func_rules [list \
 set text [substitute [read_file constraints/gemv_engine_func.sdc] $func_rules gemv_engine_func.sdc]
 write_file $out_dir/gemv_engine_${grade}_func.sdc "[format $header gemv_engine_func.sdc]$text"
 
-# scan shift runs both clocks at 10 ns, so its file is copied unchanged
-set text [read_file constraints/gemv_engine_shift.sdc]
-write_file $out_dir/gemv_engine_${grade}_shift.sdc "[format $header gemv_engine_shift.sdc]$text"
+# scan shift runs both clocks at 10 ns, so its files are copied unchanged
+foreach suffix {shift shift_1_8} {
+    set text [read_file constraints/gemv_engine_$suffix.sdc]
+    write_file $out_dir/gemv_engine_${grade}_$suffix.sdc "[format $header gemv_engine_$suffix.sdc]$text"
+}
 
 # design file: the clock and the constraints that the flow reads
 set base_ns [format %.3f [expr {$base_period / 1000.0}]]

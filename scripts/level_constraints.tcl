@@ -1,8 +1,8 @@
-# Writes the power level's constraints from release 1.4's pair, with one
-# transition bound after the loads, or with --check holds committed files to
-# that difference.
+# Writes the power level's constraints from release 1.4's pair and release
+# 1.8's shift constraints, with one transition bound after the loads, or with
+# --check holds committed files to that difference.
 # usage: tclsh scripts/level_constraints.tcl LEVEL BOUND_PS OUT_DIR
-#        tclsh scripts/level_constraints.tcl --check LEVEL BOUND_PS FUNC_SDC SHIFT_SDC
+#        tclsh scripts/level_constraints.tcl --check LEVEL BOUND_PS FUNC_SDC SHIFT_SDC [SHIFT_SDC_1_8]
 
 proc read_file {path} {
     set channel [open $path]
@@ -39,12 +39,16 @@ proc level_text {mode bound} {
 }
 
 if {[lindex $argv 0] eq "--check"} {
-    lassign $argv flag level bound func_sdc shift_sdc
-    if {$argc != 5 || ![string is integer -strict $bound]} {
-        error "usage: level_constraints.tcl --check LEVEL BOUND_PS FUNC_SDC SHIFT_SDC"
+    lassign $argv flag level bound func_sdc shift_sdc shift_sdc_1_8
+    if {$argc ni {5 6} || ![string is integer -strict $bound]} {
+        error "usage: level_constraints.tcl --check LEVEL BOUND_PS FUNC_SDC SHIFT_SDC \[SHIFT_SDC_1_8\]"
+    }
+    set checked [list func $func_sdc shift $shift_sdc]
+    if {$argc == 6} {
+        lappend checked shift_1_8 $shift_sdc_1_8
     }
     set failures 0
-    foreach mode {func shift} path [list $func_sdc $shift_sdc] {
+    foreach {mode path} $checked {
         set lines [split [read_file $path] \n]
         if {[lindex $lines 0] ne [header $mode $bound]} {
             puts "FAIL $path: the first line is not the generator's"
@@ -57,7 +61,7 @@ if {[lindex $argv 0] eq "--check"} {
         }
         set base [join [lreplace [lreplace $lines [lindex $bounds 0] [lindex $bounds 0]] 0 0] \n]
         if {$base ne [read_file constraints/gemv_engine_${mode}.sdc]} {
-            puts "FAIL $path: without the generator line and the bound it differs from release 1.4's gemv_engine_${mode}.sdc"
+            puts "FAIL $path: without the generator line and the bound it differs from gemv_engine_${mode}.sdc"
             incr failures
         }
     }
@@ -66,6 +70,9 @@ if {[lindex $argv 0] eq "--check"} {
         exit 1
     }
     puts "level constraints: release 1.4's pair with one transition bound of $bound ps"
+    if {$argc == 6} {
+        puts "level constraints: release 1.8's shift constraints with the same bound"
+    }
     exit 0
 }
 
@@ -74,6 +81,6 @@ if {$argc != 3 || ![string is integer -strict $bound]} {
     error "usage: level_constraints.tcl LEVEL BOUND_PS OUT_DIR"
 }
 file mkdir $out_dir
-foreach mode {func shift} {
+foreach mode {func shift shift_1_8} {
     write_file $out_dir/gemv_engine_${level}_${mode}.sdc [level_text $mode $bound]
 }

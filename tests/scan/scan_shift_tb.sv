@@ -5,7 +5,6 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam real PERIOD = 10.0;
   localparam int MARGIN = 16;
-  localparam real CFG_DELAY = 3.0;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -64,6 +63,8 @@ module scan_shift_tb;
   int longest = 0;
   int half;
   string chains_file;
+  int offset_ps;
+  real cfg_start;
 
   // a walking one whose gap grows by one each time, then its inverse, so that
   // no shift of the pattern matches itself and a wrong length shows
@@ -81,13 +82,21 @@ module scan_shift_tb;
     return index < half ? one : ~one;
   endfunction
 
-  // cfg_clk rises 3 ns after core_clk, so every crossing leans on its
-  // lockup latch as with asynchronous shift clocks
+  // cfg_clk lags core_clk by the offset, or leads it where the offset is
+  // negative, so each hop through a lockup latch is run at that limit
   initial begin
     forever #(PERIOD / 2) core_clk = ~core_clk;
   end
   initial begin
-    #(CFG_DELAY);
+    if (!$value$plusargs("cfg_offset_ps=%d", offset_ps)) begin
+      $fatal(1, "no +cfg_offset_ps=OFFSET");
+    end
+    cfg_start = offset_ps / 1000.0;
+    if (cfg_start <= -PERIOD || cfg_start >= PERIOD) begin
+      $fatal(1, "cfg_clk offset %0d ps is not within one period", offset_ps);
+    end
+    if (cfg_start < 0.0) cfg_start += PERIOD;
+    #(cfg_start);
     forever #(PERIOD / 2) cfg_clk = ~cfg_clk;
   end
 
@@ -113,8 +122,8 @@ module scan_shift_tb;
     end
     half = longest + MARGIN;
 
-    // core_clk rises at 5 ns in each 10 ns cycle and cfg_clk at 8 ns. Bit n
-    // goes in during cycle n and leaves the chain in cycle n + length - 1.
+    // core_clk rises at 5 ns in each 10 ns cycle. Bit n goes in during cycle
+    // n and leaves the chain in cycle n + length - 1.
     for (int cycle = 0; cycle < 2 * half + longest; cycle++) begin
       #(PERIOD * 0.05);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -144,9 +153,10 @@ module scan_shift_tb;
       if (errors[chain] != 0 || checked[chain] != 2 * half) failed++;
     end
     if (failed) begin
-      $error("scan shift failed on %0d chains", failed);
+      $error("scan shift failed on %0d chains with cfg_clk at %0d ps from core_clk", failed, offset_ps);
     end else begin
-      $display("scan shift passed: %0d chains, %0d shift cycles", CHAINS, 2 * half + longest);
+      $display("scan shift passed: %0d chains, %0d shift cycles, cfg_clk at %0d ps from core_clk", CHAINS,
+        2 * half + longest, offset_ps);
     end
     $finish;
   end
