@@ -13,20 +13,26 @@ ICG_MODELS = -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_MODELS)/a
 .PHONY: checks scan-shift xcheck cell-report macro-power check-views
 checks: scan-shift xcheck cell-report
 
-# scan shift through every chain of a stitched netlist, from X, without delays
+# scan shift through every chain of a stitched netlist, from X, without
+# delays, once with cfg_clk at each limit of its offset from core_clk
 SCAN_NETLIST ?= $(BUILD)/3_place.v
 SCAN_DIR = $(CHECKS_DIR)/scan_shift
+SCAN_OFFSETS_PS ?= 2000 -2000
 
 scan-shift: $(SCAN_NETLIST)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@echo "scan shift: $(SCAN_NETLIST), logs in $(SCAN_DIR)"
 	@timeout $(CHECK_TIMEOUT) tclsh scripts/scan_shift_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR) > $(SCAN_DIR)/chains.log 2>&1 \
 	    || { sed '/^    while executing/,$$d' $(SCAN_DIR)/chains.log | tail -4; echo "scan shift: chain trace failed"; exit 1; }
-	@timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps $(CELL_MODELS) -v tb/fakeram7_256x32.v \
-	    $(SCAN_DIR)/netlist.v tests/scan/scan_shift_tb.sv --top scan_shift_tb --seed 1 +chains=$(SCAN_DIR)/chains.hex \
-	    > $(SCAN_DIR)/sim.log 2>&1 || { tail -30 $(SCAN_DIR)/sim.log; echo "scan shift: simulation failed"; exit 1; }
-	@grep -q '^scan shift passed' $(SCAN_DIR)/sim.log || { tail -30 $(SCAN_DIR)/sim.log; echo "scan shift: no verdict"; exit 1; }
-	@grep '^chain\|^scan shift' $(SCAN_DIR)/sim.log
+	@test -n "$(strip $(SCAN_OFFSETS_PS))" || { echo "scan shift: no offsets to run"; exit 1; }
+	@for offset in $(SCAN_OFFSETS_PS); do \
+	    log=$(SCAN_DIR)/sim_$$offset.log; \
+	    timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps $(CELL_MODELS) -v tb/fakeram7_256x32.v \
+	        $(SCAN_DIR)/netlist.v tests/scan/scan_shift_tb.sv --top scan_shift_tb --seed 1 +chains=$(SCAN_DIR)/chains.hex \
+	        +cfg_offset_ps=$$offset > $$log 2>&1 || { tail -30 $$log; echo "scan shift: simulation at $$offset ps failed"; exit 1; }; \
+	    grep -q '^scan shift passed' $$log || { tail -30 $$log; echo "scan shift: no verdict at $$offset ps"; exit 1; }; \
+	    grep '^chain\|^scan shift' $$log; \
+	done
 
 # no control output unknown after reset, on the RTL in four states, then
 # from random two-state starts of the engine. The RTL's assertions are left
