@@ -301,38 +301,33 @@ model-check:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-bench: r14-src
+bench: r18-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-ci-bench: r14-src
+ci-bench: r18-src
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff_ci
 
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-# every sign-off check on release 1.4's final layout, then the project's own
-# checks on it; each runs even when an earlier one fails, and any failure
-# fails the target
+# every sign-off check on release 1.8's final layout, which is the ECO on
+# release 1.4's held layout (flow/release_1_8/release.mk), then the
+# project's own checks on it; each runs even when an earlier one fails, and
+# any failure fails the target
 .PHONY: signoff ci-bench
-signoff: r14-synth r14-views r14-lef
+signoff: r18-lef
 	@status=0; \
-	$(MAKE) --no-print-directory r14-check-floorplan || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
-	$(R14_MAKE) clock-report CLOCK_SPEF_DIR=build/signoff_full/parasitics || status=1; \
-	$(R14_MAKE) scan-shift SCAN_NETLIST=$(R14_BUILD)/6_final.v || status=1; \
-	$(R14_MAKE) xcheck XCHECK_RTL="$(R14_RTL_FILES)" || status=1; \
-	$(R14_MAKE) cell-report CELL_DEF=$(R14_BUILD)/6_final.def || status=1; \
-	$(R14_MAKE) macro-power POWER_TABLE=build/signoff_full/power/instances.tsv || status=1; \
-	$(R14_MAKE) check-views || status=1; \
+	$(MAKE) --no-print-directory r18-checks R18_SIGNOFF=build/signoff_full || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
-ci: check-tools model-check lp-design-check ci-benches place equiv early r14-equiv-synth grade-constraints-check level-constraints-check g12-early-synth g12-equiv-synth \
-    lp-proofs lp-early-synth lp-equiv-synth
+ci: check-tools model-check lp-design-check ci-benches place equiv early r18-equiv-synth grade-constraints-check level-constraints-check g18-early-synth g18-equiv-synth \
+    lp18-proofs lp18-early-synth lp18-equiv-synth
 
-# release 1.4's bench and the level's side by side, each with coverage and mutants
+# release 1.8's bench and the level's side by side, each with coverage and mutants
 .PHONY: ci-benches
-ci-benches: r14-src lp-src
+ci-benches: r18-src lp18-src
 	$(MAKE) --no-print-directory -j2 ci-bench lp-ci-bench
 
 # a picture of the final layout
@@ -924,6 +919,7 @@ grade-constraints:
 	tclsh scripts/grade_constraints.tcl $(GRADE) $(GRADE_PERIOD) build/grade_constraints
 	cp build/grade_constraints/$(DESIGN)_$(GRADE)_func.sdc $(G12_FUNC_SDC)
 	cp build/grade_constraints/$(DESIGN)_$(GRADE)_shift.sdc $(G12_SHIFT_SDC)
+	cp build/grade_constraints/$(DESIGN)_$(GRADE)_shift_1_8.sdc constraints/$(DESIGN)_$(GRADE)_shift_1_8.sdc
 	cp build/grade_constraints/design_$(GRADE).json $(G12_DESIGN_FILE)
 
 # the committed files must be what the generator writes, and differ from
@@ -933,8 +929,10 @@ grade-constraints-check:
 	tclsh scripts/grade_constraints.tcl $(GRADE) $(GRADE_PERIOD) build/grade_constraints_check
 	cmp $(G12_FUNC_SDC) build/grade_constraints_check/$(DESIGN)_$(GRADE)_func.sdc
 	cmp $(G12_SHIFT_SDC) build/grade_constraints_check/$(DESIGN)_$(GRADE)_shift.sdc
+	cmp constraints/$(DESIGN)_$(GRADE)_shift_1_8.sdc build/grade_constraints_check/$(DESIGN)_$(GRADE)_shift_1_8.sdc
 	cmp $(G12_DESIGN_FILE) build/grade_constraints_check/design_$(GRADE).json
-	tclsh scripts/check_grade_constraints.tcl $(GRADE) $(GRADE_PERIOD) $(G12_FUNC_SDC) $(G12_SHIFT_SDC) $(G12_DESIGN_FILE)
+	tclsh scripts/check_grade_constraints.tcl $(GRADE) $(GRADE_PERIOD) $(G12_FUNC_SDC) $(G12_SHIFT_SDC) $(G12_DESIGN_FILE) \
+	    constraints/$(DESIGN)_$(GRADE)_shift_1_8.sdc
 
 # the grade's layout, stage by stage
 g12-synth: r14-src
@@ -991,15 +989,15 @@ g12-early: r14-src
 g12-early-synth: g12-synth
 	signoff run $(G12_CONFIG) --early $(G12_BUILD)/synth.v
 
-# Every sign-off check on the grade's final layout, which is release 1.7's
-# change on release 1.5's held layout (flow/release_1_7/grade.mk), then the
-# project's own checks on it. The frozen check compares it with release
-# 1.5's final layout, which g12-held builds and holds to its hash.
+# Every sign-off check on the grade's final layout, which is release 1.8's
+# ECO on the grade's release 1.7 layout (flow/release_1_8/release.mk), then
+# the project's own checks on it. The frozen check compares it with release
+# 1.7's final layout, which g17-held builds and holds to its hash.
 G12_SIGNOFF = build/signoff_1g2
 G12_MACRO_MW = 2.26 1.13
 
 .PHONY: g12-gds g12-views g12-lef g12-classes g12-power-sources g12-equiv g12-equiv-synth g12-early g12-early-synth g12-signoff g12-checks
-g12-signoff: g17-lef
+g12-signoff: g18-lef
 	@status=0; \
 	signoff run $(G12_CONFIG) -j $(THREADS) --out $(G12_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory g12-checks || status=1; \
@@ -1007,8 +1005,8 @@ g12-signoff: g17-lef
 	exit $$status
 
 # the project's own checks on the grade's final layout, after its sign-off run
-g12-checks: g17-lef
-	$(MAKE) --no-print-directory g17-checks G17_SIGNOFF=$(G12_SIGNOFF)
+g12-checks: g18-lef
+	$(MAKE) --no-print-directory g18-checks G18_SIGNOFF=$(G12_SIGNOFF)
 
 # The grade's final layout, rebuilt, must be the one whose figures and DRC
 # draws are recorded before its views are handed over.
@@ -1101,17 +1099,17 @@ lp-proofs: r14-src lp-src
 
 # The level's design file is release 1.4's with the level's sources; the
 # committed file must be what the generator writes.
-lp-design:
-	$(PYTHON_EXE) scripts/level_design.py eco/design.json build/eco/src_1_4 $(LP_SRC) $(LP_DESIGN_FILE)
+lp-design: r18-src lp18-src
+	$(PYTHON_EXE) scripts/level_design.py eco/design.json $(R18_SRC) $(LP18_SRC) $(LP_DESIGN_FILE)
 
-lp-design-check:
+lp-design-check: r18-src lp18-src
 	@mkdir -p build/level_design
-	$(PYTHON_EXE) scripts/level_design.py eco/design.json build/eco/src_1_4 $(LP_SRC) build/level_design/design_$(LEVEL).json
+	$(PYTHON_EXE) scripts/level_design.py eco/design.json $(R18_SRC) $(LP18_SRC) build/level_design/design_$(LEVEL).json
 	cmp $(LP_DESIGN_FILE) build/level_design/design_$(LEVEL).json
-	$(PYTHON_EXE) scripts/level_design.py --check eco/design.json build/eco/src_1_4 $(LP_SRC) $(LP_DESIGN_FILE)
+	$(PYTHON_EXE) scripts/level_design.py --check eco/design.json $(R18_SRC) $(LP18_SRC) $(LP_DESIGN_FILE)
 
 # the locked testbench, coverage and mutants on the level's RTL
-lp-ci-bench: lp-src
+lp-ci-bench: lp18-src
 	signoff run $(LP_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff_ci_$(LEVEL)
 
 # the level's layout, stage by stage
@@ -1161,13 +1159,13 @@ lp-power-sources: lp-src
 	$(LP_MAKE) final
 	tclsh scripts/power_sources.tcl $(LP_BUILD)/6_final.def signoff/$(DESIGN)_$(LEVEL).power.toml
 
-# Every sign-off check on the level's final layout, which is release 1.7's
-# ECO on release 1.6's held layout (flow/release_1_7/level.mk), then the
-# project's own checks on it. The frozen check compares it with release
-# 1.6's final layout, which lp-held builds and holds to its hash.
+# Every sign-off check on the level's final layout, which is release 1.8's
+# ECO on the level's release 1.7 layout (flow/release_1_8/release.mk), then
+# the project's own checks on it. The frozen check compares it with release
+# 1.7's final layout, which lp17-held builds and holds to its hash.
 LP_MACRO_MW = 2.0 1.0
 
-lp-signoff: lp17-lef
+lp-signoff: lp18-lef
 	@status=0; \
 	signoff run $(LP_CONFIG) -j $(THREADS) --out $(LP_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
@@ -1175,8 +1173,8 @@ lp-signoff: lp17-lef
 	exit $$status
 
 # the project's own checks on the level's final layout, after its sign-off run
-lp-checks: lp17-lef
-	$(MAKE) --no-print-directory lp17-checks LP17_SIGNOFF=$(LP_SIGNOFF)
+lp-checks: lp18-lef
+	$(MAKE) --no-print-directory lp18-checks LP18_SIGNOFF=$(LP_SIGNOFF)
 
 # The level's final layout, rebuilt, must be the one whose figures and DRC
 # draws are recorded before its views are handed over.
@@ -1269,14 +1267,18 @@ level-constraints:
 	tclsh scripts/level_constraints.tcl $(LEVEL) $(LP17_BOUND) build/level_constraints
 	cp build/level_constraints/$(DESIGN)_$(LEVEL)_func.sdc $(LP17_FUNC_SDC)
 	cp build/level_constraints/$(DESIGN)_$(LEVEL)_shift.sdc $(LP17_SHIFT_SDC)
+	cp build/level_constraints/$(DESIGN)_$(LEVEL)_shift_1_8.sdc constraints/$(DESIGN)_$(LEVEL)_shift_1_8.sdc
 
 level-constraints-check:
 	@rm -rf build/level_constraints_check
 	tclsh scripts/level_constraints.tcl $(LEVEL) $(LP17_BOUND) build/level_constraints_check
 	cmp $(LP17_FUNC_SDC) build/level_constraints_check/$(DESIGN)_$(LEVEL)_func.sdc
 	cmp $(LP17_SHIFT_SDC) build/level_constraints_check/$(DESIGN)_$(LEVEL)_shift.sdc
-	tclsh scripts/level_constraints.tcl --check $(LEVEL) $(LP17_BOUND) $(LP17_FUNC_SDC) $(LP17_SHIFT_SDC)
+	cmp constraints/$(DESIGN)_$(LEVEL)_shift_1_8.sdc build/level_constraints_check/$(DESIGN)_$(LEVEL)_shift_1_8.sdc
+	tclsh scripts/level_constraints.tcl --check $(LEVEL) $(LP17_BOUND) $(LP17_FUNC_SDC) $(LP17_SHIFT_SDC) \
+	    constraints/$(DESIGN)_$(LEVEL)_shift_1_8.sdc
 
 # the ECO stages of release 1.7 on the grade's and the level's held layouts
 include flow/release_1_7/grade.mk
 include flow/release_1_7/level.mk
+include flow/release_1_8/release.mk

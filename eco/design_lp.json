@@ -1,24 +1,24 @@
 {
   "top": "gemv_engine",
   "files": [
-    "build/eco/src_lp/rtl/activation_banks.v",
-    "build/eco/src_lp/rtl/bank_ram.v",
-    "build/eco/src_lp/rtl/clock_gate.v",
-    "build/eco/src_lp/rtl/config_node.v",
-    "build/eco/src_lp/rtl/decode_lane.v",
-    "build/eco/src_lp/rtl/drain.v",
-    "build/eco/src_lp/rtl/fp_add32.v",
-    "build/eco/src_lp/rtl/fp_mul_bf16.v",
-    "build/eco/src_lp/rtl/gemv_engine.v",
-    "build/eco/src_lp/rtl/mac_lane.v",
-    "build/eco/src_lp/rtl/reset_sync.v",
-    "build/eco/src_lp/rtl/result_stream.v",
-    "build/eco/src_lp/rtl/ring_segment.v",
-    "build/eco/src_lp/rtl/scale_fifo.v",
-    "build/eco/src_lp/rtl/stream_window.v",
-    "build/eco/src_lp/rtl/synchronizer.v",
-    "build/eco/src_lp/rtl/table_ram.v",
-    "build/eco/src_lp/rtl/tile_control.v"
+    "build/eco/src_lp_1_8/rtl/activation_banks.v",
+    "build/eco/src_lp_1_8/rtl/bank_ram.v",
+    "build/eco/src_lp_1_8/rtl/clock_gate.v",
+    "build/eco/src_lp_1_8/rtl/config_node.v",
+    "build/eco/src_lp_1_8/rtl/decode_lane.v",
+    "build/eco/src_lp_1_8/rtl/drain.v",
+    "build/eco/src_lp_1_8/rtl/fp_add32.v",
+    "build/eco/src_lp_1_8/rtl/fp_mul_bf16.v",
+    "build/eco/src_lp_1_8/rtl/gemv_engine.v",
+    "build/eco/src_lp_1_8/rtl/mac_lane.v",
+    "build/eco/src_lp_1_8/rtl/reset_sync.v",
+    "build/eco/src_lp_1_8/rtl/result_stream.v",
+    "build/eco/src_lp_1_8/rtl/ring_segment.v",
+    "build/eco/src_lp_1_8/rtl/scale_fifo.v",
+    "build/eco/src_lp_1_8/rtl/stream_window.v",
+    "build/eco/src_lp_1_8/rtl/synchronizer.v",
+    "build/eco/src_lp_1_8/rtl/table_ram.v",
+    "build/eco/src_lp_1_8/rtl/tile_control.v"
   ],
   "inc": [],
   "clocks": [
@@ -48,10 +48,10 @@
   "bench": {
     "top": "gemv_engine_tb",
     "files": [
-      "build/eco/src_lp/tb/gemv_engine_tb.sv"
+      "build/eco/src_lp_1_8/tb/gemv_engine_tb.sv"
     ],
     "inc": [
-      "build/eco/src_lp/tb"
+      "build/eco/src_lp_1_8/tb"
     ],
     "data": [
       "tests/cases"

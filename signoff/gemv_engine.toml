@@ -2,17 +2,17 @@ include = ["signoff/gemv_engine.limits.toml", "signoff/gemv_engine.power.toml"]
 design = "eco/design.json"
 patience = 2
 
-# release 1.4: the changed RTL's synthesis is the reference, and the layout
-# is the base-layer ECO on release 1.2's final layout
+# release 1.8: the changed RTL's synthesis is the reference, and the layout
+# is the base-layer ECO on release 1.4's final layout
 [files]
-synth = "build/gemv_engine_1_4/synth.v"
-def = "build/gemv_engine_1_4/6_final.def"
-gds = "build/gemv_engine_1_4/6_final.gds"
+synth = "build/gemv_engine_1_8/synth.v"
+def = "build/gemv_engine_1_8/6_final.def"
+gds = "build/gemv_engine_1_8/6_final.gds"
 
 [frozen]
-start = "build/gemv_engine_1_2/6_final.def"
+start = "build/gemv_engine_1_4/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the top level has integrated the abstract of releases 1.0 to 1.2, so release 1.4 keeps its pins, their order, the outline and every placed cell of release 1.2; the change adds cells in free sites only, and fillers are put back and are not counted"
+reason = "the top level has integrated the abstract of releases 1.0 to 1.4, so release 1.8 keeps its pins, their order, the outline and every placed cell of release 1.4; the change adds cells in free sites only, and fillers are put back and are not counted"
 
 [[mode]]
 name = "func"
@@ -20,7 +20,7 @@ sdc = ["constraints/gemv_engine_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/gemv_engine_shift.sdc"]
+sdc = ["constraints/gemv_engine_shift_1_8.sdc"]
 
 # scan ports in functional mode, where only case analysis uses them
 [[timing.port]]

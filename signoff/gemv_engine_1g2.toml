@@ -2,19 +2,18 @@ include = ["signoff/gemv_engine_1g2.limits.toml", "signoff/gemv_engine_1g2.power
 design = "eco/design_1g2.json"
 patience = 2
 
-# release 1.7: release 1.5's layout of release 1.4's RTL at 833 ps, with the
-# drain's spare flops moved to a clock that runs in reset by a metal-only
-# change; its bench and power run at the grade's clock
+# release 1.8: the changed RTL's synthesis at 833 ps is the reference, and
+# the layout is the base-layer ECO on the grade's release 1.7 layout; its
+# bench and power run at the grade's clock
 [files]
-synth = "build/gemv_engine_1g2/synth.v"
-def = "build/gemv_engine_1g2_1_7/6_final.def"
-gds = "build/gemv_engine_1g2_1_7/6_final.gds"
+synth = "build/gemv_engine_1g2_1_8/synth.v"
+def = "build/gemv_engine_1g2_1_8/6_final.def"
+gds = "build/gemv_engine_1g2_1_8/6_final.gds"
 
 [frozen]
-start = "build/gemv_engine_1g2/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
-reason = "release 1.7 is a metal-only change on release 1.5's held layout: the drain's spare flops move to the write gate's input clock and the last one's scan connection passes two spare buffers, all on M1 to M4 and V1 to V3"
+start = "build/gemv_engine_1g2_1_7/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the grade takes release 1.4's slot at the top level, so release 1.8 keeps the pins, their order, the outline and every placed cell of the grade's release 1.7 layout; the change adds cells in free sites only, and fillers are put back and are not counted"
 
 [[mode]]
 name = "func"
@@ -22,7 +21,7 @@ sdc = ["constraints/gemv_engine_1g2_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/gemv_engine_1g2_shift.sdc"]
+sdc = ["constraints/gemv_engine_1g2_shift_1_8.sdc"]
 
 # scan ports in functional mode, where only case analysis uses them
 [[timing.port]]

@@ -2,17 +2,18 @@ include = ["signoff/gemv_engine_lp.limits.toml", "signoff/gemv_engine_lp.power.t
 design = "eco/design_lp.json"
 patience = 2
 
-# release 1.7: release 1.6's held layout with the base-layer ECO that brings
-# every slew at SS under 200 ps, with the level's pair of constraints
+# release 1.8: the level's changed RTL's synthesis is the reference, and
+# the layout is the base-layer ECO on the level's release 1.7 layout, with
+# the level's pair of constraints
 [files]
-synth = "build/gemv_engine_lp/synth.v"
-def = "build/gemv_engine_lp_1_7/6_final.def"
-gds = "build/gemv_engine_lp_1_7/6_final.gds"
+synth = "build/gemv_engine_lp_1_8/synth.v"
+def = "build/gemv_engine_lp_1_8/6_final.def"
+gds = "build/gemv_engine_lp_1_8/6_final.gds"
 
 [frozen]
-start = "build/gemv_engine_lp/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the ECO grows and adds cells on release 1.6's held layout and keeps its die, core, pin shapes and pin order, which are release 1.4's, so the level still takes release 1.4's slot at the top level"
+start = "build/gemv_engine_lp_1_7/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the level takes release 1.4's slot at the top level, so release 1.8 keeps the pins, their order, the outline and every placed cell of the level's release 1.7 layout; the change adds cells in free sites only, and fillers are put back and are not counted"
 
 [[mode]]
 name = "func"
@@ -20,7 +21,7 @@ sdc = ["constraints/gemv_engine_lp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/gemv_engine_lp_shift.sdc"]
+sdc = ["constraints/gemv_engine_lp_shift_1_8.sdc"]
 
 # each clock's mean arrival at the port registers, against which the top
 # level balances its tree, within 5 ps of release 1.4's at SS and FF (run
