@@ -248,10 +248,10 @@ Clocks, resets and modes
      - 10 ns
      - register ring node and its registers
 
-The clocks are asynchronous. Commands cross to ``core_clk`` by a toggle
-handshake through two-flop synchronizers, and the counters cross back as a
-snapshot that is held while it can be read, with the read select taken from
-the synchronized acknowledgement.
+In ``func`` the clocks are asynchronous. Commands cross to ``core_clk`` by a
+toggle handshake through two-flop synchronizers, and the counters cross back
+as a snapshot that is held while it can be read, with the read select taken
+from the synchronized acknowledgement.
 
 Each reset pin feeds a plain two-flop synchronizer in each of the two
 domains, so that both its assertion and its release happen on a clock edge
@@ -280,6 +280,20 @@ chains, stitched by location after the first global placement. A chain
 crosses clocks only through a lockup latch and never ends on a synchronizer's
 first stage. Clock gates are the kit's ICG cells with their test enable on
 ``scan_en``.
+
+In ``shift`` both clocks come from one tester edge at the shift period, and
+the ``cfg_clk`` edge at its pin may lead or lag the ``core_clk`` edge by at
+most 2 ns. The register node's flops form one run inside a ``core_clk``
+chain, which enters and leaves it through a lockup latch on the launching
+clock. The latch is open while its clock is low, so it passes each bit at its
+clock's falling edge and holds it until the next one. With the clocks in
+phase each hop therefore has half a period (5 ns) of setup margin and as much
+of hold margin, and the offset takes at most 2 ns of either, which leaves
+each hop more than half of its margin. The shift constraints define both
+clocks on the same edges and add the offset to the uncertainty between them,
+so that sign-off times every hop for setup and hold at SS and FF. Only the
+register node's functional crossings and the reset pins' bypass to the other
+clock's registers keep a bound of one shift period without a hold check.
 
 Timing budgets
 --------------
@@ -996,3 +1010,70 @@ per corner where a sign-off run is given. Before, it averaged the late,
 derated arrival at the port registers only, which read ``cfg_clk`` 7.8 ps
 and ``core_clk`` 11.9 ps above sign-off on release 1.4. Insertion and skew
 are still bounded at the port registers (300 ps and 30 ps).
+
+Release 1.8
+-----------
+
+Release 1.8 fixes the start of a tile on a bank that the tile before it
+releases, and relates the two clocks in scan shift (interface, Activation
+stream; Clocks, resets and modes above). The RTL change is
+eco/rtl_1_8.patch, applied after release 1.4's patches for the block and
+the grade and after the level's patches for the level. Each delivered
+layout takes it as a base-layer ECO on its held layout: release 1.4's, and
+the grade's and the level's release 1.7 layouts. One set of stages
+(flow/release_1_8/) serves the three, each in a folder of its own with its
+level's constraints and settings, and each result is held by a hash of its
+own (eco/release_1_8.sha256, eco/release_1_8_1g2.sha256,
+eco/release_1_8_lp.sha256). No file that an earlier stage hashes is
+changed, so releases 1.0 to 1.7 still rebuild to their hashes, and the
+levels keep their names, locked limits, pins, pin order, outline and
+abstract.
+
+The bank release
+~~~~~~~~~~~~~~~~
+
+The last column of a releasing tile enters the broadcast register in the
+cycle in which the lanes finish the tile, and ``loaded_q`` drops the bank
+only at the end of that cycle. The start term of ``tile_control`` reads
+``bank_loaded[pending_bank]`` in the same cycle, so a tile on the same bank
+started at once. It then read the bank while the reload wrote it, or the
+released data when no reload came.
+
+``activation_banks`` now keeps ``releasing_q``, one bit per bank, set when
+a tile with release loads (``tile_load_q``) and cleared with the bank's
+loaded flag at the release. ``bank_loaded`` is ``loaded_q`` without the
+flagged banks. The next tile on that bank therefore waits idle, with
+``STALL_BANK`` counting, until the reload's 256 words are written. A tile on
+the other bank, or behind a tile without release, starts as before.
+
+The ECO
+~~~~~~~
+
+The change is written on each layout's own nets as in release 1.4, by
+scripts/eco_cones.py from the level's synthesis of its patched RTL, with
+the new cells named ``eco18_``. On each level it is 11 cells, two of them
+the ``releasing_q`` flops, and one patch point: the internal net that feeds
+the start term takes its new value, which fixes the 44 changed endpoints
+behind it (45 on the level, whose ``STALL_BANK`` counter has a clock gate).
+The driver of the old value stays in place unread, since the frozen
+placement keeps every start cell. make compares the change with the
+synthesis at every register and port and holds it to the committed lists
+eco/change_1_8.tsv, eco/change_1_8_1g2.tsv and eco/change_1_8_lp.tsv.
+
+Placement, scan, repair, routing and the bars follow release 1.4's ECO.
+The new flops join chain 6 beside a flop of ``u_banks`` on a free-running
+leaf. Start cells on paths into the change may take the SLVT flavour of
+their master in place, which the grade needed for 33 cells. The bars are
+60 ps of setup at SS and, at FF in both modes, 12 ps of hold on the block
+and the grade and the level's floor of 20.9 ps. Only the nets of the change
+are routed again. The level holds the wiring of every other clock net while
+the router runs, as in its release 1.7 ECO. On release 1.4 and the grade
+the held shapes, with their rule's extra spacing, conflict with signal wires
+of the full route, and the router then moved about 1,000 nets far from the
+change, so there the clock wiring is not held and the router moves three
+nets or fewer beyond the change (runs/release_1_8.rst).
+
+The shift constraints of release 1.8 are new files
+(constraints/gemv_engine_shift_1_8.sdc and the grade's and level's
+versions, written by their generators), because the stages of earlier
+releases read the old ones.
