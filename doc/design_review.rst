@@ -8,6 +8,7 @@ review of the release 1.2 plan R16 to R20, the review of the release 1.3
 plan R21 to R25, the review of the release 1.4 plan R26 to R30, the
 review of the release 1.5 plan R31 to R34, the review of the release
 1.6 plan R35 to R39, and the review of the release 1.7 plan R40 to R44.
+R45 and R46 are faults found in release 1.7, which release 1.8 fixes.
 Each
 finding below has its
 failing case, the fix that the design carries, and the test or run that
@@ -575,3 +576,36 @@ runs recorded in runs/.
        would break the goal would stay in signoff/pending.
      - The count and cost table (runs/release_1_7.rst, Level) and the
        level's power check in run release-1.7.
+   * - R45
+     - A tile on a bank that the tile before it releases, with every stream
+       at full rate: its start term reads the bank as loaded in the cycle of
+       the release, since ``loaded_q`` drops only at the end of that cycle.
+       The tile starts at once and reads the bank while the reload writes
+       it, with ERRORS at 0, or reads the released data when no reload
+       comes. Release 1.4's RTL, the grade and the level all do this.
+     - high
+     - A flag per bank, set when a releasing tile loads and cleared at its
+       release, is taken out of ``bank_loaded``, so the tile waits idle for
+       the reload and ``STALL_BANK`` counts the wait (eco/rtl_1_8.patch,
+       specification, Release 1.8). ECO on the three delivered layouts.
+     - ``bank_reload`` and ``bank_reload_late`` in ``test=layer``, which
+       fail on release 1.4's and the level's RTL and pass with the fix;
+       sign-off of the three levels in run release-1.8
+       (runs/release_1_8.rst).
+   * - R46
+     - Scan shift with both clocks at 10 ns and ``cfg_clk`` 5 ns after
+       ``core_clk``, which nothing forbade: each lockup latch passes its bit
+       at its clock's falling edge, the instant at which the next chain
+       flop of the other clock samples, so a hop into or out of the
+       register node's run can drop or repeat a bit. The constraints called
+       the clocks asynchronous and timed no hop.
+     - high
+     - The shift clocks come from one tester edge with ``cfg_clk`` within
+       2 ns of ``core_clk`` (specification, Clocks, resets and modes). The
+       shift constraints relate the clocks and add the offset to the
+       uncertainty between them, so every hop is timed at SS and FF, and the
+       10 ns bound without hold stays only on the functional crossings and
+       the reset bypass.
+     - Shift setup and hold of the hops in sign-off's slack check of the
+       three levels (run release-1.8), and the scan shift simulation at
+       +2 ns and -2 ns, seen failing at 5 ns.
