@@ -298,4 +298,46 @@ lp18-checks: lp18-lef
 	if [ $$status -ne 0 ]; then echo "make lp18-checks: a check failed"; fi; \
 	exit $$status
 
+# DRC draws that reach every window holding shapes that the ECO changed,
+# besides the default draw of each level's sign-off run; the seeds are those
+# whose windows earlier draws recorded over these windows. Each table of
+# windows is committed.
+DRC18_BLOCK_SEEDS = 80 4 10 125
+DRC18_GRADE_SEEDS = 234 80 4
+DRC18_LEVEL_SEEDS = 80 4 10 7 125
+
+build/drc18b_seed%/report.json: | r18-views
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc18b_seed$* > build/drc18b_seed$*.log 2>&1 || \
+	    { tail -5 build/drc18b_seed$*.log; exit 1; }
+
+build/drc18g_seed%/report.json: | g18-views
+	signoff run $(G12_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc18g_seed$* > build/drc18g_seed$*.log 2>&1 || \
+	    { tail -5 build/drc18g_seed$*.log; exit 1; }
+
+build/drc18l_seed%/report.json: | lp18-views
+	signoff run $(LP_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out build/drc18l_seed$* > build/drc18l_seed$*.log 2>&1 || \
+	    { tail -5 build/drc18l_seed$*.log; exit 1; }
+
+.PHONY: drc18-block drc18-grade drc18-level
+drc18-block: $(foreach seed,$(DRC18_BLOCK_SEEDS),build/drc18b_seed$(seed)/report.json)
+	@test -f build/signoff_full/report.json || { echo "drc18-block: run make signoff first, whose draw is the default one"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_windows.py $(R14_BUILD)/6_final.def $(R18_BUILD)/6_final.def runs/release_1_8_block_windows.rst $(DRC_LEFS) \
+	    default=build/signoff_full $(foreach seed,$(DRC18_BLOCK_SEEDS),seed$(seed)=build/drc18b_seed$(seed)) \
+	    | tee build/drc18_block.log
+	@grep -q ', 0 not drawn' build/drc18_block.log || { echo "drc18-block: windows with changed shapes are not drawn"; exit 1; }
+
+drc18-grade: $(foreach seed,$(DRC18_GRADE_SEEDS),build/drc18g_seed$(seed)/report.json)
+	@test -f $(G12_SIGNOFF)/report.json || { echo "drc18-grade: run make g12-signoff first, whose draw is the default one"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_windows.py $(G17_BUILD)/6_final.def $(G18_BUILD)/6_final.def runs/release_1_8_grade_windows.rst $(DRC_LEFS) \
+	    default=$(G12_SIGNOFF) $(foreach seed,$(DRC18_GRADE_SEEDS),seed$(seed)=build/drc18g_seed$(seed)) \
+	    | tee build/drc18_grade.log
+	@grep -q ', 0 not drawn' build/drc18_grade.log || { echo "drc18-grade: windows with changed shapes are not drawn"; exit 1; }
+
+drc18-level: $(foreach seed,$(DRC18_LEVEL_SEEDS),build/drc18l_seed$(seed)/report.json)
+	@test -f $(LP_SIGNOFF)/report.json || { echo "drc18-level: run make lp-signoff first, whose draw is the default one"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_windows.py $(LP17_BUILD)/6_final.def $(LP18_BUILD)/6_final.def runs/release_1_8_level_windows.rst $(DRC_LEFS) \
+	    default=$(LP_SIGNOFF) $(foreach seed,$(DRC18_LEVEL_SEEDS),seed$(seed)=build/drc18l_seed$(seed)) \
+	    | tee build/drc18_level.log
+	@grep -q ', 0 not drawn' build/drc18_level.log || { echo "drc18-level: windows with changed shapes are not drawn"; exit 1; }
+
 endif
