@@ -535,18 +535,17 @@ whose condition holds in it. A tile starts only once its bank is loaded, so
 a missing bank never stalls a tile in progress, and ``STALL_BANK`` counts the
 idle cycles spent waiting for it.
 
-``REVISION`` gives the release of the engine. It reads 4 in release 1.4
-and 2 in releases 1.2 and 1.3, and releases 1.0 and 1.1 read 0 in bits 7:4,
-so their ``PARAM`` reads 0x08. ``ERRORS`` bit 3 (``table_count``) exists
-from release 1.1 on and bit 4 (``refill_count``) from release 1.4 on, but a
-block without a bit also reads 0 there. A host therefore takes a 0 in
-``table_count`` as a clean table only where ``REVISION`` is 2 or more, and
-a 0 in ``refill_count`` as well-formed records only where ``REVISION`` is 4
-or more. The
-``PARAM`` value is returned only on a read that the node answers (valid
-frame, response 0, hop count 0, read, address 0x01, out of reset). A frame at
-0x01 that passes the node keeps its data, and a write to ``PARAM`` is
-ignored.
+``REVISION`` gives the release of the registers and error bits. It reads 4
+from release 1.4 on and 2 in releases 1.2 and 1.3, and releases 1.0 and 1.1
+read 0 in bits 7:4, so their ``PARAM`` reads 0x08. ``ERRORS`` bit 3
+(``table_count``) exists from release 1.1 on and bit 4 (``refill_count``) from
+release 1.4 on, but a block without a bit also reads 0 there. A host therefore
+takes a 0 in ``table_count`` as a clean table only where ``REVISION`` is 2 or
+more, and a 0 in ``refill_count`` as well-formed records only where
+``REVISION`` is 4 or more. The ``PARAM`` value is returned only on a read that
+the node answers (valid frame, response 0, hop count 0, read, address 0x01,
+out of reset). A frame at 0x01 that passes the node keeps its data, and a
+write to ``PARAM`` is ignored.
 
 A write to ``COMMAND`` with bit 0 or bit 1 set starts a command, sets BUSY,
 clears SNAPPED and crosses to ``core_clk``. A write with neither bit set does
