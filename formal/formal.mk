@@ -6,6 +6,8 @@ FORMAL_GOLD_SRC ?= build/eco/src_1_4
 FORMAL_GATE_SRC ?= build/eco/src_lp
 FORMAL_TIMEOUT ?= 660
 FORMAL_TRACE_LINES ?= 12
+# the miters, scripts and stubs; a release may read a patched copy
+FORMAL_SOURCES_DIR ?= formal
 
 FORMAL_GOLD = $(FORMAL_BUILD)/gold
 FORMAL_GATE = $(FORMAL_BUILD)/gate
@@ -39,7 +41,7 @@ $(FORMAL_GATE)/copied: $(FORMAL_GATE_SRC)/patched
 define formal_run
 	@rm -rf $(FORMAL_BUILD)/$(1) $(FORMAL_BUILD)/$(1).log
 	@start=$$(date +%s); \
-	FORMAL_SOURCES=$(CURDIR)/formal FORMAL_GOLD=$(CURDIR)/$(FORMAL_GOLD) FORMAL_GATE=$(CURDIR)/$(3) \
+	FORMAL_SOURCES=$(CURDIR)/$(FORMAL_SOURCES_DIR) FORMAL_GOLD=$(CURDIR)/$(FORMAL_GOLD) FORMAL_GATE=$(CURDIR)/$(3) \
 	FORMAL_STUBS=$(CURDIR)/$(FORMAL_STUBS) TMPDIR=/tmp \
 	    timeout $(FORMAL_TIMEOUT) sby -d $(FORMAL_BUILD)/$(1) formal/$(2).sby $(4) > $(FORMAL_BUILD)/$(1).log 2>&1; \
 	echo "$(1): sby exit $$? after $$(( $$(date +%s) - start )) s" | tee -a $(FORMAL_BUILD)/$(1).log

@@ -247,10 +247,15 @@ g18-early-synth: g18-synth
 lp18-early-synth: lp18-synth
 	signoff run $(LP_CONFIG) --early $(LP18_BUILD)/synth.v
 
-# the level's patches proved against release 1.8's modules
+# The level's patches proved against release 1.8's modules, with the
+# miters patched for the new registers (formal/miter_1_8.patch).
 .PHONY: lp18-proofs
 lp18-proofs: r18-src lp18-src
-	$(MAKE) --no-print-directory formal FORMAL_GOLD_SRC=$(R18_SRC) FORMAL_GATE_SRC=$(LP18_SRC) FORMAL_BUILD=build/formal_1_8
+	rm -rf build/formal_1_8_sources && mkdir -p build/formal_1_8_sources
+	cp -r formal build/formal_1_8_sources/
+	patch -s -d build/formal_1_8_sources -p1 < formal/miter_1_8.patch
+	$(MAKE) --no-print-directory formal FORMAL_GOLD_SRC=$(R18_SRC) FORMAL_GATE_SRC=$(LP18_SRC) FORMAL_BUILD=build/formal_1_8 \
+	    FORMAL_SOURCES_DIR=build/formal_1_8_sources/formal
 
 # The project's own checks on each level's result, after its sign-off run,
 # whose parasitics and power table they read. Each runs even when an earlier
