@@ -796,6 +796,30 @@ it draws 45.22 mW in the workload at TT, 26.78 mW of it in the macros.
 Its views are written with release 1.4's pair of constraints, which differ
 from the level's only in the transition bound (runs/release_1_7.rst, Views).
 
+Release 1.8: the bank release fix on the three levels
+------------------------------------------------------
+
+The block, the grade and the level keep their names, pins, pin order,
+outline and abstract (byte-identical to release 1.0's, ``make r18-lef``,
+``g18-lef`` and ``lp18-lef``). ``make r18-views``, ``g18-views`` and
+``lp18-views`` build the views into ``build/gemv_engine_1_8/views``,
+``build/gemv_engine_1g2_1_8/views`` and ``build/gemv_engine_lp_1_8/views``
+after the rebuilt layouts are held to their hashes. Each layout adds 11
+cells beside the activation banks and moves none, and only the new flops'
+clock leaf gains two loads, so every clock's mean arrival stays where
+release 1.7 left it (release 1.4's for the block).
+
+A tile on a bank that the tile before it releases now waits for the bank's
+reload. A host that drives blocks of releases 1.4 to 1.7 must therefore send
+no such tile until the reload's 256 beats have been taken. ``REVISION``
+reads 4 in all of them, because release 1.8 changes no register or error
+bit, so software cannot read which of these releases it drives.
+
+In scan shift the tester must drive ``core_clk`` and ``cfg_clk`` from one
+edge, with ``cfg_clk`` within 2 ns of ``core_clk`` at the block's pins
+(Scan shift timing). The shift models are written from the new shift
+constraints, with the two clocks related.
+
 Measured figures
 ----------------
 

@@ -694,3 +694,43 @@ release-1.6b) are kept, copied unchanged, in runs/signoff_1_5_1_6.csv.
      - \-
      - \-
      - \-
+   * - release-1.8-eco-0
+     - before d7db719
+     - release 1.8's ECO on the grade's and the level's release 1.7 layouts with release 1.4's route stage: the grade passed (1 net rerouted beyond the change); the level's router rerouted 36 nets beyond it, clock trunks among them, and a drain register fell to 59.5 ps at SS, under the 60 ps bar
+     - +59.5 (grade), +59.5 (level)
+     - 0
+     - +17.9, +20.9 (FF)
+     - \-
+     - 0
+     - \-
+     - release_1_8.rst
+   * - release-1.8-eco-1
+     - before d7db719
+     - the three ECOs with the wiring of every untouched clock net held while routing: release 1.4 and the grade passed the bars but the router moved 1,034 and 1,003 nets far from the change (1,182 violations in its first pass on release 1.4)
+     - +59.6, +59.5, +60.2
+     - 0
+     - +17.0, +17.9, +20.9 (FF)
+     - \-
+     - 0
+     - \-
+     - release_1_8.rst
+   * - release-1.8-eco-2
+     - d7db719
+     - the three ECOs with the clock wiring held on the level only: 11 cells added on each, 3, 1 and 3 nets rerouted beyond the change, every bar met, held by eco/release_1_8*.sha256
+     - +59.6, +59.5, +60.2
+     - 0
+     - +17.0, +17.9, +20.9 (FF)
+     - \-
+     - 0
+     - \-
+     - release_1_8.rst
+   * - shift-clocks-1-8
+     - before 9d0e872
+     - release 1.8's shift constraints on the held layouts of release 1.4, the grade and the level: the lockup hops timed (2,670.7 ps setup, 3,140.9 ps hold at SS at the least), sign-off's sdc, constrained, exceptions and slack checks pass on all three
+     - +2,670.7 (hop)
+     - 0
+     - +3,036.6 (hop, FF)
+     - \-
+     - \-
+     - \-
+     - release_1_8.rst
