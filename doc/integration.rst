@@ -823,12 +823,12 @@ constraints, with the two clocks related.
 Measured figures
 ----------------
 
-The figures are release 1.4's and come from run release-1.4, which rebuilt
-the block from a clean checkout, release 1.0, the release 1.1 ECO, the
-release 1.2 change and the release 1.4 ECO, held it to release 1.2's and
-1.4's hashes and signed it off (runs/release_1_4.rst). Release 1.3's equal
-release 1.2's. Release
-1.0's figures are in runs/release_1_0.rst. Each line names the check or command that produced
+The figures are release 1.8's block and come from run release-1.8, which
+rebuilt the block from a clean checkout, release 1.0 and every ECO up to
+release 1.8's, held each to its hashes and signed it off
+(runs/release_1_8.rst). Each equals release 1.4's (run release-1.4), since
+release 1.8 adds 11 cells beside the banks and moves none. Release 1.3's
+equal release 1.2's. Release 1.0's figures are in runs/release_1_0.rst. Each line names the check or command that produced
 the figure.
 
 .. list-table::
@@ -840,16 +840,16 @@ the figure.
      - Source
    * - ``core_clk``, latest arrival at the 992 port registers, SS and FF
      - 201.8 ps, 123.1 ps
-     - ``make clock-report``, run clock-report-1-7
+     - ``make clock-report``, run release-1.8
    * - ``core_clk``, skew at the port registers, SS and FF
      - 22.0 ps, 15.7 ps
-     - ``make clock-report``, run clock-report-1-7
+     - ``make clock-report``, run release-1.8
    * - ``cfg_clk``, latest arrival at the 86 port registers, SS and FF
      - 114.2 ps, 69.7 ps
-     - ``make clock-report``, run clock-report-1-7
+     - ``make clock-report``, run release-1.8
    * - ``cfg_clk``, skew at the port registers, SS and FF
      - 3.9 ps, 5.7 ps
-     - ``make clock-report``, run clock-report-1-7
+     - ``make clock-report``, run release-1.8
    * - ``core_clk``, mean arrival at the registers, SS and FF
      - 190.7 ps, 116.1 ps
      - ``signoff run``, clocks check; ``make clock-report`` 190.71 ps and
@@ -872,5 +872,5 @@ the figure.
      - 47.4 mW, 26.8 mW
      - ``signoff run``, power check
    * - Flops per scan chain, spare flops included
-     - 484 to 500
+     - 484 to 502
      - ``make scan-shift``

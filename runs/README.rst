@@ -10,6 +10,8 @@ runs/signoff.csv holds sign-off's record of each configuration's latest
 figures, which ``--record`` renews. Release 1.7 renewed the grade's and the
 level's rows, so their rows of releases 1.5 and 1.6 (runs release-1.5 and
 release-1.6b) are kept, copied unchanged, in runs/signoff_1_5_1_6.csv.
+Release 1.8 renewed all three, and the rows it replaced (release 1.4's and
+release 1.7's) are kept in runs/signoff_1_4_1_7.csv.
 
 .. list-table::
    :header-rows: 1
@@ -733,4 +735,14 @@ release-1.6b) are kept, copied unchanged, in runs/signoff_1_5_1_6.csv.
      - \-
      - \-
      - \-
+     - release_1_8.rst
+   * - release-1.8
+     - 673c716
+     - make signoff, make g12-signoff and make lp-signoff with --record from a clean checkout: SIGNOFF PASS each (29 passed); own checks pass but the grade's views check (six shift-model items, tool:)
+     - +71.4, +65.2, +68.2
+     - 0
+     - +16.2, +17.7, +19.9 (FF)
+     - \-
+     - 0
+     - 6,016.4, 6,096.7, 6,025.9
      - release_1_8.rst

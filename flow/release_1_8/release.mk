@@ -307,8 +307,8 @@ lp18-checks: lp18-lef
 # besides the default draw of each level's sign-off run; the seeds are those
 # whose windows earlier draws recorded over these windows. Each table of
 # windows is committed.
-DRC18_BLOCK_SEEDS = 80 4 10 125
-DRC18_GRADE_SEEDS = 234 80 4
+DRC18_BLOCK_SEEDS = 80 4 10 125 214
+DRC18_GRADE_SEEDS = 234 80 4 214
 DRC18_LEVEL_SEEDS = 80 4 10 7 125
 
 build/drc18b_seed%/report.json: | r18-views
@@ -344,5 +344,18 @@ drc18-level: $(foreach seed,$(DRC18_LEVEL_SEEDS),build/drc18l_seed$(seed)/report
 	    default=$(LP_SIGNOFF) $(foreach seed,$(DRC18_LEVEL_SEEDS),seed$(seed)=build/drc18l_seed$(seed)) \
 	    | tee build/drc18_level.log
 	@grep -q ', 0 not drawn' build/drc18_level.log || { echo "drc18-level: windows with changed shapes are not drawn"; exit 1; }
+
+# the changed layouts, for the documents
+doc/images/block_1_8.png: r18-held flow/picture.tcl
+	$(R18_MAKE) $(R18_BUILD)/6_final.png
+	convert $(R18_BUILD)/6_final.png -resize 720x -colors 64 -strip $@
+
+doc/images/grade_1g2_1_8.png: g18-held flow/picture.tcl
+	$(G18_MAKE) $(G18_BUILD)/6_final.png
+	convert $(G18_BUILD)/6_final.png -resize 720x -colors 64 -strip $@
+
+doc/images/level_lp_1_8.png: lp18-held flow/picture.tcl
+	$(LP18_MAKE) $(LP18_BUILD)/6_final.png
+	convert $(LP18_BUILD)/6_final.png -resize 720x -colors 64 -strip $@
 
 endif
