@@ -746,3 +746,23 @@ release 1.7's) are kept in runs/signoff_1_4_1_7.csv.
      - 0
      - 6,016.4, 6,096.7, 6,025.9
      - release_1_8.rst
+   * - release-1.8-release
+     - 673c716 with 59240a3's record
+     - signoff run --release in the clean checkout of run release-1.8, with the record that 59240a3 commits: block and grade SIGNOFF PASS, 30 passed each; the level's run had not ended when the records were committed (its SIGNOFF PASS with --record in run release-1.8 stands)
+     - +71.4, +65.2
+     - 0
+     - +16.2, +17.7 (FF)
+     - \-
+     - 0
+     - \-
+     - release_1_8.rst
+   * - drc-draws-1-8
+     - 02ada50
+     - DRC draws on release 1.8's GDS over the windows with changed shapes, all clean: block 9 of 11 (default, seeds 80, 4, 10, 125, 214), grade 11 of 12 (default, seeds 234, 80, 4, 214), level 18 of 20 (default, seeds 80, 4, 10, 7, 125); seeds 214, 141 and 5 drawn clean too, none reaching 8,6; 7,6 and 7,7 of the block, 7,7 of the grade, 7,7 and 8,6 of the level unchecked
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - release_1_8.rst

@@ -241,3 +241,67 @@ was started again alone, with three threads, and passed; nothing of the
 ended runs is used here. Under that load the working build's proof of the
 grade's final netlist ran out of its 900 s budget (no answer, counted as a
 failure there); in the clean run it proved the netlist equivalent.
+
+DRC of the changed windows
+--------------------------
+
+Sign-off's deck checks 40 of the die's 200 windows a draw, and which ones a
+seed draws depends on the layout: seeds chosen from the windows that earlier
+draws recorded over the changed windows reached most of them, but not all
+(seed 234 left window 0,0 of the grade and seed 125 window 8,6 of the
+level). Every draw on release 1.8's three GDS was clean (0 violations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Windows with changed shapes
+     - Draws
+     - Drawn
+     - Not drawn
+   * - block
+     - 11
+     - default, seeds 80, 4, 10, 125, 214
+     - 9
+     - 7,6 and 7,7
+   * - grade
+     - 12
+     - default, seeds 234, 80, 4, 214
+     - 11
+     - 7,7
+   * - level
+     - 20
+     - default, seeds 80, 4, 10, 7, 125
+     - 18
+     - 7,7 and 8,6
+
+Windows 7,6 and 7,7 lie over SRAMs, and no seed from 2 to 239 has reached
+7,7 on any of the project's layouts. Seed 125 was the only draw recorded
+over 8,6 on earlier layouts; on the level's release 1.8 GDS it missed it,
+and seeds 214, 141 and 5, drawn clean as well, missed it too (the windows
+table reads no draw of seed 141, whose folder holds 40 window layouts of 39
+distinct windows). The tables of windows are
+runs/release_1_8_block_windows.rst, runs/release_1_8_grade_windows.rst and
+runs/release_1_8_level_windows.rst (``make drc18-block``, ``drc18-grade``
+and ``drc18-level``, which exit 1 while a changed window is not drawn).
+
+Release bars (run release-1.8-release)
+--------------------------------------
+
+In the clean checkout, with the record that commit 59240a3 holds,
+``signoff run --release`` passed on the block and the grade: SIGNOFF PASS,
+30 passed each, the record check included. The level's run started at the
+same time but had not ended when these records were committed, so the level
+rests on its SIGNOFF PASS with ``--record`` above.
+
+Not run or not checked
+----------------------
+
+- The level's ``--release`` run, as above.
+- DRC of windows 7,6 and 7,7 (block), 7,7 (grade), 7,7 and 8,6 (level), which
+  no draw reached.
+- Mutants of the new flags: sign-off's mutant draws (30 and 20 per level)
+  did not pick a site in ``releasing_q``'s logic, so no mutant there was
+  run; the bank release phases are the test of that logic.
+- The scan shift simulation at offsets other than +2 ns, -2 ns and the
+  failing 5 ns.
