@@ -748,7 +748,7 @@ release 1.7's) are kept in runs/signoff_1_4_1_7.csv.
      - release_1_8.rst
    * - release-1.8-release
      - 673c716 with 59240a3's record
-     - signoff run --release in the clean checkout of run release-1.8, with the record that 59240a3 commits: block and grade SIGNOFF PASS, 30 passed each; the level's run had not ended when the records were committed (its SIGNOFF PASS with --record in run release-1.8 stands)
+     - signoff run --release in the clean checkout of run release-1.8, with the record that 59240a3 commits: block, grade and level SIGNOFF PASS, 30 passed each
      - +71.4, +65.2
      - 0
      - +16.2, +17.7 (FF)
@@ -766,3 +766,13 @@ release 1.7's) are kept in runs/signoff_1_4_1_7.csv.
      - 0
      - \-
      - release_1_8.rst
+   * - ci-1-8
+     - 2c33e3f
+     - make ci through .ci/run on a clean checkout with an empty HOME, 4 threads: passed in 47.2 min beside three release-bar runs and DRC draws (a first run at 635ec2d failed on lp18-proofs, whose miter lacked the new flags; mended in 48f9ec0)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -289,15 +289,12 @@ Release bars (run release-1.8-release)
 --------------------------------------
 
 In the clean checkout, with the record that commit 59240a3 holds,
-``signoff run --release`` passed on the block and the grade: SIGNOFF PASS,
-30 passed each, the record check included. The level's run started at the
-same time but had not ended when these records were committed, so the level
-rests on its SIGNOFF PASS with ``--record`` above.
+``signoff run --release`` passed on the block, the grade and the level:
+SIGNOFF PASS, 30 passed each, the record check included.
 
 Not run or not checked
 ----------------------
 
-- The level's ``--release`` run, as above.
 - DRC of windows 7,6 and 7,7 (block), 7,7 (grade), 7,7 and 8,6 (level), which
   no draw reached.
 - Mutants of the new flags: sign-off's mutant draws (30 and 20 per level)
